@@ -1,0 +1,12 @@
+// =============================================================================
+// clock_gate.sv : integrated clock gate with test enable
+// =============================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+endmodule
