@@ -271,14 +271,16 @@ ends, while the next group of lanes is loaded.
 3.4 CA updater
 --------------
 
-The 256 states are flops. Each cycle the updater takes one neighbour entry,
-reads the four neighbours' states through four 256-to-1 read ports, ORs them,
-increments and writes the segment's state. The loop from the state array
-through the read ports, the OR and the increment back to the array is one
-cycle, since the next segment may read the state just written. The read
-selects are decoded and registered one cycle ahead and duplicated for each
-port, the write enable is decoded outside the data path, and the array has
-its own placement region.
+The 256 states are flops. Each cycle the updater takes one neighbour entry
+and updates one segment. The four neighbour addresses of the entry are
+decoded and merged into one 256-bit select, registered a cycle ahead. The
+largest neighbour state is the OR of the four reads, so a single AND-OR of the
+select with the array gives it, and the four read ports cost one. The new
+state is written back through a write select that is also decoded a cycle
+ahead, outside the data path. The loop from the state array through the
+AND-OR and the increment back to the array is one cycle, since the next
+segment may read the state just written. The array has its own placement
+region.
 
 3.5 ROI projector
 -----------------

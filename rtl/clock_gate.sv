@@ -9,4 +9,11 @@ module clock_gate (
   output logic gated_clk
 );
 
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

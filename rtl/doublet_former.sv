@@ -50,4 +50,929 @@ module doublet_former
   output logic [63:0]               seg_data
 );
 
+  // ---------------------------------------------------------------------------
+  // Local sizes and types
+  // ---------------------------------------------------------------------------
+  localparam int FILL_BITS  = $clog2(LANES + 1);
+  localparam int FIFO_DEPTH = 4;
+
+  // Hit memory and sector table index of each outer layer
+  localparam int L2 = 0;
+  localparam int L3 = 1;
+  localparam int L4 = 2;
+  localparam int L5 = 3;
+
+  // Stream index, layer 2 then layer 4
+  localparam int S2 = 0;
+  localparam int S4 = 1;
+
+  // Next list entry to read
+  localparam logic [1:0] AT_FIRST  = 2'd0;
+  localparam logic [1:0] AT_SECOND = 2'd1;
+  localparam logic [1:0] AT_LINK   = 2'd2;
+
+  typedef struct packed {
+    logic [6:0]  index;
+    logic [11:0] phi;
+    logic [11:0] z;
+  } hit_value_t;
+
+  // Streamed entry, with the end of its block or a bare end marker
+  typedef struct packed {
+    logic        last;
+    logic        marker;
+    hit_value_t  hit;
+  } stream_entry_t;
+
+  function automatic logic [11:0] low_edge(input logic [11:0] value, input logic [11:0] window);
+    return (value > window) ? value - window : 12'd0;
+  endfunction
+
+  function automatic logic [11:0] high_edge(input logic [11:0] value, input logic [11:0] window);
+    logic [12:0] sum;
+    sum = {1'b0, value} + {1'b0, window};
+    return sum[12] ? 12'hFFF : sum[11:0];
+  endfunction
+
+  // Codes within a window of a streamed hit
+  function automatic window_t box(input logic [11:0] phi, input logic [11:0] z, input limit_t window);
+    box.phi_low  = low_edge(phi, window.phi);
+    box.phi_high = high_edge(phi, window.phi);
+    box.z_low    = low_edge(z, window.z);
+    box.z_high   = high_edge(z, window.z);
+  endfunction
+
+  function automatic logic in_box(input logic [11:0] phi, input logic [11:0] z, input window_t limits);
+    return phi >= limits.phi_low && phi <= limits.phi_high && z >= limits.z_low && z <= limits.z_high;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Event acceptance and deadline
+  // ---------------------------------------------------------------------------
+  event_t      event_reg;
+  logic        busy;
+  logic        slot;
+  logic        accept;
+  logic        finish;
+  logic        truncated;
+  logic [15:0] elapsed;
+  limit_t      window_23;
+  limit_t      window_34;
+  limit_t      window_45;
+
+  assign event_ready = !busy && !event_out_valid && seg_slot_free[event_in.slot];
+  assign accept      = event_valid && event_ready;
+  assign table_slot  = slot;
+  assign elapsed     = cycle - event_reg.stamp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy      <= 1'b0;
+      slot      <= 1'b0;
+      truncated <= 1'b0;
+    end else if (accept) begin
+      busy      <= 1'b1;
+      slot      <= event_in.slot;
+      truncated <= 1'b0;
+    end else begin
+      if (finish) begin
+        busy <= 1'b0;
+      end
+      if (busy && elapsed >= 16'(DEADLINE_FORMER)) begin
+        truncated <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      event_reg <= event_in;
+      window_23 <= event_in.config_set ? config_set1.window_23 : config_set0.window_23;
+      window_34 <= event_in.config_set ? config_set1.window_34 : config_set0.window_34;
+      window_45 <= event_in.config_set ? config_set1.window_45 : config_set0.window_45;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hand-over between sections
+  // ---------------------------------------------------------------------------
+  logic             plan_block;
+  logic             stream_start;
+  logic             load_done;
+  logic             drained;
+  logic             swap;
+  logic [3:0]       next_low;
+  logic [3:0]       next_high;
+  logic [1:0][2:0]  fifo_count;
+  logic [1:0]       stream_valid;
+  logic [1:0]       block_left;
+
+  // Run starts
+  logic [3:0]       start_run;
+  logic [3:0]       start_whole;
+  logic [3:0]       start_fresh;
+  logic [3:0][3:0]  start_sector;
+  logic [3:0][3:0]  start_end;
+  logic [3:0][7:0]  start_take;
+
+  // ---------------------------------------------------------------------------
+  // List walkers, one per hit memory
+  // ---------------------------------------------------------------------------
+  // A walker reads the first and second entries from the sector table, then
+  // follows the skip link of each entry as it returns, so that with two cycles
+  // of read latency one entry can be read every cycle.
+
+  logic [3:0]           walk_busy;
+  logic [3:0]           walk_whole;
+  logic [3:0][3:0]      walk_sector;
+  logic [3:0][3:0]      walk_end;
+  logic [3:0][1:0]      walk_position;
+  logic [3:0][7:0]      walk_take;
+  logic [3:0][1:0][6:0] link_queue;
+  logic [3:0][1:0]      link_count;
+  logic [3:0]           flight_1;
+  logic [3:0]           flight_2;
+  logic [3:0]           flight_1_last;
+  logic [3:0]           flight_2_last;
+  logic [3:0][6:0]      flight_1_index;
+  logic [3:0][6:0]      flight_2_index;
+
+  hit_entry_t [3:0]     entry;
+  logic [3:0]           link_push;
+  logic [3:0]           link_pop;
+  logic [3:0]           link_bypass;
+  logic [3:0][1:0][6:0] queue_next;
+  logic [3:0][1:0]      count_next;
+  logic [3:0][6:0]      candidate;
+  logic [3:0]           candidate_valid;
+  logic [3:0]           room;
+  logic [3:0]           issued;
+  logic [3:0]           final_sector;
+  logic [3:0]           marker;
+  logic [3:0]           run_ends;
+  logic [3:0][3:0]      lookup;
+  logic [3:0][7:0]      lookup_count;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      entry[l]     = hit_entry_t'(read_data[l]);
+      link_push[l] = flight_2[l] && !entry[l].last;
+
+      // Address of the next entry
+      candidate[l]       = entry[l].skip;
+      candidate_valid[l] = link_push[l];
+      case (walk_position[l])
+        AT_FIRST: begin
+          candidate[l]       = sector_first[l][walk_sector[l]];
+          candidate_valid[l] = 1'b1;
+        end
+        AT_SECOND: begin
+          candidate[l]       = sector_second[l][walk_sector[l]];
+          candidate_valid[l] = 1'b1;
+        end
+        default: begin
+          if (link_count[l] != 2'd0) begin
+            candidate[l]       = link_queue[l][0];
+            candidate_valid[l] = 1'b1;
+          end
+        end
+      endcase
+
+      read_request[l] = busy && !truncated && walk_busy[l] && walk_take[l] != 8'd0
+                     && room[l] && candidate_valid[l];
+      read_address[l] = read_request[l] ? {slot, candidate[l]} : 8'd0;
+      issued[l]       = read_request[l] && read_grant[l];
+
+      // A stream whose last sector is empty closes its block with a marker
+      // once its reads are back, so the marker stays behind them.
+      final_sector[l] = walk_whole[l] && walk_sector[l] == walk_end[l];
+      marker[l]       = (l == L2 || l == L4) && busy && !truncated && walk_busy[l]
+                     && walk_take[l] == 8'd0 && final_sector[l] && !flight_1[l] && !flight_2[l]
+                     && fifo_count[l / 2] != 3'(FIFO_DEPTH);
+      run_ends[l]     = (walk_take[l] == 8'd1 && issued[l])
+                     || (walk_take[l] == 8'd0 && (marker[l] || !final_sector[l] || l == L3 || l == L5));
+
+      // Count of the next sector, or of the first sector of a stream
+      lookup[l]       = ((l == L2 || l == L4) && !walk_busy[l]) ? next_low : walk_sector[l] + 4'd1;
+      lookup_count[l] = sector_count[l][lookup[l]];
+
+      // Link queue, pop before push
+      link_pop[l]    = issued[l] && walk_position[l] == AT_LINK && link_count[l] != 2'd0;
+      link_bypass[l] = issued[l] && walk_position[l] == AT_LINK && link_count[l] == 2'd0;
+      queue_next[l]  = link_queue[l];
+      count_next[l]  = link_count[l];
+      if (link_pop[l]) begin
+        queue_next[l][0] = link_queue[l][1];
+        count_next[l]    = link_count[l] - 2'd1;
+      end
+      if (link_push[l] && !link_bypass[l]) begin
+        if (count_next[l] == 2'd0) begin
+          queue_next[l][0] = entry[l].skip;
+        end else begin
+          queue_next[l][1] = entry[l].skip;
+        end
+        count_next[l] = count_next[l] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_busy     <= '0;
+      walk_whole    <= '0;
+      walk_sector   <= '0;
+      walk_end      <= '0;
+      walk_position <= '0;
+      walk_take     <= '0;
+      link_count    <= '0;
+      flight_1      <= '0;
+      flight_2      <= '0;
+    end else begin
+      flight_1 <= issued;
+      flight_2 <= flight_1;
+
+      for (int l = 0; l < 4; l++) begin
+        link_count[l] <= accept ? 2'd0 : count_next[l];
+
+        if (accept || finish) begin
+          walk_busy[l] <= 1'b0;
+        end else if (start_run[l]) begin
+          walk_busy[l]   <= 1'b1;
+          walk_whole[l]  <= start_whole[l];
+          walk_sector[l] <= start_sector[l];
+          walk_end[l]    <= start_end[l];
+          walk_take[l]   <= start_take[l];
+          if (start_fresh[l]) begin
+            walk_position[l] <= AT_FIRST;
+          end
+        end else if (walk_busy[l]) begin
+          if (issued[l]) begin
+            walk_take[l] <= walk_take[l] - 8'd1;
+            if (walk_position[l] != AT_LINK) begin
+              walk_position[l] <= walk_position[l] + 2'd1;
+            end
+          end
+
+          if (run_ends[l]) begin
+            if (walk_whole[l] && !final_sector[l]) begin
+              walk_sector[l]   <= walk_sector[l] + 4'd1;
+              walk_position[l] <= AT_FIRST;
+              walk_take[l]     <= lookup_count[l];
+            end else begin
+              walk_busy[l] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_queue <= queue_next;
+    for (int l = 0; l < 4; l++) begin
+      if (issued[l]) begin
+        flight_1_index[l] <= candidate[l];
+        flight_1_last[l]  <= final_sector[l] && walk_take[l] == 8'd1;
+      end
+      if (flight_1[l]) begin
+        flight_2_index[l] <= flight_1_index[l];
+        flight_2_last[l]  <= flight_1_last[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block planner
+  // ---------------------------------------------------------------------------
+  logic [4:0] plan_sector;
+  logic       plan_chunk;
+  logic       plan_done;
+  logic       plan_step;
+  logic [7:0] chunk_left_3;
+  logic [7:0] chunk_left_5;
+  logic       next_valid;
+  logic       next_streamed;
+
+  logic [3:0] here;
+  logic [3:0] after;
+  logic [7:0] count_3;
+  logic [7:0] count_5;
+  logic [8:0] pair_3;
+  logic [8:0] pair_5;
+  logic       sector_empty;
+  logic       two_sectors;
+  logic [7:0] left_3;
+  logic [7:0] left_5;
+  logic [7:0] take_3;
+  logic [7:0] take_5;
+  logic       more_chunks;
+
+  assign plan_step = busy && !truncated && !plan_done && !next_valid;
+
+  always_comb begin
+    here         = plan_sector[3:0];
+    after        = here + 4'd1;
+    count_3      = sector_count[L3][here];
+    count_5      = sector_count[L5][here];
+    pair_3       = {1'b0, count_3} + {1'b0, sector_count[L3][after]};
+    pair_5       = {1'b0, count_5} + {1'b0, sector_count[L5][after]};
+    sector_empty = count_3 == 8'd0 && count_5 == 8'd0;
+    two_sectors  = !plan_chunk && here != 4'd15 && pair_3 <= 9'(LANES) && pair_5 <= 9'(LANES);
+
+    // Chunks of a crowded sector
+    left_3      = plan_chunk ? chunk_left_3 : count_3;
+    left_5      = plan_chunk ? chunk_left_5 : count_5;
+    take_3      = (left_3 > 8'(LANES)) ? 8'(LANES) : left_3;
+    take_5      = (left_5 > 8'(LANES)) ? 8'(LANES) : left_5;
+    more_chunks = left_3 != take_3 || left_5 != take_5;
+
+    plan_block = plan_step && !plan_sector[4] && (plan_chunk || !sector_empty);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_sector <= '0;
+      plan_chunk  <= 1'b0;
+      plan_done   <= 1'b0;
+    end else if (accept) begin
+      plan_sector <= '0;
+      plan_chunk  <= 1'b0;
+      plan_done   <= 1'b0;
+    end else if (plan_step) begin
+      if (plan_sector[4]) begin
+        plan_done <= 1'b1;
+      end else if (!plan_block) begin
+        plan_sector <= plan_sector + 5'd1;
+      end else if (two_sectors) begin
+        plan_sector <= plan_sector + 5'd2;
+      end else begin
+        plan_chunk <= more_chunks;
+        if (!more_chunks) begin
+          plan_sector <= plan_sector + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid    <= 1'b0;
+      next_streamed <= 1'b0;
+    end else if (accept) begin
+      next_valid    <= 1'b0;
+      next_streamed <= 1'b0;
+    end else if (plan_block) begin
+      next_valid    <= 1'b1;
+      next_streamed <= 1'b0;
+    end else begin
+      if (swap) begin
+        next_valid <= 1'b0;
+      end
+      if (stream_start) begin
+        next_streamed <= 1'b1;
+      end
+    end
+  end
+
+  // Stream range, one sector either side of the block
+  always_ff @(posedge clk) begin
+    if (plan_block) begin
+      chunk_left_3 <= left_3 - take_3;
+      chunk_left_5 <= left_5 - take_5;
+      next_low     <= (here == 4'd0) ? 4'd0 : here - 4'd1;
+      if (two_sectors) begin
+        next_high <= (after == 4'd15) ? 4'd15 : after + 4'd1;
+      end else begin
+        next_high <= (here == 4'd15) ? 4'd15 : after;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run starts
+  // ---------------------------------------------------------------------------
+  assign stream_start = busy && !truncated && next_valid && !next_streamed
+                     && !walk_busy[L2] && !walk_busy[L4];
+
+  assign load_done = !walk_busy[L3] && !walk_busy[L5]
+                  && !flight_1[L3] && !flight_1[L5] && !flight_2[L3] && !flight_2[L5];
+
+  always_comb begin
+    start_run    = '0;
+    start_whole  = '0;
+    start_fresh  = '0;
+    start_sector = '0;
+    start_end    = '0;
+    start_take   = '0;
+
+    // Layers 3 and 5 into the lanes
+    if (plan_block) begin
+      for (int l = L3; l <= L5; l += 2) begin
+        start_run[l]    = 1'b1;
+        start_whole[l]  = two_sectors;
+        start_fresh[l]  = !plan_chunk;
+        start_sector[l] = here;
+        start_end[l]    = two_sectors ? after : here;
+      end
+      start_take[L3] = two_sectors ? count_3 : take_3;
+      start_take[L5] = two_sectors ? count_5 : take_5;
+    end
+
+    // Layers 2 and 4 past the lanes
+    if (stream_start) begin
+      for (int l = L2; l <= L4; l += 2) begin
+        start_run[l]    = 1'b1;
+        start_whole[l]  = 1'b1;
+        start_fresh[l]  = 1'b1;
+        start_sector[l] = next_low;
+        start_end[l]    = next_high;
+        start_take[l]   = lookup_count[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+  hit_value_t [LANES-1:0] load_3;
+  hit_value_t [LANES-1:0] load_5;
+  hit_value_t [LANES-1:0] active_3;
+  hit_value_t [LANES-1:0] active_5;
+  logic [LANES-1:0]       load_valid_3;
+  logic [LANES-1:0]       load_valid_5;
+  logic [LANES-1:0]       active_valid_3;
+  logic [LANES-1:0]       active_valid_5;
+  logic [FILL_BITS-1:0]   fill_3;
+  logic [FILL_BITS-1:0]   fill_5;
+  hit_value_t             loaded_3;
+  hit_value_t             loaded_5;
+
+  assign loaded_3 = '{index: flight_2_index[L3], phi: entry[L3].phi, z: entry[L3].z};
+  assign loaded_5 = '{index: flight_2_index[L5], phi: entry[L5].phi, z: entry[L5].z};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid_3   <= '0;
+      load_valid_5   <= '0;
+      active_valid_3 <= '0;
+      active_valid_5 <= '0;
+      fill_3         <= '0;
+      fill_5         <= '0;
+    end else begin
+      if (plan_block) begin
+        load_valid_3 <= '0;
+        load_valid_5 <= '0;
+        fill_3       <= '0;
+        fill_5       <= '0;
+      end else begin
+        if (flight_2[L3]) begin
+          fill_3 <= fill_3 + 1'b1;
+          for (int i = 0; i < LANES; i++) begin
+            if (fill_3 == FILL_BITS'(i)) begin
+              load_valid_3[i] <= 1'b1;
+            end
+          end
+        end
+        if (flight_2[L5]) begin
+          fill_5 <= fill_5 + 1'b1;
+          for (int i = 0; i < LANES; i++) begin
+            if (fill_5 == FILL_BITS'(i)) begin
+              load_valid_5[i] <= 1'b1;
+            end
+          end
+        end
+      end
+
+      if (swap) begin
+        active_valid_3 <= load_valid_3;
+        active_valid_5 <= load_valid_5;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (flight_2[L3] && fill_3 == FILL_BITS'(i)) begin
+        load_3[i] <= loaded_3;
+      end
+      if (flight_2[L5] && fill_5 == FILL_BITS'(i)) begin
+        load_5[i] <= loaded_5;
+      end
+    end
+
+    if (swap) begin
+      active_3 <= load_3;
+      active_5 <= load_5;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream buffers, layers 2 and 4
+  // ---------------------------------------------------------------------------
+  stream_entry_t [1:0][FIFO_DEPTH-1:0] fifo_entry;
+  logic [1:0][1:0]                     fifo_write_pointer;
+  logic [1:0][1:0]                     fifo_read_pointer;
+  logic [1:0]                          fifo_push;
+  logic [1:0]                          fifo_pop;
+  stream_entry_t [1:0]                 fifo_head;
+  stream_entry_t [1:0]                 arriving;
+
+  // Reads in flight count against the buffer, so a stalled stream never
+  // loses a returning entry.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      fifo_push[s] = flight_2[2 * s] || marker[2 * s];
+      fifo_head[s] = fifo_entry[s][fifo_read_pointer[s]];
+
+      arriving[s].last       = flight_2[2 * s] ? flight_2_last[2 * s] : 1'b1;
+      arriving[s].marker     = !flight_2[2 * s];
+      arriving[s].hit.index  = flight_2_index[2 * s];
+      arriving[s].hit.phi    = entry[2 * s].phi;
+      arriving[s].hit.z      = entry[2 * s].z;
+
+      room[2 * s] = fifo_count[s] + 3'(flight_1[2 * s]) + 3'(flight_2[2 * s]) < 3'(FIFO_DEPTH);
+    end
+    room[L3] = 1'b1;
+    room[L5] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_pointer <= '0;
+      fifo_read_pointer  <= '0;
+      fifo_count         <= '0;
+    end else if (accept) begin
+      fifo_write_pointer <= '0;
+      fifo_read_pointer  <= '0;
+      fifo_count         <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (fifo_push[s]) begin
+          fifo_write_pointer[s] <= fifo_write_pointer[s] + 2'd1;
+        end
+        if (fifo_pop[s]) begin
+          fifo_read_pointer[s] <= fifo_read_pointer[s] + 2'd1;
+        end
+        fifo_count[s] <= fifo_count[s] + 3'(fifo_push[s]) - 3'(fifo_pop[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (fifo_push[s]) begin
+        fifo_entry[s][fifo_write_pointer[s]] <= arriving[s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Streamed hit stage
+  // ---------------------------------------------------------------------------
+  hit_value_t [1:0] stream_hit;
+  window_t          box_23;
+  window_t          box_34;
+  window_t          box_45;
+  logic             active_valid;
+  logic [1:0]       advance;
+  logic [1:0]       matches_clear;
+
+  // Only entries of the block in the lanes are taken
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      advance[s]  = stream_valid[s] && matches_clear[s];
+      fifo_pop[s] = busy && !truncated && fifo_count[s] != 3'd0
+                 && (!stream_valid[s] || advance[s]) && (block_left[s] || swap);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_valid <= '0;
+      block_left   <= '0;
+      active_valid <= 1'b0;
+    end else if (accept) begin
+      stream_valid <= '0;
+      block_left   <= '0;
+      active_valid <= 1'b0;
+    end else begin
+      if (swap) begin
+        active_valid <= 1'b1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (fifo_pop[s]) begin
+          stream_valid[s] <= !fifo_head[s].marker;
+        end else if (advance[s]) begin
+          stream_valid[s] <= 1'b0;
+        end
+
+        if (fifo_pop[s] && fifo_head[s].last) begin
+          block_left[s] <= 1'b0;
+        end else if (swap) begin
+          block_left[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (fifo_pop[s]) begin
+        stream_hit[s] <= fifo_head[s].hit;
+      end
+    end
+    if (fifo_pop[S2]) begin
+      box_23 <= box(fifo_head[S2].hit.phi, fifo_head[S2].hit.z, window_23);
+    end
+    if (fifo_pop[S4]) begin
+      box_34 <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_34);
+      box_45 <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_45);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window comparators
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0] near_23;
+  logic [LANES-1:0] near_34;
+  logic [LANES-1:0] near_45;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      near_23[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_23);
+      near_34[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_34);
+      near_45[i] = active_valid_5[i] && in_box(active_5[i].phi, active_5[i].z, box_45);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Match vectors
+  // ---------------------------------------------------------------------------
+  // Each vector carries registered summaries (empty, at most one match, region
+  // full), so the stall decision that fans out to the stream stage and the
+  // lanes starts from flops rather than from the vectors.
+
+  logic [6:0]       count_23;
+  logic [6:0]       count_34;
+  logic [6:0]       count_45;
+  logic [LANES-1:0] match_23;
+  logic [LANES-1:0] match_34;
+  logic [LANES-1:0] match_45;
+  logic             empty_23;
+  logic             empty_34;
+  logic             empty_45;
+  logic             single_2;
+  logic             single_4;
+  logic             full_23;
+  logic             full_34;
+  logic             full_45;
+  hit_value_t       match_hit_2;
+  hit_value_t       match_hit_4;
+
+  logic [LANES-1:0] remain_23;
+  logic [LANES-1:0] remain_34;
+  logic [LANES-1:0] remain_45;
+  logic [LANES-1:0] next_23;
+  logic [LANES-1:0] next_34;
+  logic [LANES-1:0] next_45;
+  logic             dropped;
+
+  function automatic logic several(input logic [2*LANES-1:0] bits);
+    logic seen;
+    several = 1'b0;
+    seen    = 1'b0;
+    for (int i = 0; i < 2 * LANES; i++) begin
+      several = several | (seen & bits[i]);
+      seen    = seen | bits[i];
+    end
+  endfunction
+
+  // Matches of a full region are dropped on arrival
+  always_comb begin
+    next_23 = advance[S2] ? near_23 & {LANES{!full_23}} : remain_23;
+    next_34 = advance[S4] ? near_34 & {LANES{!full_34}} : remain_34;
+    next_45 = advance[S4] ? near_45 & {LANES{!full_45}} : remain_45;
+    dropped = (advance[S2] && full_23 && near_23 != '0)
+           || (advance[S4] && full_34 && near_34 != '0)
+           || (advance[S4] && full_45 && near_45 != '0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_23 <= '0;
+      match_34 <= '0;
+      match_45 <= '0;
+      empty_23 <= 1'b1;
+      empty_34 <= 1'b1;
+      empty_45 <= 1'b1;
+      single_2 <= 1'b1;
+      single_4 <= 1'b1;
+    end else if (accept || truncated) begin
+      match_23 <= '0;
+      match_34 <= '0;
+      match_45 <= '0;
+      empty_23 <= 1'b1;
+      empty_34 <= 1'b1;
+      empty_45 <= 1'b1;
+      single_2 <= 1'b1;
+      single_4 <= 1'b1;
+    end else begin
+      match_23 <= next_23;
+      match_34 <= next_34;
+      match_45 <= next_45;
+      empty_23 <= next_23 == '0;
+      empty_34 <= next_34 == '0;
+      empty_45 <= next_45 == '0;
+      single_2 <= !several({{LANES{1'b0}}, next_23});
+      single_4 <= !several({next_34, next_45});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance[S2]) begin
+      match_hit_2 <= stream_hit[S2];
+    end
+    if (advance[S4]) begin
+      match_hit_4 <= stream_hit[S4];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment serializer
+  // ---------------------------------------------------------------------------
+  logic             prefer_2;
+  logic             serve_23;
+  logic             serve_34;
+  logic             serve_45;
+  logic [LANES-1:0] vector;
+  logic [LANES-1:0] pick;
+  logic [LANES-1:0] clear;
+  logic             seen;
+  logic             region_full;
+  logic [7:0]       address;
+  logic             write;
+  logic             overflow;
+  hit_value_t       lane_3;
+  hit_value_t       lane_5;
+  hit_value_t       inner;
+  hit_value_t       outer;
+  segment_t         segment;
+
+  always_comb begin
+    serve_34 = !empty_34 && (!prefer_2 || empty_23);
+    serve_45 = empty_34 && !empty_45 && (!prefer_2 || empty_23);
+    serve_23 = !empty_23 && !serve_34 && !serve_45;
+
+    // Stream stage may move on
+    matches_clear[S2] = empty_23 || (serve_23 && (single_2 || full_23));
+    matches_clear[S4] = (empty_34 && empty_45)
+                     || (serve_34 && (single_4 || (full_34 && empty_45)))
+                     || (serve_45 && (single_4 || full_45));
+
+    // Lowest lane first
+    vector = serve_34 ? match_34 : (serve_45 ? match_45 : match_23);
+    seen   = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      pick[i] = vector[i] && !seen;
+      seen    = seen || vector[i];
+    end
+
+    region_full = serve_34 ? full_34 : (serve_45 ? full_45 : full_23);
+    address     = serve_34 ? 8'(SEG_BASE_34) + 8'(count_34)
+                : serve_45 ? 8'(SEG_BASE_45) + 8'(count_45)
+                :            8'(SEG_BASE_23) + 8'(count_23);
+
+    // A full region takes every pending match of its pair at once
+    clear     = region_full ? vector : pick;
+    remain_23 = serve_23 ? match_23 & ~clear : match_23;
+    remain_34 = serve_34 ? match_34 & ~clear : match_34;
+    remain_45 = serve_45 ? match_45 & ~clear : match_45;
+
+    write    = (serve_23 || serve_34 || serve_45) && !region_full && !truncated;
+    overflow = (serve_23 || serve_34 || serve_45) && region_full && !truncated;
+
+    // Lane hit of the picked match
+    lane_3 = '0;
+    lane_5 = '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_3 = lane_3 | (pick[i] ? active_3[i] : '0);
+      lane_5 = lane_5 | (pick[i] ? active_5[i] : '0);
+    end
+
+    inner = serve_23 ? match_hit_2 : (serve_34 ? lane_3 : match_hit_4);
+    outer = serve_23 ? lane_3 : (serve_34 ? match_hit_4 : lane_5);
+
+    segment.pair        = serve_34 ? PAIR_34 : (serve_45 ? PAIR_45 : PAIR_23);
+    segment.inner_index = inner.index;
+    segment.outer_index = outer.index;
+    segment.inner_phi   = inner.phi;
+    segment.inner_z     = inner.z;
+    segment.outer_phi   = outer.phi;
+    segment.outer_z     = outer.z;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_2    <= 1'b0;
+      count_23    <= '0;
+      count_34    <= '0;
+      count_45    <= '0;
+      full_23     <= 1'b0;
+      full_34     <= 1'b0;
+      full_45     <= 1'b0;
+      seg_write   <= 1'b0;
+      seg_slot    <= 1'b0;
+      seg_address <= '0;
+      seg_data    <= '0;
+    end else begin
+      if (serve_23) begin
+        prefer_2 <= 1'b0;
+      end else if (serve_34 || serve_45) begin
+        prefer_2 <= 1'b1;
+      end
+
+      if (accept) begin
+        count_23 <= '0;
+        count_34 <= '0;
+        count_45 <= '0;
+        full_23  <= 1'b0;
+        full_34  <= 1'b0;
+        full_45  <= 1'b0;
+      end else if (write) begin
+        if (serve_23) begin
+          count_23 <= count_23 + 7'd1;
+          full_23  <= count_23 == 7'(SEG_SIZE_23 - 1);
+        end
+        if (serve_34) begin
+          count_34 <= count_34 + 7'd1;
+          full_34  <= count_34 == 7'(SEG_SIZE_34 - 1);
+        end
+        if (serve_45) begin
+          count_45 <= count_45 + 7'd1;
+          full_45  <= count_45 == 7'(SEG_SIZE_45 - 1);
+        end
+      end
+
+      seg_write   <= write;
+      seg_slot    <= write && slot;
+      seg_address <= write ? address : 8'd0;
+      seg_data    <= write ? 64'(segment) : 64'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block hand-over and completion
+  // ---------------------------------------------------------------------------
+  logic segment_overflow;
+
+  assign drained = !active_valid
+                || (block_left == '0 && stream_valid == '0 && matches_clear[S2] && matches_clear[S4]);
+
+  assign swap = busy && !truncated && next_valid && load_done && drained;
+
+  // Counts are final once the last match has left its register
+  assign finish = busy && flight_1 == '0 && flight_2 == '0
+               && (truncated || (plan_done && !next_valid && block_left == '0 && stream_valid == '0
+                                 && empty_23 && empty_34 && empty_45));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_overflow <= 1'b0;
+    end else if (accept) begin
+      segment_overflow <= 1'b0;
+    end else if (overflow || (dropped && !truncated)) begin
+      segment_overflow <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_out_valid  <= 1'b0;
+      seg_claim        <= 1'b0;
+      seg_claim_slot   <= 1'b0;
+      hit_release      <= 1'b0;
+      hit_release_slot <= 1'b0;
+    end else begin
+      if (finish) begin
+        event_out_valid <= 1'b1;
+      end else if (event_out_ready) begin
+        event_out_valid <= 1'b0;
+      end
+      seg_claim        <= accept;
+      seg_claim_slot   <= accept && event_in.slot;
+      hit_release      <= finish;
+      hit_release_slot <= finish && slot;
+    end
+  end
+
+  // Every field below is held from the finish until the next accept
+  always_comb begin
+    event_out                        = event_reg;
+    event_out.segments_23            = count_23;
+    event_out.segments_34            = count_34;
+    event_out.segments_45            = count_45;
+    event_out.flags.segment_overflow = event_reg.flags.segment_overflow | segment_overflow;
+    event_out.flags.truncated        = event_reg.flags.truncated | truncated;
+  end
+
 endmodule

@@ -55,4 +55,587 @@ module hit_loader
   output event_t                    event_out
 );
 
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  // Boundary buffer
+  logic             accept;
+  logic             take;
+  logic             head_valid;
+  logic             head_valid_next;
+  logic             spare_valid;
+  logic             spare_valid_next;
+  logic [63:0]      head_word;
+  logic [15:0]      head_cycle;
+  logic [63:0]      spare_word;
+  logic [15:0]      spare_cycle;
+
+  // Word decode
+  hit_t             lower;
+  hit_t             upper;
+  logic             frame_word;
+  logic             header;
+  logic             trailer;
+  logic             hit_word;
+  logic             stray_word;
+  logic             open_allowed;
+  logic             stall;
+  logic             opening;
+  logic             closing;
+  logic             hits_taken;
+
+  // Outer hits
+  logic             lower_outer;
+  logic             upper_outer;
+  logic [1:0]       lower_layer;
+  logic [1:0]       upper_layer;
+  logic [7:0]       lower_number;
+  logic [7:0]       upper_number;
+  logic             lower_kept;
+  logic             upper_kept;
+  logic [3:0][1:0]  word_pushes;
+  logic [3:0]       layer_room;
+
+  // Pixels
+  logic             lower_pixel;
+  logic             upper_pixel;
+  logic             lower_pixel_kept;
+  logic             upper_pixel_kept;
+  logic [9:0]       pixels_after_lower;
+  logic             pixel_odd;
+  logic             pixel_pair_done;
+  logic             pixel_hold_load;
+  logic [31:0]      pixel_first;
+  logic [31:0]      pixel_hold;
+
+  // Open event
+  logic             in_event;
+  logic             next_slot;
+  logic             event_slot;
+  logic             event_config;
+  logic [15:0]      event_number;
+  logic [15:0]      event_stamp;
+  logic             stamp_seen;
+  logic             event_hit_overflow;
+  logic             event_pixel_overflow;
+  logic             event_framing_error;
+  logic [9:0]       pixel_count;
+  logic [3:0][7:0]  layer_hits;
+
+  // Descriptor
+  logic             descriptor_pending;
+  logic [3:0][2:0]  drain;
+
+  // Link stage
+  logic             link_open;
+  logic             link_slot;
+  logic             link_lower_valid;
+  logic             link_upper_valid;
+  logic             link_same;
+  logic [1:0]       link_lower_layer;
+  logic [1:0]       link_upper_layer;
+  logic [3:0]       link_lower_sector;
+  logic [3:0]       link_upper_sector;
+  logic [6:0]       link_lower_number;
+  logic [6:0]       link_upper_number;
+  logic [23:0]      link_lower_position;
+  logic [23:0]      link_upper_position;
+
+  // Sector tables
+  logic             held_slot;
+  logic [6:0]       fill_first  [4][16];
+  logic [6:0]       fill_second [4][16];
+  logic [7:0]       fill_count  [4][16];
+  logic [6:0]       held_first  [4][16];
+  logic [6:0]       held_second [4][16];
+  logic [7:0]       held_count  [4][16];
+  logic             fill_short  [4][16];
+  logic             fill_empty  [4][16];
+  logic [3:0][15:0] lower_match;
+  logic [3:0][15:0] upper_match;
+  logic [3:0][15:0] pair_match;
+  logic [3:0][15:0] count_carry;
+  logic [6:0]       lower_first;
+  logic [6:0]       lower_second;
+  logic             lower_short;
+  logic             lower_empty;
+  logic [6:0]       upper_second;
+  logic             upper_short;
+  hit_entry_t       lower_entry;
+  hit_entry_t       upper_entry;
+
+  // Write queues
+  logic [3:0]       queue_lower_push;
+  logic [3:0]       queue_upper_push;
+  logic [3:0]       queue_busy;
+  logic [3:0][2:0]  queue_count;
+  logic [3:0][2:0]  queue_count_next;
+  logic [3:0][1:0]  queue_read;
+  logic [3:0][1:0]  queue_write;
+  logic [7:0]       queue_address [4][4];
+  logic [31:0]      queue_data    [4][4];
+  logic             queues_open;
+
+  // ---------------------------------------------------------------------------
+  // Boundary buffer
+  // ---------------------------------------------------------------------------
+  // Two entries deep, so that a registered hit_ready still takes a word in
+  // every cycle while the decode stage keeps up.
+
+  assign accept           = hit_valid & hit_ready;
+  assign head_valid_next  = spare_valid | accept | (head_valid & ~take);
+  assign spare_valid_next = (spare_valid & ~take) | (accept & head_valid & ~take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      hit_ready   <= 1'b0;
+    end else begin
+      head_valid  <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      hit_ready   <= configured & ~spare_valid_next & queues_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((~head_valid | take) & (spare_valid | accept)) begin
+      head_word  <= spare_valid ? spare_word : hit_data;
+      head_cycle <= spare_valid ? spare_cycle : cycle;
+    end
+    if (accept & head_valid & ~take) begin
+      spare_word  <= hit_data;
+      spare_cycle <= cycle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word decode
+  // ---------------------------------------------------------------------------
+
+  assign lower      = head_word[31:0];
+  assign upper      = head_word[63:32];
+  assign frame_word = upper.layer == LAYER_FRAME;
+  assign header     = frame_word & ~head_word[60];
+  assign trailer    = frame_word & head_word[60];
+  assign hit_word   = ~frame_word & in_event;
+  assign stray_word = (~frame_word & ~in_event) | (trailer & ~in_event) | (header & in_event);
+
+  // Outer layers 2 to 5 map to queues 0 to 3
+  assign lower_outer  = hit_word & (lower.layer[2] ^ lower.layer[1]);
+  assign upper_outer  = hit_word & (upper.layer[2] ^ upper.layer[1]);
+  assign lower_layer  = {lower.layer[2], lower.layer[0]};
+  assign upper_layer  = {upper.layer[2], upper.layer[0]};
+  assign lower_number = layer_hits[lower_layer];
+  assign upper_number = layer_hits[upper_layer] + 8'(lower_outer & (lower_layer == upper_layer));
+  assign lower_kept   = lower_outer & ~lower_number[7];
+  assign upper_kept   = upper_outer & ~upper_number[7];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      word_pushes[l] = 2'(lower_outer & (lower_layer == 2'(l))) + 2'(upper_outer & (upper_layer == 2'(l)));
+    end
+  end
+
+  // Queue room one cycle ahead, when this word reaches the link stage
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      layer_room[l] = 4'(queue_count_next[l]) - 4'(queue_count_next[l] != 3'd0) + 4'(word_pushes[l]) <= 4'd4;
+    end
+  end
+
+  assign open_allowed = hit_slot_free[next_slot] & pixel_slot_free[next_slot] & configured;
+
+  assign stall = (header & ~in_event & ~open_allowed)
+               | (trailer & in_event & descriptor_pending)
+               | (hit_word & ~&layer_room);
+
+  assign take       = head_valid & ~stall;
+  assign opening    = take & header & ~in_event;
+  assign closing    = take & trailer & in_event;
+  assign hits_taken = take & hit_word;
+
+  // ---------------------------------------------------------------------------
+  // Pixel pairing
+  // ---------------------------------------------------------------------------
+  // Pixel 2k goes to the lower half of word k, so a pair is written when
+  // its second pixel arrives, and an odd pixel waits in pixel_hold.
+
+  assign lower_pixel        = hit_word & (lower.layer[2:1] == 2'b00);
+  assign upper_pixel        = hit_word & (upper.layer[2:1] == 2'b00);
+  assign lower_pixel_kept   = lower_pixel & ~pixel_count[9];
+  assign pixels_after_lower = pixel_count + 10'(lower_pixel_kept);
+  assign upper_pixel_kept   = upper_pixel & ~pixels_after_lower[9];
+  assign pixel_odd          = pixel_count[0];
+  assign pixel_first        = lower_pixel_kept ? lower : upper;
+
+  assign pixel_pair_done = pixel_odd ? (lower_pixel_kept | upper_pixel_kept)
+                                     : (lower_pixel_kept & upper_pixel_kept);
+  assign pixel_hold_load = pixel_odd ? (lower_pixel_kept & upper_pixel_kept)
+                                     : (lower_pixel_kept ^ upper_pixel_kept);
+
+  always_ff @(posedge clk) begin
+    if (hits_taken & pixel_hold_load) begin
+      pixel_hold <= pixel_odd ? upper : pixel_first;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_write   <= 1'b0;
+      pixel_slot    <= 1'b0;
+      pixel_address <= '0;
+      pixel_data    <= '0;
+    end else begin
+      pixel_write   <= 1'b0;
+      pixel_slot    <= 1'b0;
+      pixel_address <= '0;
+      pixel_data    <= '0;
+      if (hits_taken & pixel_pair_done) begin
+        pixel_write   <= 1'b1;
+        pixel_slot    <= event_slot;
+        pixel_address <= pixel_count[8:1];
+        pixel_data    <= pixel_odd ? {pixel_first, pixel_hold} : {upper, lower};
+      end
+      if (closing & pixel_odd) begin
+        pixel_write   <= 1'b1;
+        pixel_slot    <= event_slot;
+        pixel_address <= pixel_count[8:1];
+        pixel_data    <= {PIXEL_EMPTY, pixel_hold};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event framing
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_event             <= 1'b0;
+      next_slot            <= 1'b0;
+      event_slot           <= 1'b0;
+      event_config         <= 1'b0;
+      event_number         <= '0;
+      event_stamp          <= '0;
+      stamp_seen           <= 1'b0;
+      event_hit_overflow   <= 1'b0;
+      event_pixel_overflow <= 1'b0;
+      event_framing_error  <= 1'b0;
+      pixel_count          <= '0;
+      layer_hits           <= '0;
+      open_valid           <= 1'b0;
+      open_slot            <= 1'b0;
+      open_config_set      <= 1'b0;
+      framing_error        <= 1'b0;
+    end else begin
+      open_valid    <= opening;
+      framing_error <= take & stray_word;
+
+      // Header opens the next slot
+      if (opening) begin
+        in_event             <= 1'b1;
+        next_slot            <= ~next_slot;
+        event_slot           <= next_slot;
+        event_config         <= config_in_force;
+        event_number         <= head_word[15:0];
+        stamp_seen           <= 1'b0;
+        event_hit_overflow   <= 1'b0;
+        event_pixel_overflow <= 1'b0;
+        event_framing_error  <= 1'b0;
+        pixel_count          <= '0;
+        layer_hits           <= '0;
+        open_slot            <= next_slot;
+        open_config_set      <= config_in_force;
+      end
+
+      // Header inside an event
+      if (take & header & in_event) begin
+        event_framing_error <= 1'b1;
+      end
+
+      // Hit word
+      if (hits_taken) begin
+        if (lower_outer | upper_outer) begin
+          event_stamp <= head_cycle;
+          stamp_seen  <= 1'b1;
+        end
+        if ((lower_outer & ~lower_kept) | (upper_outer & ~upper_kept)) begin
+          event_hit_overflow <= 1'b1;
+        end
+        if ((lower_pixel & ~lower_pixel_kept) | (upper_pixel & ~upper_pixel_kept)) begin
+          event_pixel_overflow <= 1'b1;
+        end
+        pixel_count <= pixels_after_lower + 10'(upper_pixel_kept);
+        for (int l = 0; l < 4; l++) begin
+          layer_hits[l] <= layer_hits[l]
+                         + 8'(lower_kept & (lower_layer == 2'(l)))
+                         + 8'(upper_kept & (upper_layer == 2'(l)));
+        end
+      end
+
+      if (closing) begin
+        in_event <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor
+  // ---------------------------------------------------------------------------
+  // The descriptor waits until the queue entries ahead of the trailer have
+  // been written, counted per layer in drain, and one cycle more for the
+  // pixel word written at the trailer.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_pending <= 1'b0;
+      event_valid        <= 1'b0;
+      drain              <= '0;
+      event_out          <= '0;
+    end else begin
+      if (event_valid & event_ready) begin
+        descriptor_pending <= 1'b0;
+        event_valid        <= 1'b0;
+      end else if (descriptor_pending & (drain == '0)) begin
+        event_valid <= 1'b1;
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        if (drain[l] != 3'd0) begin
+          drain[l] <= drain[l] - 3'd1;
+        end
+      end
+
+      if (closing) begin
+        descriptor_pending             <= 1'b1;
+        drain                          <= queue_count_next;
+        event_out                      <= '0;
+        event_out.slot                 <= event_slot;
+        event_out.config_set           <= event_config;
+        event_out.number               <= event_number;
+        event_out.stamp                <= stamp_seen ? event_stamp : head_cycle;
+        event_out.flags.hit_overflow   <= event_hit_overflow;
+        event_out.flags.pixel_overflow <= event_pixel_overflow;
+        event_out.flags.framing_error  <= event_framing_error;
+        event_out.pixels               <= pixel_count;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link stage registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_open        <= 1'b0;
+      link_lower_valid <= 1'b0;
+      link_upper_valid <= 1'b0;
+    end else begin
+      link_open        <= opening;
+      link_lower_valid <= hits_taken & lower_kept;
+      link_upper_valid <= hits_taken & upper_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (opening | hits_taken) begin
+      link_slot           <= opening ? next_slot : event_slot;
+      link_same           <= lower_kept & upper_kept
+                           & (lower_layer == upper_layer)
+                           & (lower.phi[11:8] == upper.phi[11:8]);
+      link_lower_layer    <= lower_layer;
+      link_upper_layer    <= upper_layer;
+      link_lower_sector   <= lower.phi[11:8];
+      link_upper_sector   <= upper.phi[11:8];
+      link_lower_number   <= lower_number[6:0];
+      link_upper_number   <= upper_number[6:0];
+      link_lower_position <= {lower.phi, lower.z};
+      link_upper_position <= {upper.phi, upper.z};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sector tables
+  // ---------------------------------------------------------------------------
+  // Lists are linked at stride two. A new hit takes the old second entry as
+  // its skip link, and the old first entry becomes the second. Two hits of
+  // one sector in one word are linked lower half first.
+  //
+  // The fill tables belong to the slot being loaded and the held tables to
+  // the other slot. Opening a slot moves the fill tables into the held ones,
+  // which is safe because a slot opens only after the former has released
+  // the slot held so far.
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        lower_match[l][c] = link_lower_valid & (link_lower_layer == 2'(l)) & (link_lower_sector == 4'(c));
+        upper_match[l][c] = link_upper_valid & (link_upper_layer == 2'(l)) & (link_upper_sector == 4'(c));
+        pair_match[l][c]  = lower_match[l][c] & upper_match[l][c];
+        count_carry[l][c] = fill_count[l][c][0] | pair_match[l][c];
+        fill_short[l][c]  = fill_count[l][c][7:1] == 7'd0;
+        fill_empty[l][c]  = fill_short[l][c] & ~fill_count[l][c][0];
+      end
+    end
+  end
+
+  // Table reads
+  assign lower_first  = fill_first[link_lower_layer][link_lower_sector];
+  assign lower_second = fill_second[link_lower_layer][link_lower_sector];
+  assign lower_short  = fill_short[link_lower_layer][link_lower_sector];
+  assign lower_empty  = fill_empty[link_lower_layer][link_lower_sector];
+  assign upper_second = fill_second[link_upper_layer][link_upper_sector];
+  assign upper_short  = fill_short[link_upper_layer][link_upper_sector];
+
+  // Memory entries, skip cleared where no link exists
+  always_comb begin
+    lower_entry.phi  = link_lower_position[23:12];
+    lower_entry.z    = link_lower_position[11:0];
+    lower_entry.last = lower_short;
+    lower_entry.skip = lower_short ? 7'd0 : lower_second;
+    upper_entry.phi  = link_upper_position[23:12];
+    upper_entry.z    = link_upper_position[11:0];
+    if (link_same) begin
+      upper_entry.last = lower_empty;
+      upper_entry.skip = lower_empty ? 7'd0 : lower_first;
+    end else begin
+      upper_entry.last = upper_short;
+      upper_entry.skip = upper_short ? 7'd0 : upper_second;
+    end
+  end
+
+  // Table updates
+  // A hit adds one and a same-sector pair adds two, so bit 0 flips unless
+  // both halves match and bits 7:1 take a carry from either case.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_slot <= 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        for (int c = 0; c < 16; c++) begin
+          fill_first[l][c]  <= '0;
+          fill_second[l][c] <= '0;
+          fill_count[l][c]  <= '0;
+          held_first[l][c]  <= '0;
+          held_second[l][c] <= '0;
+          held_count[l][c]  <= '0;
+        end
+      end
+    end else begin
+      if (link_open) begin
+        held_slot <= ~link_slot;
+      end
+      for (int l = 0; l < 4; l++) begin
+        for (int c = 0; c < 16; c++) begin
+          if (link_open) begin
+            held_first[l][c]  <= fill_first[l][c];
+            held_second[l][c] <= fill_second[l][c];
+            held_count[l][c]  <= fill_count[l][c];
+            fill_count[l][c]  <= '0;
+          end
+          if (lower_match[l][c] | upper_match[l][c]) begin
+            fill_first[l][c]      <= upper_match[l][c] ? link_upper_number : link_lower_number;
+            fill_second[l][c]     <= pair_match[l][c] ? link_lower_number : fill_first[l][c];
+            fill_count[l][c][0]   <= fill_count[l][c][0] ^ ~pair_match[l][c];
+            fill_count[l][c][7:1] <= fill_count[l][c][7:1] + 7'(count_carry[l][c]);
+          end
+        end
+      end
+    end
+  end
+
+  // Tables of the slot read by the former
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (table_slot == held_slot) begin
+          sector_first[l][c]  = held_first[l][c];
+          sector_second[l][c] = held_second[l][c];
+          sector_count[l][c]  = held_count[l][c];
+        end else begin
+          sector_first[l][c]  = fill_first[l][c];
+          sector_second[l][c] = fill_second[l][c];
+          sector_count[l][c]  = fill_count[l][c];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write queues
+  // ---------------------------------------------------------------------------
+  // A queue that holds an entry writes its head in every cycle, so the
+  // former's read of that layer is granted only while the queue is empty.
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_lower_push[l] = link_lower_valid & (link_lower_layer == 2'(l));
+      queue_upper_push[l] = link_upper_valid & (link_upper_layer == 2'(l));
+      queue_busy[l]       = queue_count[l] != 3'd0;
+      queue_count_next[l] = queue_count[l]
+                          + 3'(queue_lower_push[l])
+                          + 3'(queue_upper_push[l])
+                          - 3'(queue_busy[l]);
+    end
+  end
+
+  always_comb begin
+    queues_open = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      if (queue_count_next[l] > 3'd2) begin
+        queues_open = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        queue_count[l] <= queue_count_next[l];
+        queue_read[l]  <= queue_read[l] + 2'(queue_busy[l]);
+        queue_write[l] <= queue_write[l]
+                        + 2'(queue_lower_push[l])
+                        + 2'(queue_upper_push[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (queue_lower_push[l]) begin
+        queue_address[l][queue_write[l]] <= {link_slot, link_lower_number};
+        queue_data[l][queue_write[l]]    <= lower_entry;
+      end
+      if (queue_upper_push[l]) begin
+        queue_address[l][queue_write[l] + 2'(queue_lower_push[l])] <= {link_slot, link_upper_number};
+        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= upper_entry;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hit memory ports
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      read_grant[l]     = ~queue_busy[l];
+      hit_mem_enable[l] = queue_busy[l] | read_request[l];
+      hit_mem_write[l]  = queue_busy[l];
+      if (queue_busy[l]) begin
+        hit_mem_address[l]    = queue_address[l][queue_read[l]];
+        hit_mem_write_data[l] = queue_data[l][queue_read[l]];
+      end else begin
+        hit_mem_address[l]    = read_request[l] ? read_address[l] : 8'd0;
+        hit_mem_write_data[l] = '0;
+      end
+    end
+  end
+
 endmodule

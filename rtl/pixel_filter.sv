@@ -35,4 +35,475 @@ module pixel_filter
   output event_t                    done_event
 );
 
+  // ---------------------------------------------------------------------------
+  // Types and signals
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    RUN_IDLE,
+    RUN_HEADER,
+    RUN_WINDOWS,
+    RUN_PIXELS,
+    RUN_FLUSH,
+    RUN_TRAILER
+  } run_state_t;
+
+  // Window intake
+  logic                     waiting_valid;
+  event_t                   intake_event;
+  logic [4:0]               intake_count;
+  logic [WINDOWS-1:0]       window_present;
+  window_t [WINDOWS-1:0]    window_bounds;
+  logic                     intake_accept;
+  logic                     intake_write;
+  logic                     intake_done;
+  logic                     windows_free;
+
+  // Run control
+  run_state_t               run_state;
+  event_t                   run_event;
+  logic                     run_start;
+  logic [4:0]               remaining;
+  logic [3:0]               emit_index;
+  logic [8:0]               word_count;
+  logic [9:0]               match_count;
+  logic                     compare_done;
+
+  // Reads in flight
+  logic [8:0]               read_pointer;
+  logic                     read_phase;
+  logic                     read_issue;
+  logic                     issued_valid;
+  logic [7:0]               issued_address;
+  logic                     issued_last;
+  logic                     capture_valid;
+  logic [7:0]               capture_address;
+  logic                     capture_last;
+  logic                     capture_loss;
+
+  // Compare stage
+  hit_t [1:0]               pixels;
+  logic [1:0]               pixel_match;
+  logic                     compare_take;
+  logic                     compare_valid;
+  logic [1:0]               compare_match;
+  logic [63:0]              compare_pixels;
+  logic                     compare_last;
+  logic                     compare_consume;
+
+  // Word selection and packing
+  logic                     output_open;
+  logic                     word_valid;
+  logic [63:0]              word_data;
+  logic                     word_trailer;
+  logic                     pending_valid;
+  logic [31:0]              pending_pixel;
+  logic                     next_pending_valid;
+  logic [31:0]              next_pending_pixel;
+  run_state_t               next_run_state;
+  logic [63:0]              header_word;
+  logic [63:0]              trailer_word;
+  logic [8:0]               segments_total;
+
+  // Output buffer
+  logic                     push;
+  logic                     main_enable;
+  logic                     skid_valid;
+  logic [63:0]              skid_data;
+  logic                     skid_trailer;
+  logic                     result_trailer;
+
+  // ---------------------------------------------------------------------------
+  // Window intake
+  // ---------------------------------------------------------------------------
+
+  // The window flops are shared by the event being filtered and the next
+  // one. A new event is taken only after the running one has sent its window
+  // words and compared its last pixel.
+  assign windows_free  = (run_state == RUN_IDLE)
+                       | (compare_done & (run_state != RUN_HEADER) & (run_state != RUN_WINDOWS));
+  assign event_ready   = !waiting_valid & windows_free;
+  assign intake_accept = event_valid & event_ready;
+  assign intake_write  = window_valid & (intake_count != intake_event.windows);
+  assign intake_done   = (intake_count == intake_event.windows);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_valid  <= 1'b0;
+      intake_count   <= '0;
+      window_present <= '0;
+    end else if (intake_accept) begin
+      waiting_valid  <= 1'b1;
+      intake_count   <= '0;
+      window_present <= '0;
+    end else begin
+      if (run_start) begin
+        waiting_valid <= 1'b0;
+      end
+      if (intake_write) begin
+        window_present[intake_count[3:0]] <= 1'b1;
+        intake_count                      <= intake_count + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_accept) begin
+      intake_event <= event_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOWS; i++) begin
+      if (intake_write && intake_count[3:0] == 4'(i)) begin
+        window_bounds[i] <= window_word[47:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  assign run_start = (run_state == RUN_IDLE) & waiting_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_state    <= RUN_IDLE;
+      remaining    <= '0;
+      emit_index   <= '0;
+      word_count   <= '0;
+      match_count  <= '0;
+      compare_done <= 1'b0;
+    end else begin
+      if (run_start) begin
+        run_state    <= RUN_HEADER;
+        remaining    <= intake_event.windows + 5'd1;
+        emit_index   <= '0;
+        match_count  <= '0;
+
+        // Without windows no pixel can match, so the buffer is not read
+        if (intake_event.windows == 5'd0 || intake_event.pixels == 10'd0) begin
+          word_count   <= '0;
+          compare_done <= 1'b1;
+        end else begin
+          word_count   <= 9'((intake_event.pixels + 10'd1) >> 1);
+          compare_done <= 1'b0;
+        end
+      end else begin
+        if (output_open) begin
+          run_state <= next_run_state;
+        end
+        if (push && (run_state == RUN_HEADER || run_state == RUN_WINDOWS)) begin
+          remaining <= remaining - 5'd1;
+        end
+        if (push && run_state == RUN_WINDOWS) begin
+          emit_index <= emit_index + 4'd1;
+        end
+        if (compare_consume) begin
+          match_count <= match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
+        end
+        if (compare_take && capture_last) begin
+          compare_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_start) begin
+      run_event <= intake_event;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pixel buffer reads
+  // ---------------------------------------------------------------------------
+
+  // Reads start once every window is in, and no earlier than three words
+  // before the last window word, so that the first pixel pair reaches the
+  // compare stage just as the output turns to pixels. A pair that arrives
+  // while the compare stage is held is dropped and read again from its own
+  // address, since the capture register cannot be stalled.
+  assign read_phase = ((run_state == RUN_HEADER || run_state == RUN_WINDOWS) && intake_done && remaining <= 5'd3)
+                    | (run_state == RUN_PIXELS);
+  assign read_issue = read_phase & (read_pointer < word_count) & !capture_loss & output_open;
+
+  assign pixel_read    = read_issue;
+  assign pixel_slot    = read_issue & run_event.slot;
+  assign pixel_address = read_issue ? read_pointer[7:0] : 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      issued_valid  <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      if (run_start) begin
+        read_pointer <= '0;
+      end else if (capture_loss) begin
+        read_pointer <= {1'b0, capture_address};
+      end else if (read_issue) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      issued_valid  <= read_issue;
+      capture_valid <= issued_valid & !capture_loss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_address  <= read_pointer[7:0];
+    issued_last     <= (read_pointer == word_count - 9'd1);
+    capture_address <= issued_address;
+    capture_last    <= issued_last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare stage
+  // ---------------------------------------------------------------------------
+
+  // Both pixels against every window in one stage
+  assign pixels = pixel_data;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      pixel_match[j] = 1'b0;
+      for (int i = 0; i < WINDOWS; i++) begin
+        if (window_present[i]
+            && pixels[j].phi >= window_bounds[i].phi_low && pixels[j].phi <= window_bounds[i].phi_high
+            && pixels[j].z >= window_bounds[i].z_low && pixels[j].z <= window_bounds[i].z_high) begin
+          pixel_match[j] = 1'b1;
+        end
+      end
+      if (pixels[j].layer[2:1] != 2'b00) begin
+        pixel_match[j] = 1'b0;
+      end
+    end
+  end
+
+  assign compare_consume = (run_state == RUN_PIXELS) & compare_valid & output_open;
+  assign compare_take    = capture_valid & (!compare_valid | compare_consume);
+  assign capture_loss    = capture_valid & !compare_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= compare_take | (compare_valid & !compare_consume);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_take) begin
+      compare_match  <= pixel_match;
+      compare_pixels <= pixel_data;
+      compare_last   <= capture_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word selection and packing
+  // ---------------------------------------------------------------------------
+
+  assign segments_total = 9'(run_event.segments_23) + 9'(run_event.segments_34) + 9'(run_event.segments_45);
+
+  assign header_word = {RES_HEADER, 11'd0, run_event.config_set, 32'd0, run_event.number};
+
+  assign trailer_word = {
+    RES_TRAILER,
+    1'b0,
+    run_event.flags.framing_error,
+    run_event.flags.truncated,
+    run_event.flags.window_overflow,
+    run_event.flags.neighbour_overflow,
+    run_event.flags.segment_overflow,
+    run_event.flags.pixel_overflow,
+    run_event.flags.hit_overflow,
+    run_event.sweeps,
+    match_count,
+    run_event.windows,
+    segments_total,
+    run_event.pixels,
+    run_event.number
+  };
+
+  // A word goes straight into the output buffer whenever the skid register
+  // is empty
+  assign output_open = !skid_valid;
+
+  always_comb begin
+    next_run_state     = run_state;
+    word_valid         = 1'b0;
+    word_data          = compare_pixels;
+    word_trailer       = 1'b0;
+    next_pending_valid = pending_valid;
+    next_pending_pixel = pending_pixel;
+
+    case (run_state)
+      RUN_HEADER: begin
+        word_valid = 1'b1;
+        word_data  = header_word;
+        if (run_event.windows != 5'd0) begin
+          next_run_state = RUN_WINDOWS;
+        end else begin
+          next_run_state = RUN_FLUSH;
+        end
+      end
+
+      // Window words leave as they arrive
+      RUN_WINDOWS: begin
+        word_valid = window_present[emit_index];
+        word_data  = {RES_WINDOW, emit_index, 8'd0, window_bounds[emit_index]};
+        if (window_present[emit_index] && 5'(emit_index) + 5'd1 == run_event.windows) begin
+          if (word_count != 9'd0) begin
+            next_run_state = RUN_PIXELS;
+          end else begin
+            next_run_state = RUN_FLUSH;
+          end
+        end
+      end
+
+      // Matches in arrival order, a held odd pixel first
+      RUN_PIXELS: begin
+        if (compare_valid) begin
+          case ({pending_valid, compare_match})
+            3'b001: begin
+              next_pending_valid = 1'b1;
+              next_pending_pixel = compare_pixels[31:0];
+            end
+            3'b010: begin
+              next_pending_valid = 1'b1;
+              next_pending_pixel = compare_pixels[63:32];
+            end
+            3'b011: begin
+              word_valid = 1'b1;
+              word_data  = compare_pixels;
+            end
+            3'b101: begin
+              word_valid         = 1'b1;
+              word_data          = {compare_pixels[31:0], pending_pixel};
+              next_pending_valid = 1'b0;
+            end
+            3'b110: begin
+              word_valid         = 1'b1;
+              word_data          = {compare_pixels[63:32], pending_pixel};
+              next_pending_valid = 1'b0;
+            end
+            3'b111: begin
+              word_valid         = 1'b1;
+              word_data          = {compare_pixels[31:0], pending_pixel};
+              next_pending_pixel = compare_pixels[63:32];
+            end
+            default: begin
+            end
+          endcase
+          if (compare_last) begin
+            next_run_state = RUN_FLUSH;
+          end
+        end
+      end
+
+      RUN_FLUSH: begin
+        word_valid = 1'b1;
+        if (pending_valid) begin
+          word_data          = {PIXEL_EMPTY, pending_pixel};
+          next_pending_valid = 1'b0;
+          next_run_state     = RUN_TRAILER;
+        end else begin
+          word_data      = trailer_word;
+          word_trailer   = 1'b1;
+          next_run_state = RUN_IDLE;
+        end
+      end
+
+      RUN_TRAILER: begin
+        word_valid     = 1'b1;
+        word_data      = trailer_word;
+        word_trailer   = 1'b1;
+        next_run_state = RUN_IDLE;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  assign push = output_open & word_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (output_open) begin
+      pending_valid <= next_pending_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_open) begin
+      pending_pixel <= next_pending_pixel;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output skid buffer
+  // ---------------------------------------------------------------------------
+
+  // res_ready reaches only the output register enable and the done pulse. The
+  // skid register copies the selected word while empty, so its load needs no
+  // res_ready.
+  assign main_enable = !res_valid | res_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid      <= 1'b0;
+      result_trailer <= 1'b0;
+      skid_valid     <= 1'b0;
+    end else begin
+      if (main_enable) begin
+        res_valid      <= skid_valid | push;
+        result_trailer <= skid_valid ? skid_trailer : (push & word_trailer);
+        skid_valid     <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_enable) begin
+      res_data <= skid_valid ? skid_data : word_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data    <= word_data;
+      skid_trailer <= word_trailer;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event done
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= res_valid & res_ready & result_trailer;
+    end
+  end
+
+  // The next trailer can overwrite the done descriptor only after this
+  // trailer has left, because the next header must first pass through the
+  // two-entry output buffer behind it.
+  always_ff @(posedge clk) begin
+    if (push && word_trailer) begin
+      done_event <= run_event;
+    end
+  end
+
+  assign pixel_release      = done_valid;
+  assign pixel_release_slot = done_event.slot;
+
 endmodule

@@ -11,4 +11,34 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic [63:0] macro_data;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Read capture
+  // The register loads on every edge with no logic in front of it, because
+  // the macro's clock-to-output leaves no room for a mux. The macro holds its
+  // output between reads, so the data stay until the next read.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
 endmodule

@@ -12,4 +12,16 @@ module sync_bit #(
   output logic q
 );
 
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      q           <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q           <= first_stage;
+    end
+  end
+
 endmodule

@@ -9,4 +9,21 @@ module sync_reset (
   output logic rst_out_n
 );
 
+  logic first_stage;
+  logic second_stage;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Scan takes the reset from the pin so that it is controllable
+  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+
 endmodule
