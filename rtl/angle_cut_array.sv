@@ -443,14 +443,14 @@ module angle_cut_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (tag_4.valid && tag_4.load && tag_4.lane == LANE_BITS'(i)) begin
-        lane_outer_index[i] <= outer_index_4;
-        lane_slope_phi[i]   <= slope_phi_4;
-        lane_slope_z[i]     <= slope_z_4;
-      end else if (lane_match[i] && !lane_full[i]) begin
-        lane_kept[i][lane_count[i][1:0]] <= tag_4.address;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_store
+    always_ff @(posedge clk) begin
+      if (tag_4.valid && tag_4.load && tag_4.lane == LANE_BITS'(lane)) begin
+        lane_outer_index[lane] <= outer_index_4;
+        lane_slope_phi[lane]   <= slope_phi_4;
+        lane_slope_z[lane]     <= slope_z_4;
+      end else if (lane_match[lane] && !lane_full[lane]) begin
+        lane_kept[lane][lane_count[lane][1:0]] <= tag_4.address;
       end
     end
   end

@@ -85,7 +85,9 @@ module doublet_former
   } stream_entry_t;
 
   function automatic logic [11:0] low_edge(input logic [11:0] value, input logic [11:0] window);
-    return (value > window) ? value - window : 12'd0;
+    logic [12:0] difference;
+    difference = {1'b0, value} - {1'b0, window};
+    return difference[12] ? 12'd0 : difference[11:0];
   endfunction
 
   function automatic logic [11:0] high_edge(input logic [11:0] value, input logic [11:0] window);
@@ -138,7 +140,7 @@ module doublet_former
       if (finish) begin
         busy <= 1'b0;
       end
-      if (busy && elapsed >= 16'(DEADLINE_FORMER)) begin
+      if (busy && !finish && elapsed >= 16'(DEADLINE_FORMER)) begin
         truncated <= 1'b1;
       end
     end
@@ -167,13 +169,14 @@ module doublet_former
   logic [1:0]       stream_valid;
   logic [1:0]       block_left;
 
-  // Run starts
+  // Walk start fields
   logic [3:0]       start_run;
   logic [3:0]       start_whole;
   logic [3:0]       start_fresh;
   logic [3:0][3:0]  start_sector;
   logic [3:0][3:0]  start_end;
   logic [3:0][7:0]  start_take;
+  logic [1:0][7:0]  start_next_take;
 
   // ---------------------------------------------------------------------------
   // List walkers, one per hit memory
@@ -188,6 +191,7 @@ module doublet_former
   logic [3:0][3:0]      walk_end;
   logic [3:0][1:0]      walk_position;
   logic [3:0][7:0]      walk_take;
+  logic [1:0][7:0]      walk_next_take;
   logic [3:0][1:0][6:0] link_queue;
   logic [3:0][1:0]      link_count;
   logic [3:0]           flight_1;
@@ -210,11 +214,12 @@ module doublet_former
   logic [3:0]           final_sector;
   logic [3:0]           marker;
   logic [3:0]           run_ends;
-  logic [3:0][3:0]      lookup;
-  logic [3:0][7:0]      lookup_count;
+  logic [3:0][7:0]      next_count;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
+  for (genvar l = 0; l < 4; l++) begin : g_walker
+    localparam bit STREAM = l == L2 || l == L4;
+
+    always_comb begin
       entry[l]     = hit_entry_t'(read_data[l]);
       link_push[l] = flight_2[l] && !entry[l].last;
 
@@ -242,19 +247,20 @@ module doublet_former
                      && room[l] && candidate_valid[l];
       read_address[l] = read_request[l] ? {slot, candidate[l]} : 8'd0;
       issued[l]       = read_request[l] && read_grant[l];
+      final_sector[l] = walk_whole[l] && walk_sector[l] == walk_end[l];
 
       // A stream whose last sector is empty closes its block with a marker
       // once its reads are back, so the marker stays behind them.
-      final_sector[l] = walk_whole[l] && walk_sector[l] == walk_end[l];
-      marker[l]       = (l == L2 || l == L4) && busy && !truncated && walk_busy[l]
-                     && walk_take[l] == 8'd0 && final_sector[l] && !flight_1[l] && !flight_2[l]
-                     && fifo_count[l / 2] != 3'(FIFO_DEPTH);
-      run_ends[l]     = (walk_take[l] == 8'd1 && issued[l])
-                     || (walk_take[l] == 8'd0 && (marker[l] || !final_sector[l] || l == L3 || l == L5));
-
-      // Count of the next sector, or of the first sector of a stream
-      lookup[l]       = ((l == L2 || l == L4) && !walk_busy[l]) ? next_low : walk_sector[l] + 4'd1;
-      lookup_count[l] = sector_count[l][lookup[l]];
+      if (STREAM) begin
+        marker[l]     = busy && !truncated && walk_busy[l] && walk_take[l] == 8'd0 && final_sector[l]
+                     && !flight_1[l] && !flight_2[l] && fifo_count[l / 2] != 3'(FIFO_DEPTH);
+        next_count[l] = sector_count[l][walk_busy[l] ? walk_sector[l] + 4'd1 : next_low];
+      end else begin
+        marker[l]     = 1'b0;
+        next_count[l] = walk_next_take[l / 2];
+      end
+      run_ends[l] = (walk_take[l] == 8'd1 && issued[l])
+                 || (walk_take[l] == 8'd0 && (marker[l] || !final_sector[l] || !STREAM));
 
       // Link queue, pop before push
       link_pop[l]    = issued[l] && walk_position[l] == AT_LINK && link_count[l] != 2'd0;
@@ -274,24 +280,21 @@ module doublet_former
         count_next[l] = count_next[l] + 2'd1;
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_busy     <= '0;
-      walk_whole    <= '0;
-      walk_sector   <= '0;
-      walk_end      <= '0;
-      walk_position <= '0;
-      walk_take     <= '0;
-      link_count    <= '0;
-      flight_1      <= '0;
-      flight_2      <= '0;
-    end else begin
-      flight_1 <= issued;
-      flight_2 <= flight_1;
-
-      for (int l = 0; l < 4; l++) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        walk_busy[l]     <= 1'b0;
+        walk_whole[l]    <= 1'b0;
+        walk_sector[l]   <= '0;
+        walk_end[l]      <= '0;
+        walk_position[l] <= '0;
+        walk_take[l]     <= '0;
+        link_count[l]    <= '0;
+        flight_1[l]      <= 1'b0;
+        flight_2[l]      <= 1'b0;
+      end else begin
+        flight_1[l]   <= issued[l];
+        flight_2[l]   <= flight_1[l];
         link_count[l] <= accept ? 2'd0 : count_next[l];
 
         if (accept || finish) begin
@@ -313,11 +316,12 @@ module doublet_former
             end
           end
 
+          // Next sector of a whole-sector run
           if (run_ends[l]) begin
             if (walk_whole[l] && !final_sector[l]) begin
               walk_sector[l]   <= walk_sector[l] + 4'd1;
               walk_position[l] <= AT_FIRST;
-              walk_take[l]     <= lookup_count[l];
+              walk_take[l]     <= next_count[l];
             end else begin
               walk_busy[l] <= 1'b0;
             end
@@ -325,11 +329,9 @@ module doublet_former
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    link_queue <= queue_next;
-    for (int l = 0; l < 4; l++) begin
+    always_ff @(posedge clk) begin
+      link_queue[l] <= queue_next[l];
       if (issued[l]) begin
         flight_1_index[l] <= candidate[l];
         flight_1_last[l]  <= final_sector[l] && walk_take[l] == 8'd1;
@@ -339,15 +341,35 @@ module doublet_former
         flight_2_last[l]  <= flight_1_last[l];
       end
     end
+
+    // Count of the second sector of a two-sector block
+    if (!STREAM) begin : g_next_take
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          walk_next_take[l / 2] <= '0;
+        end else if (start_run[l]) begin
+          walk_next_take[l / 2] <= start_next_take[l / 2];
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Block planner
   // ---------------------------------------------------------------------------
   logic [4:0] plan_sector;
+  logic       plan_ready;
+  logic [1:0] plan_fill;
+  logic [7:0] plan_count_3;
+  logic [7:0] plan_count_5;
   logic       plan_chunk;
   logic       plan_done;
   logic       plan_step;
+  logic       plan_moves;
+  logic [7:0] count_3;
+  logic [7:0] count_5;
+  logic [7:0] after_3;
+  logic [7:0] after_5;
   logic [7:0] chunk_left_3;
   logic [7:0] chunk_left_5;
   logic       next_valid;
@@ -355,8 +377,6 @@ module doublet_former
 
   logic [3:0] here;
   logic [3:0] after;
-  logic [7:0] count_3;
-  logic [7:0] count_5;
   logic [8:0] pair_3;
   logic [8:0] pair_5;
   logic       sector_empty;
@@ -367,15 +387,14 @@ module doublet_former
   logic [7:0] take_5;
   logic       more_chunks;
 
-  assign plan_step = busy && !truncated && !plan_done && !next_valid;
+  assign plan_ready = plan_fill == 2'd2;
+  assign plan_step  = busy && !truncated && plan_ready && !plan_done && !next_valid;
 
   always_comb begin
     here         = plan_sector[3:0];
     after        = here + 4'd1;
-    count_3      = sector_count[L3][here];
-    count_5      = sector_count[L5][here];
-    pair_3       = {1'b0, count_3} + {1'b0, sector_count[L3][after]};
-    pair_5       = {1'b0, count_5} + {1'b0, sector_count[L5][after]};
+    pair_3       = {1'b0, count_3} + {1'b0, after_3};
+    pair_5       = {1'b0, count_5} + {1'b0, after_5};
     sector_empty = count_3 == 8'd0 && count_5 == 8'd0;
     two_sectors  = !plan_chunk && here != 4'd15 && pair_3 <= 9'(LANES) && pair_5 <= 9'(LANES);
 
@@ -387,30 +406,63 @@ module doublet_former
     more_chunks = left_3 != take_3 || left_5 != take_5;
 
     plan_block = plan_step && !plan_sector[4] && (plan_chunk || !sector_empty);
+    plan_moves = plan_step && !plan_sector[4] && (!plan_block || two_sectors || !more_chunks);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_sector <= '0;
+      plan_fill   <= '0;
       plan_chunk  <= 1'b0;
       plan_done   <= 1'b0;
     end else if (accept) begin
       plan_sector <= '0;
+      plan_fill   <= '0;
       plan_chunk  <= 1'b0;
       plan_done   <= 1'b0;
-    end else if (plan_step) begin
-      if (plan_sector[4]) begin
-        plan_done <= 1'b1;
-      end else if (!plan_block) begin
-        plan_sector <= plan_sector + 5'd1;
-      end else if (two_sectors) begin
-        plan_sector <= plan_sector + 5'd2;
-      end else begin
-        plan_chunk <= more_chunks;
-        if (!more_chunks) begin
+    end else begin
+      if (busy && !plan_ready) begin
+        plan_fill <= plan_fill + 2'd1;
+      end else if (plan_moves) begin
+        plan_fill <= (plan_block && two_sectors) ? 2'd0 : 2'd1;
+      end
+
+      if (plan_step) begin
+        if (plan_sector[4]) begin
+          plan_done <= 1'b1;
+        end else if (!plan_block) begin
           plan_sector <= plan_sector + 5'd1;
+        end else if (two_sectors) begin
+          plan_sector <= plan_sector + 5'd2;
+        end else begin
+          plan_chunk <= more_chunks;
+          if (!more_chunks) begin
+            plan_sector <= plan_sector + 5'd1;
+          end
         end
       end
+    end
+  end
+
+  // Counts are registered ahead of the decision, one table read a cycle, the
+  // sector first and then its neighbour. A move by one sector keeps the
+  // neighbour count as the new sector count.
+  always_comb begin
+    plan_count_3 = sector_count[L3][plan_fill == 2'd0 ? here : after];
+    plan_count_5 = sector_count[L5][plan_fill == 2'd0 ? here : after];
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && plan_fill == 2'd0) begin
+      count_3 <= plan_count_3;
+      count_5 <= plan_count_5;
+    end else if (plan_moves && !(plan_block && two_sectors)) begin
+      count_3 <= after_3;
+      count_5 <= after_5;
+    end
+    if (busy && plan_fill == 2'd1) begin
+      after_3 <= plan_count_3;
+      after_5 <= plan_count_5;
     end
   end
 
@@ -449,7 +501,7 @@ module doublet_former
   end
 
   // ---------------------------------------------------------------------------
-  // Run starts
+  // Walk starts
   // ---------------------------------------------------------------------------
   assign stream_start = busy && !truncated && next_valid && !next_streamed
                      && !walk_busy[L2] && !walk_busy[L4];
@@ -458,12 +510,13 @@ module doublet_former
                   && !flight_1[L3] && !flight_1[L5] && !flight_2[L3] && !flight_2[L5];
 
   always_comb begin
-    start_run    = '0;
-    start_whole  = '0;
-    start_fresh  = '0;
-    start_sector = '0;
-    start_end    = '0;
-    start_take   = '0;
+    start_run       = '0;
+    start_whole     = '0;
+    start_fresh     = '0;
+    start_sector    = '0;
+    start_end       = '0;
+    start_take      = '0;
+    start_next_take = '0;
 
     // Layers 3 and 5 into the lanes
     if (plan_block) begin
@@ -474,8 +527,10 @@ module doublet_former
         start_sector[l] = here;
         start_end[l]    = two_sectors ? after : here;
       end
-      start_take[L3] = two_sectors ? count_3 : take_3;
-      start_take[L5] = two_sectors ? count_5 : take_5;
+      start_take[L3]     = two_sectors ? count_3 : take_3;
+      start_take[L5]     = two_sectors ? count_5 : take_5;
+      start_next_take[0] = after_3;
+      start_next_take[1] = after_5;
     end
 
     // Layers 2 and 4 past the lanes
@@ -486,7 +541,7 @@ module doublet_former
         start_fresh[l]  = 1'b1;
         start_sector[l] = next_low;
         start_end[l]    = next_high;
-        start_take[l]   = lookup_count[l];
+        start_take[l]   = next_count[l];
       end
     end
   end
@@ -507,8 +562,8 @@ module doublet_former
   hit_value_t             loaded_3;
   hit_value_t             loaded_5;
 
-  assign loaded_3 = '{index: flight_2_index[L3], phi: entry[L3].phi, z: entry[L3].z};
-  assign loaded_5 = '{index: flight_2_index[L5], phi: entry[L5].phi, z: entry[L5].z};
+  assign loaded_3 = {flight_2_index[L3], entry[L3].phi, entry[L3].z};
+  assign loaded_5 = {flight_2_index[L5], entry[L5].phi, entry[L5].z};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -579,34 +634,34 @@ module doublet_former
 
   // Reads in flight count against the buffer, so a stalled stream never
   // loses a returning entry.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      fifo_push[s] = flight_2[2 * s] || marker[2 * s];
-      fifo_head[s] = fifo_entry[s][fifo_read_pointer[s]];
+  assign room[L3] = 1'b1;
+  assign room[L5] = 1'b1;
 
-      arriving[s].last       = flight_2[2 * s] ? flight_2_last[2 * s] : 1'b1;
-      arriving[s].marker     = !flight_2[2 * s];
-      arriving[s].hit.index  = flight_2_index[2 * s];
-      arriving[s].hit.phi    = entry[2 * s].phi;
-      arriving[s].hit.z      = entry[2 * s].z;
+  for (genvar s = 0; s < 2; s++) begin : g_fifo
+    localparam int LAYER = 2 * s;
 
-      room[2 * s] = fifo_count[s] + 3'(flight_1[2 * s]) + 3'(flight_2[2 * s]) < 3'(FIFO_DEPTH);
+    assign room[LAYER] = fifo_count[s] + 3'(flight_1[LAYER]) + 3'(flight_2[LAYER]) < 3'(FIFO_DEPTH);
+    assign fifo_push[s] = flight_2[LAYER] || marker[LAYER];
+    assign fifo_head[s] = fifo_entry[s][fifo_read_pointer[s]];
+
+    always_comb begin
+      arriving[s].last      = flight_2[LAYER] ? flight_2_last[LAYER] : 1'b1;
+      arriving[s].marker    = !flight_2[LAYER];
+      arriving[s].hit.index = flight_2_index[LAYER];
+      arriving[s].hit.phi   = entry[LAYER].phi;
+      arriving[s].hit.z     = entry[LAYER].z;
     end
-    room[L3] = 1'b1;
-    room[L5] = 1'b1;
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_write_pointer <= '0;
-      fifo_read_pointer  <= '0;
-      fifo_count         <= '0;
-    end else if (accept) begin
-      fifo_write_pointer <= '0;
-      fifo_read_pointer  <= '0;
-      fifo_count         <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_write_pointer[s] <= '0;
+        fifo_read_pointer[s]  <= '0;
+        fifo_count[s]         <= '0;
+      end else if (accept) begin
+        fifo_write_pointer[s] <= '0;
+        fifo_read_pointer[s]  <= '0;
+        fifo_count[s]         <= '0;
+      end else begin
         if (fifo_push[s]) begin
           fifo_write_pointer[s] <= fifo_write_pointer[s] + 2'd1;
         end
@@ -616,10 +671,8 @@ module doublet_former
         fifo_count[s] <= fifo_count[s] + 3'(fifo_push[s]) - 3'(fifo_pop[s]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+    always_ff @(posedge clk) begin
       if (fifo_push[s]) begin
         fifo_entry[s][fifo_write_pointer[s]] <= arriving[s];
       end
@@ -737,14 +790,19 @@ module doublet_former
   logic [LANES-1:0] next_45;
   logic             dropped;
 
+  // More than one bit set, as a tree of pairs
   function automatic logic several(input logic [2*LANES-1:0] bits);
-    logic seen;
-    several = 1'b0;
-    seen    = 1'b0;
-    for (int i = 0; i < 2 * LANES; i++) begin
-      several = several | (seen & bits[i]);
-      seen    = seen | bits[i];
+    logic [63:0] any;
+    logic [63:0] more;
+    any  = 64'(bits);
+    more = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        more[i] = more[2 * i] || more[2 * i + 1] || (any[2 * i] && any[2 * i + 1]);
+        any[i]  = any[2 * i] || any[2 * i + 1];
+      end
     end
+    return more[0];
   endfunction
 
   // Matches of a full region are dropped on arrival
@@ -804,18 +862,22 @@ module doublet_former
   logic             serve_23;
   logic             serve_34;
   logic             serve_45;
-  logic [LANES-1:0] vector;
-  logic [LANES-1:0] pick;
-  logic [LANES-1:0] clear;
-  logic             seen;
+  logic [LANES-1:0] pick_23;
+  logic [LANES-1:0] pick_34;
+  logic [LANES-1:0] pick_45;
+  logic [LANES-1:0] pick_3;
   logic             region_full;
-  logic [7:0]       address;
   logic             write;
   logic             overflow;
-  hit_value_t       lane_3;
-  hit_value_t       lane_5;
-  hit_value_t       inner;
-  hit_value_t       outer;
+  logic [7:0]       address;
+  hit_value_t       lane_hit;
+
+  // Picked match, formatted in the next cycle
+  logic             picked;
+  logic [1:0]       picked_pair;
+  logic [7:0]       picked_address;
+  hit_value_t       picked_lane;
+  hit_value_t       picked_stream;
   segment_t         segment;
 
   always_comb begin
@@ -830,12 +892,9 @@ module doublet_former
                      || (serve_45 && (single_4 || full_45));
 
     // Lowest lane first
-    vector = serve_34 ? match_34 : (serve_45 ? match_45 : match_23);
-    seen   = 1'b0;
-    for (int i = 0; i < LANES; i++) begin
-      pick[i] = vector[i] && !seen;
-      seen    = seen || vector[i];
-    end
+    pick_23 = match_23 & ~(match_23 - 1'b1);
+    pick_34 = match_34 & ~(match_34 - 1'b1);
+    pick_45 = match_45 & ~(match_45 - 1'b1);
 
     region_full = serve_34 ? full_34 : (serve_45 ? full_45 : full_23);
     address     = serve_34 ? 8'(SEG_BASE_34) + 8'(count_34)
@@ -843,47 +902,31 @@ module doublet_former
                 :            8'(SEG_BASE_23) + 8'(count_23);
 
     // A full region takes every pending match of its pair at once
-    clear     = region_full ? vector : pick;
-    remain_23 = serve_23 ? match_23 & ~clear : match_23;
-    remain_34 = serve_34 ? match_34 & ~clear : match_34;
-    remain_45 = serve_45 ? match_45 & ~clear : match_45;
+    remain_23 = !serve_23 ? match_23 : (full_23 ? '0 : match_23 & ~pick_23);
+    remain_34 = !serve_34 ? match_34 : (full_34 ? '0 : match_34 & ~pick_34);
+    remain_45 = !serve_45 ? match_45 : (full_45 ? '0 : match_45 & ~pick_45);
 
     write    = (serve_23 || serve_34 || serve_45) && !region_full && !truncated;
     overflow = (serve_23 || serve_34 || serve_45) && region_full && !truncated;
 
     // Lane hit of the picked match
-    lane_3 = '0;
-    lane_5 = '0;
+    pick_3   = serve_34 ? pick_34 : (serve_23 ? pick_23 : '0);
+    lane_hit = '0;
     for (int i = 0; i < LANES; i++) begin
-      lane_3 = lane_3 | (pick[i] ? active_3[i] : '0);
-      lane_5 = lane_5 | (pick[i] ? active_5[i] : '0);
+      lane_hit = lane_hit | (pick_3[i] ? active_3[i] : '0) | (serve_45 && pick_45[i] ? active_5[i] : '0);
     end
-
-    inner = serve_23 ? match_hit_2 : (serve_34 ? lane_3 : match_hit_4);
-    outer = serve_23 ? lane_3 : (serve_34 ? match_hit_4 : lane_5);
-
-    segment.pair        = serve_34 ? PAIR_34 : (serve_45 ? PAIR_45 : PAIR_23);
-    segment.inner_index = inner.index;
-    segment.outer_index = outer.index;
-    segment.inner_phi   = inner.phi;
-    segment.inner_z     = inner.z;
-    segment.outer_phi   = outer.phi;
-    segment.outer_z     = outer.z;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefer_2    <= 1'b0;
-      count_23    <= '0;
-      count_34    <= '0;
-      count_45    <= '0;
-      full_23     <= 1'b0;
-      full_34     <= 1'b0;
-      full_45     <= 1'b0;
-      seg_write   <= 1'b0;
-      seg_slot    <= 1'b0;
-      seg_address <= '0;
-      seg_data    <= '0;
+      prefer_2 <= 1'b0;
+      count_23 <= '0;
+      count_34 <= '0;
+      count_45 <= '0;
+      full_23  <= 1'b0;
+      full_34  <= 1'b0;
+      full_45  <= 1'b0;
+      picked   <= 1'b0;
     end else begin
       if (serve_23) begin
         prefer_2 <= 1'b0;
@@ -913,10 +956,42 @@ module doublet_former
         end
       end
 
-      seg_write   <= write;
-      seg_slot    <= write && slot;
-      seg_address <= write ? address : 8'd0;
-      seg_data    <= write ? 64'(segment) : 64'd0;
+      picked <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      picked_pair    <= serve_34 ? PAIR_34 : (serve_45 ? PAIR_45 : PAIR_23);
+      picked_address <= address;
+      picked_lane    <= lane_hit;
+      picked_stream  <= serve_23 ? match_hit_2 : match_hit_4;
+    end
+  end
+
+  // Segment word, the lane hit is the inner hit of pair 3-4 only
+  always_comb begin
+    segment.pair = picked_pair;
+    if (picked_pair == PAIR_34) begin
+      {segment.inner_index, segment.inner_phi, segment.inner_z} = picked_lane;
+      {segment.outer_index, segment.outer_phi, segment.outer_z} = picked_stream;
+    end else begin
+      {segment.inner_index, segment.inner_phi, segment.inner_z} = picked_stream;
+      {segment.outer_index, segment.outer_phi, segment.outer_z} = picked_lane;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_write   <= 1'b0;
+      seg_slot    <= 1'b0;
+      seg_address <= '0;
+      seg_data    <= '0;
+    end else begin
+      seg_write   <= picked;
+      seg_slot    <= picked && slot;
+      seg_address <= picked ? picked_address : 8'd0;
+      seg_data    <= picked ? 64'(segment) : 64'd0;
     end
   end
 
@@ -930,8 +1005,8 @@ module doublet_former
 
   assign swap = busy && !truncated && next_valid && load_done && drained;
 
-  // Counts are final once the last match has left its register
-  assign finish = busy && flight_1 == '0 && flight_2 == '0
+  // The last segment is written before the descriptor is offered
+  assign finish = busy && flight_1 == '0 && flight_2 == '0 && !picked
                && (truncated || (plan_done && !next_valid && block_left == '0 && stream_valid == '0
                                  && empty_23 && empty_34 && empty_45));
 

@@ -92,13 +92,14 @@ package gemfish_pkg;
     limit_t tolerance;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    window_23: '{phi: 12'd32, z: 12'd64},
-    window_34: '{phi: 12'd32, z: 12'd64},
-    window_45: '{phi: 12'd32, z: 12'd64},
-    cut_234:   '{phi: 12'd8,  z: 12'd12},
-    cut_345:   '{phi: 12'd8,  z: 12'd12},
-    tolerance: '{phi: 12'd16, z: 12'd32}
+  // Fields in declaration order, phi before z
+  localparam config_t CONFIG_DEFAULT = {
+    12'd32, 12'd64,
+    12'd32, 12'd64,
+    12'd32, 12'd64,
+    12'd8,  12'd12,
+    12'd8,  12'd12,
+    12'd16, 12'd32
   };
 
   // ---------------------------------------------------------------------------

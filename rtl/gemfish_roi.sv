@@ -5,7 +5,7 @@
 module gemfish_roi
   import gemfish_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 )
 (
   // Clocks and resets
