@@ -68,7 +68,7 @@ module reg_port
   logic                   commit_refused;
   logic                   write_refused;
   logic                   config_differs;
-  logic                   stale_snapshot;
+  logic                   core_echo;
   logic                   snapshot_acknowledge;
   logic [7:0][15:0]       counter_copy;
 
@@ -106,6 +106,7 @@ module reg_port
   logic                   register_active;
   logic                   transfer_requested;
   logic                   snapshot_acknowledged;
+  logic                   core_echoed;
 
   // ---------------------------------------------------------------------------
   // Synchronisers
@@ -163,6 +164,13 @@ module reg_port
     .rst_n (1'b1),
     .d     (snapshot_acknowledge),
     .q     (snapshot_acknowledged)
+  );
+
+  sync_bit u_sync_core_echo (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (core_echo),
+    .q     (core_echoed)
   );
 
   // ---------------------------------------------------------------------------
@@ -263,6 +271,14 @@ module reg_port
   assign resend = transfer_state == TRANSFER_IDLE && !core_in_reset && !core_configured;
   assign start_request = settle[1] && !load_staged && core_active && !transfer_acknowledged;
 
+  // Core reset noted here, returned to the core
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n)
+      core_echo <= 1'b0;
+    else
+      core_echo <= core_active;
+  end
+
   // Settling after reset
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n)
@@ -291,9 +307,9 @@ module reg_port
       transfer_set <= CONFIG_DEFAULT;
   end
 
-  // Handshake. A request starts only once the synchronised acknowledge shows
-  // the core after the reset, so that an acknowledge already on its way is
-  // never taken for the new transfer.
+  // Handshake. After a register-port reset a request waits two cycles, until
+  // the synchronised acknowledge shows the core after the reset, so that an
+  // acknowledge already on its way is never taken for the new transfer.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       transfer_state <= TRANSFER_IDLE;
@@ -345,13 +361,14 @@ module reg_port
   // ---------------------------------------------------------------------------
   assign take_transfer = transfer_requested && !transfer_acknowledge && core_running && register_active && !stale_request && !set_in_use[!config_in_force];
 
-  // After a core reset the core stays out of the handshake until it sees the
-  // request low. A reset too short for the register side to sample is then
-  // still seen there, and a request raised before the reset is never taken.
+  // After a core reset the core stays out of both handshakes until the
+  // register side has noted the reset and both handshakes are idle. A reset
+  // too short to sample on clk_reg is then still seen there, and no request
+  // or acknowledge from before the reset is taken for a new one.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       core_running <= 1'b0;
-    else if (!transfer_requested)
+    else if (!core_echoed && !transfer_requested && !snapshot_acknowledged)
       core_running <= 1'b1;
   end
 
@@ -414,17 +431,8 @@ module reg_port
       snapshot <= counters;
   end
 
-  // Register side copy, not of a request still seen across a core reset
-  assign snapshot_accept = snapshot_requested && !snapshot_acknowledge && core_active && !stale_snapshot;
-
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n)
-      stale_snapshot <= 1'b0;
-    else if (!snapshot_requested)
-      stale_snapshot <= 1'b0;
-    else if (!core_active)
-      stale_snapshot <= 1'b1;
-  end
+  // Register side copy
+  assign snapshot_accept = snapshot_requested && !snapshot_acknowledge && core_active;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -433,7 +441,7 @@ module reg_port
     end else if (snapshot_accept) begin
       snapshot_acknowledge <= 1'b1;
       counter_copy <= snapshot;
-    end else if (!snapshot_requested) begin
+    end else if (!snapshot_requested || !core_active) begin
       snapshot_acknowledge <= 1'b0;
     end
   end
