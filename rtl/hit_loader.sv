@@ -66,15 +66,20 @@ module hit_loader
   logic             head_valid_next;
   logic             spare_valid;
   logic             spare_valid_next;
+  logic             head_load;
+  logic [63:0]      load_word;
   logic [63:0]      head_word;
   logic [15:0]      head_cycle;
+  logic             head_frame;
+  logic [1:0]       head_outer;
+  logic [1:0]       head_pixel;
+  logic [3:0]       head_pair;
   logic [63:0]      spare_word;
   logic [15:0]      spare_cycle;
 
   // Word decode
   hit_t             lower;
   hit_t             upper;
-  logic             frame_word;
   logic             header;
   logic             trailer;
   logic             hit_word;
@@ -95,7 +100,7 @@ module hit_loader
   logic             lower_kept;
   logic             upper_kept;
   logic [3:0][1:0]  word_pushes;
-  logic [3:0]       layer_room;
+  logic [3:0]       room_for_two;
 
   // Pixels
   logic             lower_pixel;
@@ -142,20 +147,14 @@ module hit_loader
   logic [23:0]      link_lower_position;
   logic [23:0]      link_upper_position;
 
-  // Sector tables
+  // Sector tables, entry 16 * layer + sector
   logic             held_slot;
-  logic [6:0]       fill_first  [4][16];
-  logic [6:0]       fill_second [4][16];
-  logic [7:0]       fill_count  [4][16];
-  logic [6:0]       held_first  [4][16];
-  logic [6:0]       held_second [4][16];
-  logic [7:0]       held_count  [4][16];
-  logic             fill_short  [4][16];
-  logic             fill_empty  [4][16];
-  logic [3:0][15:0] lower_match;
-  logic [3:0][15:0] upper_match;
-  logic [3:0][15:0] pair_match;
-  logic [3:0][15:0] count_carry;
+  logic [5:0]       lower_key;
+  logic [5:0]       upper_key;
+  logic [63:0][6:0] fill_first;
+  logic [63:0][6:0] fill_second;
+  logic [63:0]      fill_short;
+  logic [63:0]      fill_empty;
   logic [6:0]       lower_first;
   logic [6:0]       lower_second;
   logic             lower_short;
@@ -165,7 +164,20 @@ module hit_loader
   hit_entry_t       lower_entry;
   hit_entry_t       upper_entry;
 
+  // Push stage
+  logic             push_lower_valid;
+  logic             push_upper_valid;
+  logic [1:0]       push_lower_layer;
+  logic [1:0]       push_upper_layer;
+  logic [7:0]       push_lower_address;
+  logic [7:0]       push_upper_address;
+  hit_entry_t       push_lower_entry;
+  hit_entry_t       push_upper_entry;
+
   // Write queues
+  logic [3:0][1:0]  link_pushes;
+  logic [3:0][2:0]  queue_count_later;
+  logic [3:0][2:0]  queue_settled;
   logic [3:0]       queue_lower_push;
   logic [3:0]       queue_upper_push;
   logic [3:0]       queue_busy;
@@ -199,10 +211,24 @@ module hit_loader
     end
   end
 
+  assign head_load = (~head_valid | take) & (spare_valid | accept);
+  assign load_word = spare_valid ? spare_word : hit_data;
+
+  // Word kind, decoded on the way into the head register
   always_ff @(posedge clk) begin
-    if ((~head_valid | take) & (spare_valid | accept)) begin
-      head_word  <= spare_valid ? spare_word : hit_data;
-      head_cycle <= spare_valid ? spare_cycle : cycle;
+    if (head_load) begin
+      head_word     <= load_word;
+      head_cycle    <= spare_valid ? spare_cycle : cycle;
+      head_frame    <= load_word[63:61] == LAYER_FRAME;
+      head_outer[0] <= load_word[31] ^ load_word[30];
+      head_outer[1] <= load_word[63] ^ load_word[62];
+      head_pixel[0] <= load_word[31:30] == 2'b00;
+      head_pixel[1] <= load_word[63:62] == 2'b00;
+      for (int l = 0; l < 4; l++) begin
+        head_pair[l] <= (load_word[31] ^ load_word[30]) & (load_word[63] ^ load_word[62])
+                      & ({load_word[31], load_word[29]} == 2'(l))
+                      & ({load_word[63], load_word[61]} == 2'(l));
+      end
     end
     if (accept & head_valid & ~take) begin
       spare_word  <= hit_data;
@@ -216,15 +242,14 @@ module hit_loader
 
   assign lower      = head_word[31:0];
   assign upper      = head_word[63:32];
-  assign frame_word = upper.layer == LAYER_FRAME;
-  assign header     = frame_word & ~head_word[60];
-  assign trailer    = frame_word & head_word[60];
-  assign hit_word   = ~frame_word & in_event;
-  assign stray_word = (~frame_word & ~in_event) | (trailer & ~in_event) | (header & in_event);
+  assign header     = head_frame & ~head_word[60];
+  assign trailer    = head_frame & head_word[60];
+  assign hit_word   = ~head_frame & in_event;
+  assign stray_word = (~head_frame & ~in_event) | (trailer & ~in_event) | (header & in_event);
 
   // Outer layers 2 to 5 map to queues 0 to 3
-  assign lower_outer  = hit_word & (lower.layer[2] ^ lower.layer[1]);
-  assign upper_outer  = hit_word & (upper.layer[2] ^ upper.layer[1]);
+  assign lower_outer  = hit_word & head_outer[0];
+  assign upper_outer  = hit_word & head_outer[1];
   assign lower_layer  = {lower.layer[2], lower.layer[0]};
   assign upper_layer  = {upper.layer[2], upper.layer[0]};
   assign lower_number = layer_hits[lower_layer];
@@ -238,18 +263,11 @@ module hit_loader
     end
   end
 
-  // Queue room one cycle ahead, when this word reaches the link stage
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      layer_room[l] = 4'(queue_count_next[l]) - 4'(queue_count_next[l] != 3'd0) + 4'(word_pushes[l]) <= 4'd4;
-    end
-  end
-
   assign open_allowed = hit_slot_free[next_slot] & pixel_slot_free[next_slot] & configured;
 
   assign stall = (header & ~in_event & ~open_allowed)
                | (trailer & in_event & descriptor_pending)
-               | (hit_word & ~&layer_room);
+               | (hit_word & |(head_pair & ~room_for_two));
 
   assign take       = head_valid & ~stall;
   assign opening    = take & header & ~in_event;
@@ -262,8 +280,8 @@ module hit_loader
   // Pixel 2k goes to the lower half of word k, so a pair is written when
   // its second pixel arrives, and an odd pixel waits in pixel_hold.
 
-  assign lower_pixel        = hit_word & (lower.layer[2:1] == 2'b00);
-  assign upper_pixel        = hit_word & (upper.layer[2:1] == 2'b00);
+  assign lower_pixel        = hit_word & head_pixel[0];
+  assign upper_pixel        = hit_word & head_pixel[1];
   assign lower_pixel_kept   = lower_pixel & ~pixel_count[9];
   assign pixels_after_lower = pixel_count + 10'(lower_pixel_kept);
   assign upper_pixel_kept   = upper_pixel & ~pixels_after_lower[9];
@@ -410,7 +428,7 @@ module hit_loader
 
       if (closing) begin
         descriptor_pending             <= 1'b1;
-        drain                          <= queue_count_next;
+        drain                          <= queue_count_later;
         event_out                      <= '0;
         event_out.slot                 <= event_slot;
         event_out.config_set           <= event_config;
@@ -440,9 +458,11 @@ module hit_loader
     end
   end
 
+  // Loaded whether or not the word is taken, which keeps these registers
+  // off the stall decision. The valid bits above qualify them.
   always_ff @(posedge clk) begin
-    if (opening | hits_taken) begin
-      link_slot           <= opening ? next_slot : event_slot;
+    if (head_valid) begin
+      link_slot           <= in_event ? event_slot : next_slot;
       link_same           <= lower_kept & upper_kept
                            & (lower_layer == upper_layer)
                            & (lower.phi[11:8] == upper.phi[11:8]);
@@ -469,97 +489,122 @@ module hit_loader
   // which is safe because a slot opens only after the former has released
   // the slot held so far.
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      for (int c = 0; c < 16; c++) begin
-        lower_match[l][c] = link_lower_valid & (link_lower_layer == 2'(l)) & (link_lower_sector == 4'(c));
-        upper_match[l][c] = link_upper_valid & (link_upper_layer == 2'(l)) & (link_upper_sector == 4'(c));
-        pair_match[l][c]  = lower_match[l][c] & upper_match[l][c];
-        count_carry[l][c] = fill_count[l][c][0] | pair_match[l][c];
-        fill_short[l][c]  = fill_count[l][c][7:1] == 7'd0;
-        fill_empty[l][c]  = fill_short[l][c] & ~fill_count[l][c][0];
+  assign lower_key = {link_lower_layer, link_lower_sector};
+  assign upper_key = {link_upper_layer, link_upper_sector};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_slot <= 1'b1;
+    end else if (link_open) begin
+      held_slot <= ~link_slot;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_layer
+    for (genvar c = 0; c < 16; c++) begin : g_sector
+      localparam logic [5:0] KEY = 6'(16 * l + c);
+
+      logic       lower_match;
+      logic       upper_match;
+      logic       pair_match;
+      logic [6:0] first;
+      logic [6:0] second;
+      logic [7:0] count;
+      logic [6:0] held_first;
+      logic [6:0] held_second;
+      logic [7:0] held_count;
+      logic [6:0] count_high_up;
+
+      assign lower_match = link_lower_valid & (lower_key == KEY);
+      assign upper_match = link_upper_valid & (upper_key == KEY);
+      assign pair_match  = lower_match & upper_match;
+
+      // A hit adds one and a same-sector pair adds two, so bit 0 flips
+      // unless both halves match, and bits 7:1 step up after an odd count
+      // or for a pair. The step is formed ahead of the late match select.
+      assign count_high_up = count[7:1] + 7'd1;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first       <= '0;
+          second      <= '0;
+          count       <= '0;
+          held_first  <= '0;
+          held_second <= '0;
+          held_count  <= '0;
+        end else begin
+          if (link_open) begin
+            held_first  <= first;
+            held_second <= second;
+            held_count  <= count;
+            count       <= '0;
+          end
+          if (lower_match | upper_match) begin
+            first      <= upper_match ? link_upper_number : link_lower_number;
+            second     <= pair_match ? link_lower_number : first;
+            count[0]   <= count[0] ^ ~pair_match;
+            count[7:1] <= (count[0] | pair_match) ? count_high_up : count[7:1];
+          end
+        end
       end
+
+      assign fill_first[KEY]  = first;
+      assign fill_second[KEY] = second;
+      assign fill_short[KEY]  = count[7:1] == 7'd0;
+      assign fill_empty[KEY]  = count == 8'd0;
+
+      // Tables of the slot read by the former
+      assign sector_first[l][c]  = (table_slot == held_slot) ? held_first  : first;
+      assign sector_second[l][c] = (table_slot == held_slot) ? held_second : second;
+      assign sector_count[l][c]  = (table_slot == held_slot) ? held_count  : count;
     end
   end
 
   // Table reads
-  assign lower_first  = fill_first[link_lower_layer][link_lower_sector];
-  assign lower_second = fill_second[link_lower_layer][link_lower_sector];
-  assign lower_short  = fill_short[link_lower_layer][link_lower_sector];
-  assign lower_empty  = fill_empty[link_lower_layer][link_lower_sector];
-  assign upper_second = fill_second[link_upper_layer][link_upper_sector];
-  assign upper_short  = fill_short[link_upper_layer][link_upper_sector];
+  assign lower_first  = fill_first[lower_key];
+  assign lower_second = fill_second[lower_key];
+  assign lower_short  = fill_short[lower_key];
+  assign lower_empty  = fill_empty[lower_key];
+  assign upper_second = fill_second[upper_key];
+  assign upper_short  = fill_short[upper_key];
 
   // Memory entries, skip cleared where no link exists
-  always_comb begin
-    lower_entry.phi  = link_lower_position[23:12];
-    lower_entry.z    = link_lower_position[11:0];
-    lower_entry.last = lower_short;
-    lower_entry.skip = lower_short ? 7'd0 : lower_second;
-    upper_entry.phi  = link_upper_position[23:12];
-    upper_entry.z    = link_upper_position[11:0];
-    if (link_same) begin
-      upper_entry.last = lower_empty;
-      upper_entry.skip = lower_empty ? 7'd0 : lower_first;
-    end else begin
-      upper_entry.last = upper_short;
-      upper_entry.skip = upper_short ? 7'd0 : upper_second;
-    end
-  end
+  assign lower_entry.phi  = link_lower_position[23:12];
+  assign lower_entry.z    = link_lower_position[11:0];
+  assign lower_entry.last = lower_short;
+  assign lower_entry.skip = lower_short ? 7'd0 : lower_second;
 
-  // Table updates
-  // A hit adds one and a same-sector pair adds two, so bit 0 flips unless
-  // both halves match and bits 7:1 take a carry from either case.
+  // The upper hit of a same-sector pair links past the lower one
+  assign upper_entry.phi  = link_upper_position[23:12];
+  assign upper_entry.z    = link_upper_position[11:0];
+  assign upper_entry.last = link_same ? lower_empty : upper_short;
+  assign upper_entry.skip = upper_entry.last ? 7'd0 : (link_same ? lower_first : upper_second);
+
+  // ---------------------------------------------------------------------------
+  // Push stage
+  // ---------------------------------------------------------------------------
+  // The link fields come out of a 64-way table read, so they are registered
+  // here before the queue write to keep that read off the queue inputs.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_slot <= 1'b1;
-      for (int l = 0; l < 4; l++) begin
-        for (int c = 0; c < 16; c++) begin
-          fill_first[l][c]  <= '0;
-          fill_second[l][c] <= '0;
-          fill_count[l][c]  <= '0;
-          held_first[l][c]  <= '0;
-          held_second[l][c] <= '0;
-          held_count[l][c]  <= '0;
-        end
-      end
+      push_lower_valid <= 1'b0;
+      push_upper_valid <= 1'b0;
     end else begin
-      if (link_open) begin
-        held_slot <= ~link_slot;
-      end
-      for (int l = 0; l < 4; l++) begin
-        for (int c = 0; c < 16; c++) begin
-          if (link_open) begin
-            held_first[l][c]  <= fill_first[l][c];
-            held_second[l][c] <= fill_second[l][c];
-            held_count[l][c]  <= fill_count[l][c];
-            fill_count[l][c]  <= '0;
-          end
-          if (lower_match[l][c] | upper_match[l][c]) begin
-            fill_first[l][c]      <= upper_match[l][c] ? link_upper_number : link_lower_number;
-            fill_second[l][c]     <= pair_match[l][c] ? link_lower_number : fill_first[l][c];
-            fill_count[l][c][0]   <= fill_count[l][c][0] ^ ~pair_match[l][c];
-            fill_count[l][c][7:1] <= fill_count[l][c][7:1] + 7'(count_carry[l][c]);
-          end
-        end
-      end
+      push_lower_valid <= link_lower_valid;
+      push_upper_valid <= link_upper_valid;
     end
   end
 
-  // Tables of the slot read by the former
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      for (int c = 0; c < 16; c++) begin
-        if (table_slot == held_slot) begin
-          sector_first[l][c]  = held_first[l][c];
-          sector_second[l][c] = held_second[l][c];
-          sector_count[l][c]  = held_count[l][c];
-        end else begin
-          sector_first[l][c]  = fill_first[l][c];
-          sector_second[l][c] = fill_second[l][c];
-          sector_count[l][c]  = fill_count[l][c];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (link_lower_valid) begin
+      push_lower_layer   <= link_lower_layer;
+      push_lower_address <= {link_slot, link_lower_number};
+      push_lower_entry   <= lower_entry;
+    end
+    if (link_upper_valid) begin
+      push_upper_layer   <= link_upper_layer;
+      push_upper_address <= {link_slot, link_upper_number};
+      push_upper_entry   <= upper_entry;
     end
   end
 
@@ -568,16 +613,23 @@ module hit_loader
   // ---------------------------------------------------------------------------
   // A queue that holds an entry writes its head in every cycle, so the
   // former's read of that layer is granted only while the queue is empty.
+  // queue_count_later is the count two cycles ahead, with the entries of
+  // the link stage included.
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      queue_lower_push[l] = link_lower_valid & (link_lower_layer == 2'(l));
-      queue_upper_push[l] = link_upper_valid & (link_upper_layer == 2'(l));
-      queue_busy[l]       = queue_count[l] != 3'd0;
-      queue_count_next[l] = queue_count[l]
-                          + 3'(queue_lower_push[l])
-                          + 3'(queue_upper_push[l])
-                          - 3'(queue_busy[l]);
+      queue_lower_push[l]  = push_lower_valid & (push_lower_layer == 2'(l));
+      queue_upper_push[l]  = push_upper_valid & (push_upper_layer == 2'(l));
+      queue_busy[l]        = queue_count[l] != 3'd0;
+      queue_count_next[l]  = queue_count[l]
+                           + 3'(queue_lower_push[l])
+                           + 3'(queue_upper_push[l])
+                           - 3'(queue_busy[l]);
+      link_pushes[l]       = 2'(link_lower_valid & (link_lower_layer == 2'(l)))
+                           + 2'(link_upper_valid & (link_upper_layer == 2'(l)));
+      queue_count_later[l] = queue_count_next[l]
+                           - 3'(queue_count_next[l] != 3'd0)
+                           + 3'(link_pushes[l]);
     end
   end
 
@@ -586,6 +638,29 @@ module hit_loader
     for (int l = 0; l < 4; l++) begin
       if (queue_count_next[l] > 3'd2) begin
         queues_open = 1'b0;
+      end
+    end
+  end
+
+  // A word in the decode stage is written into its queue two cycles later,
+  // after that cycle's write has freed an entry. One entry is therefore
+  // always free for it, and only the room for a second one is tracked.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_settled[l] = queue_count_later[l] - 3'(queue_count_later[l] != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_for_two <= '1;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (take) begin
+          room_for_two[l] <= 4'(queue_settled[l]) + 4'(word_pushes[l]) <= 4'd3;
+        end else begin
+          room_for_two[l] <= queue_settled[l] <= 3'd3;
+        end
       end
     end
   end
@@ -609,12 +684,12 @@ module hit_loader
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (queue_lower_push[l]) begin
-        queue_address[l][queue_write[l]] <= {link_slot, link_lower_number};
-        queue_data[l][queue_write[l]]    <= lower_entry;
+        queue_address[l][queue_write[l]] <= push_lower_address;
+        queue_data[l][queue_write[l]]    <= push_lower_entry;
       end
       if (queue_upper_push[l]) begin
-        queue_address[l][queue_write[l] + 2'(queue_lower_push[l])] <= {link_slot, link_upper_number};
-        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= upper_entry;
+        queue_address[l][queue_write[l] + 2'(queue_lower_push[l])] <= push_upper_address;
+        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= push_upper_entry;
       end
     end
   end
