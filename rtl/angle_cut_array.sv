@@ -361,12 +361,19 @@ module angle_cut_array
     end
   end
 
+  // The cut of the pass is picked here, a stage ahead of the bounds, so that
+  // the pass bit of the tag never stands in front of the bound adders.
   always_ff @(posedge clk) begin
     if (tag_2.valid) begin
       inner_index_3 <= segment.inner_index;
       outer_index_3 <= segment.outer_index;
       slope_phi_3   <= $signed({1'b0, segment.outer_phi}) - $signed({1'b0, segment.inner_phi});
       slope_z_3     <= $signed({1'b0, segment.outer_z}) - $signed({1'b0, segment.inner_z});
+      if (tag_2.pass) begin
+        cut_3 <= cut_234;
+      end else begin
+        cut_3 <= cut_345;
+      end
     end
   end
 
@@ -376,14 +383,6 @@ module angle_cut_array
 
   // The streamed slope is widened by the cut once, so that each lane needs
   // only two compares per coordinate.
-  always_comb begin
-    if (tag_3.pass) begin
-      cut_3 = cut_234;
-    end else begin
-      cut_3 = cut_345;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_4 <= '0;

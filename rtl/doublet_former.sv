@@ -627,6 +627,8 @@ module doublet_former
   stream_entry_t [1:0][FIFO_DEPTH-1:0] fifo_entry;
   logic [1:0][1:0]                     fifo_write_pointer;
   logic [1:0][1:0]                     fifo_read_pointer;
+  logic [1:0]                          head_load;
+  stream_entry_t [1:0]                 head_next;
   logic [1:0]                          fifo_push;
   logic [1:0]                          fifo_pop;
   stream_entry_t [1:0]                 fifo_head;
@@ -642,7 +644,6 @@ module doublet_former
 
     assign room[LAYER] = fifo_count[s] + 3'(flight_1[LAYER]) + 3'(flight_2[LAYER]) < 3'(FIFO_DEPTH);
     assign fifo_push[s] = flight_2[LAYER] || marker[LAYER];
-    assign fifo_head[s] = fifo_entry[s][fifo_read_pointer[s]];
 
     always_comb begin
       arriving[s].last      = flight_2[LAYER] ? flight_2_last[LAYER] : 1'b1;
@@ -675,6 +676,25 @@ module doublet_former
     always_ff @(posedge clk) begin
       if (fifo_push[s]) begin
         fifo_entry[s][fifo_write_pointer[s]] <= arriving[s];
+      end
+    end
+
+    // Head entry in a register of its own, so that the window arithmetic
+    // of the stream stage starts from a flop and not from the read mux. Its
+    // next value comes from flops alone, the entry behind the head or the
+    // arriving one, and the late pop only enables the load.
+    always_comb begin
+      head_load[s] = fifo_pop[s] || (fifo_push[s] && fifo_count[s] == 3'd0);
+      if (fifo_count[s] >= 3'd2) begin
+        head_next[s] = fifo_entry[s][fifo_read_pointer[s] + 2'd1];
+      end else begin
+        head_next[s] = arriving[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_load[s]) begin
+        fifo_head[s] <= head_next[s];
       end
     end
   end
@@ -785,10 +805,27 @@ module doublet_former
   logic [LANES-1:0] remain_23;
   logic [LANES-1:0] remain_34;
   logic [LANES-1:0] remain_45;
+  logic [LANES-1:0] kept_23;
+  logic [LANES-1:0] kept_34;
+  logic [LANES-1:0] kept_45;
   logic [LANES-1:0] next_23;
   logic [LANES-1:0] next_34;
   logic [LANES-1:0] next_45;
   logic             dropped;
+
+  logic             prefer_2;
+  logic             serve_23;
+  logic             serve_34;
+  logic             serve_45;
+  logic             lone_34;
+  logic             lone_45;
+  logic             crowded_2;
+  logic             crowded_4;
+  logic             empty_23_next;
+  logic             empty_34_next;
+  logic             empty_45_next;
+  logic             single_2_next;
+  logic             single_4_next;
 
   // More than one bit set, as a tree of pairs
   function automatic logic several(input logic [2*LANES-1:0] bits);
@@ -805,14 +842,87 @@ module doublet_former
     return more[0];
   endfunction
 
+  // More than two bits set, as a tree of pairs
+  function automatic logic crowded(input logic [2*LANES-1:0] bits);
+    logic [63:0] any;
+    logic [63:0] more;
+    logic [63:0] most;
+    any  = 64'(bits);
+    more = '0;
+    most = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        most[i] = most[2 * i] || most[2 * i + 1]
+               || (more[2 * i] && any[2 * i + 1]) || (any[2 * i] && more[2 * i + 1]);
+        more[i] = more[2 * i] || more[2 * i + 1] || (any[2 * i] && any[2 * i + 1]);
+        any[i]  = any[2 * i] || any[2 * i + 1];
+      end
+    end
+    return most[0];
+  endfunction
+
+  // Lowest set bit, from a prefix OR of the bits below it. Plain logic
+  // rather than a subtraction, which synthesis would share between the
+  // pairs behind the serve select.
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < LANES; span = 2 * span) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
   // Matches of a full region are dropped on arrival
   always_comb begin
-    next_23 = advance[S2] ? near_23 & {LANES{!full_23}} : remain_23;
-    next_34 = advance[S4] ? near_34 & {LANES{!full_34}} : remain_34;
-    next_45 = advance[S4] ? near_45 & {LANES{!full_45}} : remain_45;
+    kept_23 = near_23 & {LANES{!full_23}};
+    kept_34 = near_34 & {LANES{!full_34}};
+    kept_45 = near_45 & {LANES{!full_45}};
+    next_23 = advance[S2] ? kept_23 : remain_23;
+    next_34 = advance[S4] ? kept_34 : remain_34;
+    next_45 = advance[S4] ? kept_45 : remain_45;
     dropped = (advance[S2] && full_23 && near_23 != '0)
            || (advance[S4] && full_34 && near_34 != '0)
            || (advance[S4] && full_45 && near_45 != '0);
+  end
+
+  // Summaries after a pick come from the held vectors, ahead of the serve
+  // decision, which then only selects among them. A served pair 4-5 implies
+  // an empty pair 3-4 vector.
+  always_comb begin
+    lone_34   = !several({{LANES{1'b0}}, match_34});
+    lone_45   = !several({{LANES{1'b0}}, match_45});
+    crowded_2 = crowded({{LANES{1'b0}}, match_23});
+    crowded_4 = crowded({match_34, match_45});
+
+    if (advance[S2]) begin
+      empty_23_next = kept_23 == '0;
+      single_2_next = !several({{LANES{1'b0}}, kept_23});
+    end else if (serve_23) begin
+      empty_23_next = full_23 || single_2;
+      single_2_next = full_23 || !crowded_2;
+    end else begin
+      empty_23_next = empty_23;
+      single_2_next = single_2;
+    end
+
+    if (advance[S4]) begin
+      empty_34_next = kept_34 == '0;
+      empty_45_next = kept_45 == '0;
+      single_4_next = !several({kept_34, kept_45});
+    end else if (serve_34) begin
+      empty_34_next = full_34 || lone_34;
+      empty_45_next = empty_45;
+      single_4_next = full_34 ? lone_45 : !crowded_4;
+    end else if (serve_45) begin
+      empty_34_next = empty_34;
+      empty_45_next = full_45 || lone_45;
+      single_4_next = full_45 || !crowded_4;
+    end else begin
+      empty_34_next = empty_34;
+      empty_45_next = empty_45;
+      single_4_next = single_4;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -838,11 +948,11 @@ module doublet_former
       match_23 <= next_23;
       match_34 <= next_34;
       match_45 <= next_45;
-      empty_23 <= next_23 == '0;
-      empty_34 <= next_34 == '0;
-      empty_45 <= next_45 == '0;
-      single_2 <= !several({{LANES{1'b0}}, next_23});
-      single_4 <= !several({next_34, next_45});
+      empty_23 <= empty_23_next;
+      empty_34 <= empty_34_next;
+      empty_45 <= empty_45_next;
+      single_2 <= single_2_next;
+      single_4 <= single_4_next;
     end
   end
 
@@ -858,17 +968,17 @@ module doublet_former
   // ---------------------------------------------------------------------------
   // Segment serializer
   // ---------------------------------------------------------------------------
-  logic             prefer_2;
-  logic             serve_23;
-  logic             serve_34;
-  logic             serve_45;
   logic [LANES-1:0] pick_23;
   logic [LANES-1:0] pick_34;
   logic [LANES-1:0] pick_45;
   logic [LANES-1:0] pick_3;
+  logic [LANES-1:0] pick_5;
   logic             region_full;
   logic             write;
   logic             overflow;
+  logic [7:0]       address_23;
+  logic [7:0]       address_34;
+  logic [7:0]       address_45;
   logic [7:0]       address;
   hit_value_t       lane_hit;
 
@@ -892,14 +1002,18 @@ module doublet_former
                      || (serve_45 && (single_4 || full_45));
 
     // Lowest lane first
-    pick_23 = match_23 & ~(match_23 - 1'b1);
-    pick_34 = match_34 & ~(match_34 - 1'b1);
-    pick_45 = match_45 & ~(match_45 - 1'b1);
+    pick_23 = lowest(match_23);
+    pick_34 = lowest(match_34);
+    pick_45 = lowest(match_45);
 
+    // Each pair's address is formed from its own count and then gated, so
+    // that the serve select comes after the adders
+    address_23  = 8'(SEG_BASE_23) + 8'(count_23);
+    address_34  = 8'(SEG_BASE_34) + 8'(count_34);
+    address_45  = 8'(SEG_BASE_45) + 8'(count_45);
+    address     = (address_34 & {8{serve_34}}) | (address_45 & {8{serve_45}})
+                | (address_23 & {8{!serve_34 && !serve_45}});
     region_full = serve_34 ? full_34 : (serve_45 ? full_45 : full_23);
-    address     = serve_34 ? 8'(SEG_BASE_34) + 8'(count_34)
-                : serve_45 ? 8'(SEG_BASE_45) + 8'(count_45)
-                :            8'(SEG_BASE_23) + 8'(count_23);
 
     // A full region takes every pending match of its pair at once
     remain_23 = !serve_23 ? match_23 : (full_23 ? '0 : match_23 & ~pick_23);
@@ -910,10 +1024,11 @@ module doublet_former
     overflow = (serve_23 || serve_34 || serve_45) && region_full && !truncated;
 
     // Lane hit of the picked match
-    pick_3   = serve_34 ? pick_34 : (serve_23 ? pick_23 : '0);
+    pick_3   = (pick_34 & {LANES{serve_34}}) | (pick_23 & {LANES{serve_23}});
+    pick_5   = pick_45 & {LANES{serve_45}};
     lane_hit = '0;
     for (int i = 0; i < LANES; i++) begin
-      lane_hit = lane_hit | (pick_3[i] ? active_3[i] : '0) | (serve_45 && pick_45[i] ? active_5[i] : '0);
+      lane_hit = lane_hit | (pick_3[i] ? active_3[i] : '0) | (pick_5[i] ? active_5[i] : '0);
     end
   end
 

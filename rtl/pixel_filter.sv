@@ -65,6 +65,7 @@ module pixel_filter
   logic                     run_start;
   logic [4:0]               remaining;
   logic [3:0]               emit_index;
+  logic [WINDOWS-1:0]       emit_select;
   logic [8:0]               word_count;
   logic [9:0]               match_count;
   logic                     compare_done;
@@ -73,6 +74,8 @@ module pixel_filter
   logic [8:0]               read_pointer;
   logic                     read_phase;
   logic                     read_issue;
+  logic                     read_open;
+  logic                     read_loss;
   logic                     issued_valid;
   logic [7:0]               issued_address;
   logic                     issued_last;
@@ -95,6 +98,8 @@ module pixel_filter
   logic                     output_open;
   logic                     word_valid;
   logic [63:0]              word_data;
+  logic                     window_ready;
+  window_t                  window_emitted;
   logic                     word_trailer;
   logic                     pending_valid;
   logic [31:0]              pending_pixel;
@@ -104,6 +109,20 @@ module pixel_filter
   logic [63:0]              header_word;
   logic [63:0]              trailer_word;
   logic [8:0]               segments_total;
+
+  // One-hot copy of the run state for the word mux
+  logic                     state_header;
+  logic                     state_windows;
+  logic                     state_pixels;
+  logic                     state_flush;
+  logic                     state_trailer;
+  logic                     take_header;
+  logic                     take_window;
+  logic                     take_low_pending;
+  logic                     take_high_pending;
+  logic                     take_flush_pending;
+  logic                     take_trailer;
+  logic                     take_pixels;
 
   // Output buffer
   logic                     push;
@@ -172,6 +191,7 @@ module pixel_filter
       run_state    <= RUN_IDLE;
       remaining    <= '0;
       emit_index   <= '0;
+      emit_select  <= WINDOWS'(1);
       word_count   <= '0;
       match_count  <= '0;
       compare_done <= 1'b0;
@@ -180,6 +200,7 @@ module pixel_filter
         run_state    <= RUN_HEADER;
         remaining    <= intake_event.windows + 5'd1;
         emit_index   <= '0;
+        emit_select  <= WINDOWS'(1);
         match_count  <= '0;
 
         // Without windows no pixel can match, so the buffer is not read
@@ -198,7 +219,8 @@ module pixel_filter
           remaining <= remaining - 5'd1;
         end
         if (push && run_state == RUN_WINDOWS) begin
-          emit_index <= emit_index + 4'd1;
+          emit_index  <= emit_index + 4'd1;
+          emit_select <= {emit_select[WINDOWS-2:0], 1'b0};
         end
         if (compare_consume) begin
           match_count <= match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
@@ -227,11 +249,24 @@ module pixel_filter
   // address, since the capture register cannot be stalled.
   assign read_phase = ((run_state == RUN_HEADER || run_state == RUN_WINDOWS) && intake_done && remaining <= 5'd3)
                     | (run_state == RUN_PIXELS);
-  assign read_issue = read_phase & (read_pointer < word_count) & !capture_loss & output_open;
+  assign read_loss  = capture_valid & compare_valid & (run_state != RUN_PIXELS);
+  assign read_issue = read_phase & (read_pointer < word_count) & !read_loss & read_open;
 
   assign pixel_read    = read_issue;
   assign pixel_slot    = read_issue & run_event.slot;
   assign pixel_address = read_issue ? read_pointer[7:0] : 8'd0;
+
+  // The request takes its own copy of output_open, kept apart from the
+  // original by its own feedback, because the original's fanout would
+  // otherwise stand in front of the macro address pins. With the copy high,
+  // read_loss equals capture_loss.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_open <= 1'b1;
+    end else begin
+      read_open <= main_enable | (read_open & !push);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,7 +369,6 @@ module pixel_filter
   always_comb begin
     next_run_state     = run_state;
     word_valid         = 1'b0;
-    word_data          = compare_pixels;
     word_trailer       = 1'b0;
     next_pending_valid = pending_valid;
     next_pending_pixel = pending_pixel;
@@ -342,7 +376,6 @@ module pixel_filter
     case (run_state)
       RUN_HEADER: begin
         word_valid = 1'b1;
-        word_data  = header_word;
         if (run_event.windows != 5'd0) begin
           next_run_state = RUN_WINDOWS;
         end else begin
@@ -352,9 +385,8 @@ module pixel_filter
 
       // Window words leave as they arrive
       RUN_WINDOWS: begin
-        word_valid = window_present[emit_index];
-        word_data  = {RES_WINDOW, emit_index, 8'd0, window_bounds[emit_index]};
-        if (window_present[emit_index] && 5'(emit_index) + 5'd1 == run_event.windows) begin
+        word_valid = window_ready;
+        if (window_ready && 5'(emit_index) + 5'd1 == run_event.windows) begin
           if (word_count != 9'd0) begin
             next_run_state = RUN_PIXELS;
           end else begin
@@ -377,21 +409,17 @@ module pixel_filter
             end
             3'b011: begin
               word_valid = 1'b1;
-              word_data  = compare_pixels;
             end
             3'b101: begin
               word_valid         = 1'b1;
-              word_data          = {compare_pixels[31:0], pending_pixel};
               next_pending_valid = 1'b0;
             end
             3'b110: begin
               word_valid         = 1'b1;
-              word_data          = {compare_pixels[63:32], pending_pixel};
               next_pending_valid = 1'b0;
             end
             3'b111: begin
               word_valid         = 1'b1;
-              word_data          = {compare_pixels[31:0], pending_pixel};
               next_pending_pixel = compare_pixels[63:32];
             end
             default: begin
@@ -406,11 +434,9 @@ module pixel_filter
       RUN_FLUSH: begin
         word_valid = 1'b1;
         if (pending_valid) begin
-          word_data          = {PIXEL_EMPTY, pending_pixel};
           next_pending_valid = 1'b0;
           next_run_state     = RUN_TRAILER;
         end else begin
-          word_data      = trailer_word;
           word_trailer   = 1'b1;
           next_run_state = RUN_IDLE;
         end
@@ -418,7 +444,6 @@ module pixel_filter
 
       RUN_TRAILER: begin
         word_valid     = 1'b1;
-        word_data      = trailer_word;
         word_trailer   = 1'b1;
         next_run_state = RUN_IDLE;
       end
@@ -426,6 +451,59 @@ module pixel_filter
       default: begin
       end
     endcase
+  end
+
+  // Window of the emit select
+  always_comb begin
+    window_ready   = |(window_present & emit_select);
+    window_emitted = '0;
+    for (int i = 0; i < WINDOWS; i++) begin
+      window_emitted = window_emitted | (window_bounds[i] & {$bits(window_t){emit_select[i]}});
+    end
+  end
+
+  // The word mux is an AND-OR of the sources. Its selects come from the
+  // one-hot state flags and a few flops, so that no decode of run_state or
+  // emit_index stands in front of the 64-bit fanout.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_header  <= 1'b0;
+      state_windows <= 1'b0;
+      state_pixels  <= 1'b0;
+      state_flush   <= 1'b0;
+      state_trailer <= 1'b0;
+    end else if (run_start) begin
+      state_header  <= 1'b1;
+      state_windows <= 1'b0;
+      state_pixels  <= 1'b0;
+      state_flush   <= 1'b0;
+      state_trailer <= 1'b0;
+    end else if (output_open) begin
+      state_header  <= next_run_state == RUN_HEADER;
+      state_windows <= next_run_state == RUN_WINDOWS;
+      state_pixels  <= next_run_state == RUN_PIXELS;
+      state_flush   <= next_run_state == RUN_FLUSH;
+      state_trailer <= next_run_state == RUN_TRAILER;
+    end
+  end
+
+  always_comb begin
+    take_header        = state_header;
+    take_window        = state_windows;
+    take_low_pending   = state_pixels & compare_valid & pending_valid & compare_match[0];
+    take_high_pending  = state_pixels & compare_valid & pending_valid & (compare_match == 2'b10);
+    take_flush_pending = state_flush & pending_valid;
+    take_trailer       = state_trailer | (state_flush & !pending_valid);
+    take_pixels        = !(take_header | take_window | take_low_pending | take_high_pending
+                           | take_flush_pending | take_trailer);
+
+    word_data = (compare_pixels & {64{take_pixels}})
+              | ({compare_pixels[31:0], pending_pixel} & {64{take_low_pending}})
+              | ({compare_pixels[63:32], pending_pixel} & {64{take_high_pending}})
+              | ({PIXEL_EMPTY, pending_pixel} & {64{take_flush_pending}})
+              | (trailer_word & {64{take_trailer}})
+              | (header_word & {64{take_header}})
+              | ({RES_WINDOW, emit_index, 8'd0, window_emitted} & {64{take_window}});
   end
 
   assign push = output_open & word_valid;

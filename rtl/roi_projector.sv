@@ -78,6 +78,8 @@ module roi_projector
   logic [6:0]                   scan_index;
   logic [4:0]                   window_count;
   logic [3:0]                   send_index;
+  logic [WINDOWS-1:0]           send_select;
+  logic [3:0]                   send_left;
 
   logic                         scan_end;
   logic                         chain_found;
@@ -103,6 +105,7 @@ module roi_projector
   logic signed [14:0]           maximum_z_4;
   window_t                      window_new;
   window_t                      windows [WINDOWS];
+  window_t                      window_sent;
 
   // ---------------------------------------------------------------------------
   // Event handshake
@@ -139,6 +142,8 @@ module roi_projector
       scan_index       <= '0;
       window_count     <= '0;
       send_index       <= '0;
+      send_select      <= '0;
+      send_left        <= '0;
       seg_release      <= 1'b0;
       seg_release_slot <= 1'b0;
     end else begin
@@ -191,7 +196,9 @@ module roi_projector
 
         READY: begin
           if (event_out_ready) begin
-            send_index <= '0;
+            send_index  <= '0;
+            send_select <= WINDOWS'(1);
+            send_left   <= 4'(event_held.windows - 5'd1);
             if (event_held.windows != 5'd0) begin
               phase <= SEND;
             end else begin
@@ -200,9 +207,14 @@ module roi_projector
           end
         end
 
+        // The window mux has a one-hot select of its own, and the end of
+        // the burst is taken from a separate count. The wide fanout of the
+        // select then stays off the phase register.
         SEND: begin
-          send_index <= send_index + 4'd1;
-          if (5'(send_index) == event_held.windows - 5'd1) begin
+          send_index  <= send_index + 4'd1;
+          send_select <= {send_select[WINDOWS-2:0], 1'b0};
+          send_left   <= send_left - 4'd1;
+          if (send_left == 4'd0) begin
             phase <= IDLE;
           end
         end
@@ -306,6 +318,13 @@ module roi_projector
   // Window words
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    window_sent = '0;
+    for (int i = 0; i < WINDOWS; i++) begin
+      window_sent = window_sent | (windows[i] & {$bits(window_t){send_select[i]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
@@ -313,7 +332,7 @@ module roi_projector
     end else begin
       window_valid <= (phase == SEND);
       if (phase == SEND) begin
-        window_word <= {RES_WINDOW, send_index, 8'd0, windows[send_index]};
+        window_word <= {RES_WINDOW, send_index, 8'd0, window_sent};
       end else begin
         window_word <= '0;
       end
