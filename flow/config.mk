@@ -1,0 +1,86 @@
+# =============================================================================
+# config.mk : OpenROAD-flow-scripts settings for gemfish_roi
+# =============================================================================
+
+export DESIGN_NAME     = gemfish_roi
+export DESIGN_NICKNAME = gemfish_roi
+export PLATFORM        = ihp-sg13g2
+
+export WORK_HOME    ?= build/flow
+export PLATFORM_DIR  = $(WORK_HOME)/platform/ihp-sg13g2
+
+# Eight threads in every tool, so that runs repeat
+export NUM_CORES = 8
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_256X32 = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_256X64 = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Views and corners
+# -----------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_256X32).lef \
+                         $(SRAM_DIR)/lef/$(SRAM_256X64).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_256X32).gds \
+                         $(SRAM_DIR)/gds/$(SRAM_256X64).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_256X32)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(SRAM_256X64)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_256X32)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(SRAM_256X64)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_256X32)_typ_1p20V_25C.lib \
+                              $(SRAM_DIR)/lib/$(SRAM_256X64)_typ_1p20V_25C.lib
+
+export CORNERS = slow fast
+
+export SDC_FILE = flow/gemfish_roi.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export VERILOG_FILES ?= rtl/gemfish_pkg.sv \
+                        $(filter-out rtl/gemfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SYNTH_SCRIPT       = flow/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+
+# The SDC sets its periods through variables, which the stock period parser
+# can't read
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core 4,543.2 x 907.2 um (9,465 sites by 240 rows), a 5:1 strip at 48%
+# utilisation of the floorplan's 1,311,500 um2 of cells and 669,653 um2 of
+# macros, with one row and ten sites of margin to the die
+export DIE_AREA  = 0 0 4552.8 914.76
+export CORE_AREA = 4.8 3.78 4548.0 910.98
+
+export REMOVE_ABC_BUFFERS  = 1
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export PIN_ORDER_FILE      = flow/pin_order.txt
+export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/reserve_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# Density follows the cell area: a fifth of the free margin above the
+# placer's lower bound
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Placement is driven by wire length and routability
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Setup is repaired twice: on the global placement, and again on the legal
+# one, where the padding has moved cells
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_RESIZE_TCL        = flow/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/legalise.tcl
+export POST_DETAIL_PLACE_TCL  = flow/repair_place.tcl
+
+# The placement optimiser after the legaliser moves padded cells in the
+# updater fence against their neighbours (DPL-0011), so the legaliser has
+# the last word
+export ENABLE_DPO = 0

@@ -1,0 +1,191 @@
+# =============================================================================
+# floorplan.tcl : macro rows, keep-outs, updater region and pins
+# =============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+set site   [[lindex [$block getRows] 0] getSite]
+set site_w [$site getWidth]
+set row_h  [$site getHeight]
+
+proc find_macro {block name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*${name}?u_macro" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 960 "floorplan: [llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+# -----------------------------------------------------------------------------
+# Macro rows
+# -----------------------------------------------------------------------------
+# West to east, each with its offset from the core's west edge in um. Pins of
+# every macro lie on its bottom edge, so the north row stays R0 and the south
+# row is mirrored, and both face the corridor.
+set north_row {
+    u_hit_mem_0  150
+    u_hit_mem_1  590
+    u_hit_mem_2 1120
+    u_hit_mem_3 1560
+    u_nbr_mem_0 2850
+    u_nbr_mem_1 3290
+}
+set south_row {
+    u_pix_mem_0   60
+    u_pix_mem_1  965
+    u_seg_mem_0 2110
+    u_seg_mem_1 2920
+}
+
+# The offsets are the plan's for a 3,710 um core and stretch with the core's
+# width, so that the open stretches and pin gaps keep their share.
+set stretch [expr {[$core dx] / (3710.4 * $dbu)}]
+
+set macros {}
+foreach {row orient} {north R0 south MX} {
+    foreach {name offset} [set ${row}_row] {
+        set inst   [find_macro $block $name]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {[$core xMin] + round($offset * $stretch * $dbu / $site_w) * $site_w}]
+        if {$row eq "north"} {
+            set y [expr {[$core yMax] - $height}]
+        } else {
+            set y [$core yMin]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set macros $name $inst
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+set halo [expr {20 * $dbu}]
+dict for {name inst} $macros {
+    $inst setHalo $halo $halo $halo $halo 0
+}
+
+# Soft blockages over the channels between macros of one row keep logic out
+# of their mouths, where global routing would overflow.
+foreach row {north south} {
+    set boxes {}
+    foreach {name offset} [set ${row}_row] {
+        set box [[dict get $macros $name] getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        if {[lindex $east 0] - [lindex $west 2] < 4 * $halo} {
+            set channel [odb::dbBlockage_create $block [lindex $west 2] [lindex $west 1] \
+                                                      [lindex $east 0] [lindex $west 3]]
+            $channel setSoft
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Updater region
+# -----------------------------------------------------------------------------
+# The CA state array and its read ports get their own 400 x 360 um fence
+# below the neighbour tables, which feed it.
+set nbr_west [[dict get $macros u_nbr_mem_0] getBBox]
+set nbr_east [[dict get $macros u_nbr_mem_1] getBBox]
+set centre [expr {([$nbr_west xMin] + [$nbr_east xMax]) / 2}]
+set fence_w [expr {round(400 * $dbu / $site_w) * $site_w}]
+set fence_h [expr {round(360 * $dbu / $row_h) * $row_h}]
+set fence_x [expr {[$core xMin] + round(($centre - $fence_w / 2 - [$core xMin]) / double($site_w)) * $site_w}]
+set fence_top [expr {[$core yMin] + (([$nbr_west yMin] - $halo - [$core yMin]) / $row_h) * $row_h}]
+
+set region [odb::dbRegion_create $block ca_updater]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_x [expr {$fence_top - $fence_h}] [expr {$fence_x + $fence_w}] $fence_top
+set group [odb::dbGroup_create $region ca_updater]
+
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "u_ca_updater.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members == 0} {
+    utl::warn FLW 961 "floorplan: no cell of u_ca_updater found for its region"
+}
+utl::info FLW 962 "floorplan: $members cells in region ca_updater"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set order {north {} south {} west {}}
+set channel [open $::env(PIN_ORDER_FILE) r]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line edge port
+    if {![dict exists $order $edge]} {
+        utl::error FLW 963 "pin order: unknown edge $edge"
+    }
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+            dict lappend order $edge "$bus\[$bit\]"
+        }
+    } else {
+        dict lappend order $edge $port
+    }
+}
+close $channel
+
+set listed [concat {*}[dict values $order]]
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+foreach port $ports {
+    if {[llength [lsearch -all -exact $listed $port]] != 1} {
+        utl::error FLW 964 "pin order: port $port is listed [llength [lsearch -all -exact $listed $port]] times"
+    }
+}
+foreach port $listed {
+    if {$port ni $ports} {
+        utl::error FLW 965 "pin order: $port is no port of the block"
+    }
+}
+
+# Hit pins fill the gap between hit layers 3 and 4, result pins the gap
+# between the pixel buffers, and west pins the corridor's height.
+set hit_gap [list [[[dict get $macros u_hit_mem_1] getBBox] xMax] [[[dict get $macros u_hit_mem_2] getBBox] xMin]]
+set res_gap [list [[[dict get $macros u_pix_mem_0] getBBox] xMax] [[[dict get $macros u_pix_mem_1] getBBox] xMin]]
+set corridor [list [[[dict get $macros u_pix_mem_0] getBBox] yMax] [[[dict get $macros u_hit_mem_0] getBBox] yMin]]
+
+# Edge, layer, span along the edge, and track pitch along the edge
+set edges [list \
+    north Metal4 $hit_gap  [expr {round(0.48 * $dbu)}] \
+    south Metal4 $res_gap  [expr {round(0.48 * $dbu)}] \
+    west  Metal3 $corridor [expr {round(0.42 * $dbu)}]]
+
+foreach {edge layer span pitch} $edges {
+    set names [dict get $order $edge]
+    lassign $span low high
+    set step [expr {double($high - $low) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set along [expr {round(($low + ($index + 0.5) * $step) / $pitch) * $pitch / double($dbu)}]
+        switch $edge {
+            north {set location [list $along [expr {[$die yMax] / double($dbu)}]]}
+            south {set location [list $along [expr {[$die yMin] / double($dbu)}]]}
+            west  {set location [list [expr {[$die xMin] / double($dbu)}] $along]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
