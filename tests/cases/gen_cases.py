@@ -162,7 +162,7 @@ class Case:
 
         With cut_at, only the first cut_at words are sent and nothing is
         expected, because a core reset follows. During gives a word position
-        and the register steps that are queued before that word.
+        and the steps that are recorded before that word.
         """
         events, _ = model.frame_stream(words)
         assert len(events) == 1
@@ -713,6 +713,28 @@ def ca_event(rng, number):
     return frame(number, pair(hits))
 
 
+def cluster_23(sector, inner, outer, z):
+    """Layer-2 and layer-3 hits that pair all with all and continue nowhere."""
+    phi = 256 * sector + 100
+    hits = [make_hit(2, phi + 2 * k, z + 3 * k) for k in range(inner)]
+    hits += [make_hit(3, phi + 2 + 2 * k, z + 4 + 3 * k) for k in range(outer)]
+    return hits
+
+
+def placed_chain_event(number, before, after):
+    """One chain between plain pair 2-3 segments, its address set by the counts before it.
+
+    The updater decodes its write address in two nibbles, so the chain is
+    placed where a state write can stray within one group of 16 states.
+    """
+    hits = []
+    for sector, (inner, outer) in zip((1, 3), before):
+        hits += cluster_23(sector, inner, outer, 400 + 600 * sector)
+    hits += line(2, 256 * 6 + 120, 2000, 3, 5)
+    hits += cluster_23(9, after[0], after[1], 3000)
+    return frame(number, pair(hits))
+
+
 def case_sector(lanes):
     case = Case("sector", lanes)
     rng = random.Random(7007)
@@ -740,9 +762,50 @@ def case_sector(lanes):
     result = case.event(frame(number, []))
     assert result.sweeps == 1
     number += 1
+
+    # Chain first and last in the state group 64 to 79
+    for before, after, address, count in ((((8, 8),), (4, 4), 64, 81), (((8, 8), (5, 3)), (2, 3), 79, 86)):
+        result = case.event(placed_chain_event(number, before, after))
+        stored_23 = model.stored(result, model.PAIR_23)
+        assert [chain.address for chain in result.chains] == [address] and len(stored_23) == count
+        assert all(result.states[a] == 0 for a in range(64, 80) if a != address)
+        number += 1
+
     case.drain()
     case.check_counters(len(case.results), case.flag_counts(case.results))
     return case
+
+
+# Gaps before the trailer, set by simulation to the middle of the range that
+# works. With the first, the angle-cut array ends 42 cycles inside its
+# deadline, and a former that spent one more cycle on each of its 85 double
+# matches would cross it. The second stops the array in its first pass, about
+# 200 cycles from either end, so that no pair 2-3 entry is written.
+HOLD_DOUBLE = 84
+HOLD_STALE = 450
+
+
+def double_match_event(rng, number):
+    """Every layer-4 hit matches the layer-3 hit of lane 5 and the layer-5 hit of lane 0.
+
+    The former writes the two segments of each layer-4 hit in two cycles.
+    """
+    hits = [make_hit(3, 1900, 2000)]
+    hits += [make_hit(3, 1850, 100 + 150 * k) for k in range(5)]
+    hits.append(make_hit(5, 1900, 2000))
+    hits += [make_hit(4, 1884 + 2 * (k % 17), 1976 + 12 * (k // 17)) for k in range(85)]
+    hits += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(10)]
+    return frame(number, pair(hits))
+
+
+def stale_neighbour_event(rng, number):
+    """A lone pair 2-3 segment at address 0 and a long first angle-cut pass."""
+    hits = [make_hit(2, 600, 500), make_hit(3, 603, 505)]
+    hits += [make_hit(3, 2599 + 2 * k, 2999 + 3 * k) for k in range(7)]
+    hits += [make_hit(4, 2600 + 2 * k, 3000 + 3 * k) for k in range(9)]
+    hits += [make_hit(5, 2601 + 2 * k, 3002 + 3 * k) for k in range(10)]
+    hits += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(12)]
+    return frame(number, pair(hits))
 
 
 def case_worst(lanes):
@@ -756,8 +819,30 @@ def case_worst(lanes):
             case.event(full_occupancy(rng, number, sector=sector, outer_first=True), truncation=True)
         number += 1
     case.drain()
+
+    # Deadline edges, each event alone in the pipeline so that its timing is exact
+    result = case.event(frame(number, pair(line(2, 600, 500, 2, 3))))
+    assert result.neighbours[0] == [86]
+    number += 1
+    case.drain()
+
+    words = double_match_event(rng, number)
+    result = case.event(words, during=(len(words) - 1, lambda: case.gap(HOLD_DOUBLE)))
+    assert len(result.store) == 170 and not any(result.flags.values())
+    number += 1
+    case.drain()
+
+    # Entry 0 of this slot still names segment 86 from the chain two events
+    # back. A stopped array must drop the pair 2-3 segments, or the updater
+    # reads that entry and makes a chain of the lone segment.
+    words = stale_neighbour_event(rng, number)
+    result = case.event(words, truncation=True, during=(len(words) - 1, lambda: case.gap(HOLD_STALE)))
+    assert not result.chains and result.neighbours[86]
+    number += 1
+    case.drain()
+
     case.counters()
-    case.wait(EVENTS, 6)
+    case.wait(EVENTS, len(case.results))
     return case
 
 
