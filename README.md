@@ -90,4 +90,5 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 | `make check-floorplan`  | Holds the placed design to the floorplan and scan targets      |
 | `make early`            | `signoff run --early` on the placed database                   |
 | `make model-test`       | Checks of the reference model                                   |
-| `make cases`            | Regenerates the test cases from the model                      |
+| `make cases-check`      | Regenerates the test cases into a scratch folder and fails if the committed ones differ |
+| `make own-checks`       | The project's own checks (reset and scan simulations, routed rules, clock report); fails until a routed database exists |
