@@ -53,20 +53,25 @@ module scan_shift_tb;
   // Patterns
   // ---------------------------------------------------------------------------
   // One xorshift sequence per chain, so that a chain that reaches another
-  // chain's output shows up as a mismatch.
-  logic pattern [CHAINS][];
+  // chain's output shows up as a mismatch. The table has a fixed size,
+  // because Verilator leaves a dynamic array inside an unpacked array empty
+  // and the chains would then shift only zeros.
+  localparam int LONGEST = 4096;
+
+  bit pattern [CHAINS][LONGEST];
 
   task automatic make_patterns();
     logic [31:0] state;
-    int          longest;
-    longest = 0;
     foreach (CHAIN_LENGTH[chain]) begin
-      longest = CHAIN_LENGTH[chain] > longest ? CHAIN_LENGTH[chain] : longest;
+      if (CHAIN_LENGTH[chain] + MARGIN > LONGEST) begin
+        $display("scan_shift: FAIL chain %0d of %0d flops is longer than the pattern table",
+                 chain, CHAIN_LENGTH[chain]);
+        $finish;
+      end
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 32'h9E37_79B9 ^ (32'(chain + 1) * 32'h0101_0101);
-      pattern[chain] = new[longest + MARGIN];
-      foreach (pattern[chain][index]) begin
+      for (int index = 0; index < LONGEST; index++) begin
         state ^= state << 13;
         state ^= state >> 17;
         state ^= state << 5;
@@ -82,6 +87,7 @@ module scan_shift_tb;
   // of the wrong clock breaks its chain.
   int checked [CHAINS];
   int wrong   [CHAINS];
+  int ones    [CHAINS];
 
   task automatic shift(input bit register_clock);
     int longest;
@@ -104,6 +110,9 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if ((chain == REG_CHAIN) == register_clock && edge_count >= CHAIN_LENGTH[chain]) begin
           checked[chain]++;
+          if (scan_out[chain] === 1'b1) begin
+            ones[chain]++;
+          end
           if (scan_out[chain] !== pattern[chain][edge_count - CHAIN_LENGTH[chain]]) begin
             wrong[chain]++;
           end
@@ -131,10 +140,12 @@ module scan_shift_tb;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan_shift: chain %0d length %0d clock %s checked %0d wrong %0d",
+      $display("scan_shift: chain %0d length %0d clock %s checked %0d ones %0d wrong %0d",
                chain, CHAIN_LENGTH[chain], clock_name(chain),
-               checked[chain], wrong[chain]);
-      if (wrong[chain] != 0 || checked[chain] < MARGIN) begin
+               checked[chain], ones[chain], wrong[chain]);
+
+      // A chain that shows only one value has not carried the pattern
+      if (wrong[chain] != 0 || checked[chain] < MARGIN || ones[chain] == 0 || ones[chain] == checked[chain]) begin
         failed++;
       end
     end
