@@ -58,24 +58,44 @@ remove_fillers
 global_route -start_incremental
 source $::env(GEMFISH_UNCHAIN)
 remove_buffer_chains 4
+# Hold is repaired with 0.05 ns of margin: sign-off extracts the wires
+# again, and 0.03 ns has been seen to leave nothing there
 if {$hold_wns < 0.0} {
-    repair_timing -hold -hold_margin 0.02 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
 }
 if {$setup_wns < 0.0} {
     repair_timing -setup -skip_last_gasp -verbose
 }
+
+# Cells that kept their master and location are locked while the legaliser
+# runs, so that only new and resized cells move
+proc unchanged {inst before} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        return 0
+    }
+    lassign [dict get $before $name] master location
+    return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 963 "eco: [llength $locked] unchanged cells locked for legalisation"
 source $::env(GEMFISH_LEGALISE)
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            continue
-        }
+    if {[unchanged $inst $before]} {
+        continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -98,6 +118,19 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rules again: diodes, then another
+# detailed route, up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 964 "eco: antenna round $round, $violations violating nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas -iterations 5
+    check_placement
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
