@@ -107,6 +107,7 @@ export GEMFISH_SDC            = flow/gemfish_roi.sdc
 export GEMFISH_LEGALISE       = flow/legalise.tcl
 export GEMFISH_DPL_FENCE      = flow/dpl_fence.tcl
 export GEMFISH_UNCHAIN        = flow/unchain.tcl
+export GEMFISH_RESET_TREE     = flow/reset_tree.tcl
 
 # Hold is repaired to 0.1 ns, since sign-off's extraction differs from the
 # flow's estimate

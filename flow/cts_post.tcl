@@ -57,68 +57,82 @@ proc capture_registers {inst} {
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
-# Each SRAM clock pin joins the leaf net with the fewest sinks among those of
-# its capture registers, so that macro and capture registers see one leaf
-# buffer's edge. Where every such leaf is full, a new buffer of the leaf's
-# kind is added on the leaf's parent net beside it.
+# The read path from an SRAM's clock through its 5.2 ns access to the
+# capture register leaves about 1.5 ns at the slow corner. On the capture
+# registers' own leaf, a far SRAM clock pin came 0.68 ns after the registers'
+# clock with a 0.7 ns edge, and the path failed by 0.71 ns. Each SRAM clock
+# pin therefore gets a buffer of its own beside the pin, fed from the tree
+# three stages above the leaf that holds most of its capture registers, so
+# that the SRAM is clocked about two buffer stages ahead of them. The
+# address and write inputs have several nanoseconds of setup to spare.
 if {![info exists ::gemfish_sram_clocks]} {
     utl::error FLW 993 "cts_post: the SRAM clock pins were not recorded by cts_pre.tcl"
 }
+set levels_up 3
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+
 set added 0
 foreach entry $::gemfish_sram_clocks {
     lassign $entry inst_name root_name
     set inst  [$block findInst $inst_name]
     set clock [$inst findITerm A_CLK]
 
-    set leaves {}
+    # Leaf holding most capture registers
+    set counts {}
     foreach register [capture_registers $inst] {
         set leaf [[$register findITerm CLK] getNet]
         if {$leaf ne "NULL" && [$leaf getName] ne $root_name} {
-            dict set leaves [$leaf getName] $leaf
+            dict incr counts [$leaf getName]
         }
     }
-    if {[dict size $leaves] == 0} {
+    if {[dict size $counts] == 0} {
         utl::error FLW 994 "cts_post: no clock tree leaf found for the capture registers of $inst_name"
     }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 
-    set best ""
-    set best_sinks 0
-    foreach leaf [dict values $leaves] {
-        set sinks [llength [net_loads $leaf]]
-        if {$best eq "" || $sinks < $best_sinks} {
-            set best $leaf
-            set best_sinks $sinks
+    # Tree nets from the leaf up to the root
+    set path [list [$block findNet $leaf_name]]
+    while {[llength $path] <= $levels_up} {
+        set driver [net_driver [lindex $path end]]
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        lappend path [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # The highest of them with room for one more load
+    set source ""
+    for {set level [expr {[llength $path] - 1}]} {$level >= 1} {incr level -1} {
+        set net [lindex $path $level]
+        if {[llength [net_loads $net]] < $max_sinks} {
+            set source $net
+            break
         }
     }
-
-    if {$best_sinks < $max_sinks} {
-        $clock connect $best
-        utl::info FLW 995 "cts_post: $inst_name clock on leaf [$best getName] ($best_sinks sinks)"
-        continue
+    if {$source eq ""} {
+        utl::error FLW 996 "cts_post: no tree net above leaf $leaf_name has room for $inst_name"
     }
 
-    # Every leaf is full: a sibling buffer on the leaf's parent net
-    set driver [net_driver $best]
-    if {$driver eq ""} {
-        utl::error FLW 996 "cts_post: leaf [$best getName] has no driver"
-    }
-    set leaf_buffer [$driver getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    if {[llength [net_loads $parent]] >= $max_sinks} {
-        utl::error FLW 997 "cts_post: parent [$parent getName] of leaf [$best getName] is full too"
-    }
     set name   "clkbuf_sram_$added"
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    lassign [$leaf_buffer getLocation] x y
-    $buffer setLocation $x $y
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+
+    # Beside the pin, on the macro edge that carries it
+    set pin   [$clock getBBox]
+    set outline [$inst getBBox]
+    if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+        set y [expr {[$outline yMin] - [[$buffer getMaster] getHeight]}]
+    } else {
+        set y [$outline yMax]
+    }
+    $buffer setLocation [$pin xMin] $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "clknet_sram_$added"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     $clock connect $net
     incr added
-    utl::info FLW 998 "cts_post: $inst_name clock on new buffer $name from [$parent getName]"
+    utl::info FLW 995 "cts_post: $inst_name clock from [$source getName], $level stages above leaf $leaf_name"
 }
 global_connect
 
@@ -135,6 +149,10 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Timing repair on the tree
 # -----------------------------------------------------------------------------
+source $::env(GEMFISH_RESET_TREE)
+size_reset_trees sg13g2_buf_4
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Long buffer chains that the repair left on side paths are taken out
