@@ -71,6 +71,9 @@ $(STAMPS)/route.hash: FORCE
 $(STAMPS)/eco.hash: FORCE
 	$(call write_hash,$@,flow/eco.tcl flow/legalise.tcl flow/unchain.tcl,true,)
 
+$(STAMPS)/views.hash: FORCE
+	$(call write_hash,$@,flow/views.tcl,true,)
+
 $(STAMPS)/finish.hash: FORCE
 	$(call write_hash,$@,flow/fill_rules.py flow/fill_prune.tcl,$(call config_sections,Finishing),)
 
@@ -182,16 +185,19 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 # Hand-off views
 # -----------------------------------------------------------------------------
 # One session a corner, since with both corners loaded the fast view would
-# carry the slow clock-to-output times
+# carry the slow clock-to-output times. The views are written from a copy of
+# the SDC without driving cells (flow/views.tcl).
 VIEWS := build/views
 
 views: $(STAMPS)/views.done
 
-$(STAMPS)/views.done: $(STAMPS)/finish.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	! grep -q 'set_driving_cell' $(RESULTS)/6_views.sdc
 	for corner in slow fast; do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner $(ROUTE_VARS) || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner $(ROUTE_VARS) || exit 1; \
 	    cp $(RESULTS)/gemfish_roi_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(RESULTS)/gemfish_roi.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
