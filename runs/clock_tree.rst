@@ -57,7 +57,79 @@ The following table compares the two runs.
 All ten SRAM clock pins joined a leaf of their capture registers, of three
 to six sinks, or a new buffer beside that leaf where the leaf was full.
 
-4 Open
+4 SRAM clocks and reset trees
+=============================
+
+The third run (commit 6f26838, on the placement of commit 4cb6a4e with the
+synthesis of commit 447b609, clock tree step on 4 threads) first kept the
+SRAM clock pins on a leaf of their capture registers. After repair the flow
+reported setup WNS -0.71 ns on an SRAM read path:
+
+.. code-block:: text
+
+   clkbuf_leaf_57_clk_core_regs/X (sg13g2_buf_16)     2.558
+   u_hit_mem_1.u_macro/A_CLK   slew 0.696  wire 0.273 2.831
+   u_hit_mem_1.u_macro/A_DOUT[8]           5.719      8.550
+   u_hit_mem_1.read_data[8]$_DFF_P_/CLK               2.152 (capture)
+   slack (VIOLATED)                                  -0.712
+
+The leaf chosen for the macro was one of its capture registers' leaves, but
+it lay far from the clock pin, so the SRAM was clocked 0.68 ns after the
+capture register with a 0.7 ns edge. The SRAM access alone takes 5.2 ns at
+the slow corner. Each SRAM clock pin now has its own buf_8 beside the pin,
+fed from the tree net three stages above the leaf that holds most of its
+capture registers (flow/cts_post.tcl).
+
+The same run failed recovery by 0.21 ns from the core reset synchroniser to
+the hit loader. Fanout repair had built the reset tree of buf_1 cells,
+eight of them in series with edges of up to 1.6 ns. Every buffer of a tree
+that ends on flop reset pins is now sized to buf_4 before timing repair
+(flow/reset_tree.tcl, 1,046 buffers).
+
+The following table gives the figures before and after, from a static
+timing session on each clock-tree database with placement parasitics at the
+slow corner and the SDC's derates.
+
+.. table:: SRAM clocks and reset trees
+
+   ========================================== =============== ===============
+   Figure                                     Leaf clocking   Own buffers
+   ========================================== =============== ===============
+   Worst SRAM read path (hit_mem_1)           -0.712 ns       +2.908 ns
+   Worst recovery (core reset to hit loader)  -0.211 ns       +1.709 ns
+   Setup WNS after repair, flow estimate      -0.71 ns        -0.54 ns
+   Setup endpoints failing, flow estimate     62              14
+   Hold WNS after repair, flow estimate       -0.02 ns        -0.18 ns
+   Hold buffers in the database               5,313 (log)     6,853
+   ========================================== =============== ===============
+
+The worst setup paths left are in the doublet former, from its serve
+priority register (prefer_2) through the serve decision to the clock gate
+of its match registers (-0.53 ns, a clock gating check) and to its stream
+FIFO counters (-0.35 ns). The clock gate is clocked 1.28 ns ahead of the
+registers, since its own subtree lies below it. The worst hold path left
+(-0.18 ns at the fast corner) is a scan shift hop between two gated
+branches whose clocks differ by 0.5 ns at the placement estimate. Both are
+carried into global routing, whose repair sees routed wire lengths.
+
+The project's clock report (scripts/report_clocks.tcl) gives for this tree
+the following insertion delays, without derates.
+
+.. table:: Third clock tree
+
+   ========= ====== ================= ==========
+   Clock     Corner Insertion delay   Skew
+   ========= ====== ================= ==========
+   clk_core  slow   2.746 to 3.712 ns 0.966 ns
+   clk_core  fast   1.535 to 2.338 ns 0.802 ns
+   clk_reg   slow   1.499 to 2.031 ns 0.531 ns
+   clk_reg   fast   0.778 to 1.224 ns 0.445 ns
+   ========= ====== ================= ==========
+
+The SRAM clock pins, now clocked early on purpose, are among the sinks, so
+the clk_core skew reads wider than in the second run.
+
+5 Open
 ======
 
 The tree is still the builder's H-tree, not the specification's spine and

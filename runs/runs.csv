@@ -9,3 +9,5 @@ clock_tree_400um,4363996,clock tree,-0.23,,0.09,,,,clk_core slow 2.893-3.719 ns 
 placement_ci,32bc1ce,global placement,-0.090,-0.230,-0.655,,,1456123,clean CI run (46 min); arrays one register per element in synthesis; CA loop +1.115 ns; record placement.rst
 global_route,2ceeecc,global route,-0.22,,0.08,0,,,flow estimate; 37 extra iterations; record routing.rst
 detailed_route,5012118,detailed route,,,,,0,,0 violations after 99 min (45711 at iteration 0); antenna repair failed to place 69 diodes (DPL-0036), no database written; record routing.rst
+clock_tree_leaf_sram,4cb6a4e,clock tree,-0.71,-7.7,-0.02,,,,SRAM clock pins on capture leaves; SRAM read path -0.712 ns; recovery -0.211 ns; record clock_tree.rst
+clock_tree_sram_buffers,6f26838,clock tree,-0.54,-2.3,-0.18,,,,own SRAM clock buffers three stages up; reset trees buf_4; 4 threads; clk_core slow 2.746-3.712 ns skew 0.966; 6853 hold buffers; record clock_tree.rst

@@ -32,7 +32,7 @@ extracted figure exists yet, so none of these is a sign-off figure.
 | CA update loop, slow with OCV             | one cycle              | 5.74 ns, slack +0.76 ns at placement | runs/placement.rst |
 | Updater fence                             | 55% with padding       | 585.6 x 359.1 um at 55.0%        | runs/placement.rst |
 | clk_core clock tree, slow                 | port registers within 0.3 ns of the mean arrival | 2.89 to 3.72 ns insertion, 0.83 ns skew over all registers; port registers not measured yet | runs/clock_tree.rst |
-| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the clock-tree database | runs/placement.rst, `make scan-shift` |
+| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the placed database of 4cb6a4e | runs/placement.rst, runs/own_checks.rst |
 | Global routing                            | no overflow            | none (Metal2 49%, Metal3 53% of derated capacity) | runs/routing.rst |
 | Detailed routing, DRC, LVS, antennas      | clean                  | the router reached 0 violations in 99 min; the antenna repair after it could not place its diodes, so no routed database exists | runs/routing.rst |
 | Static IR drop                            | 2% a rail              | not run yet                      | |
