@@ -10,6 +10,12 @@ with its GDS, an abstract (LEF), timing views (Liberty at the slow and fast
 corners), the gate-level netlist, parasitics (SPEF) and the constraints (SDC)
 by mode. ``make views`` builds these from a clean checkout.
 
+The Liberty views are written one corner at a time, from the final database
+with its extracted parasitics and propagated clocks, so they carry the
+block's clock insertion delay. They are written from the block's SDC without
+its driving cells, so every input arc starts from an ideal edge and the top
+level adds its own drivers.
+
 2 Placement at the top level
 ============================
 
