@@ -6,10 +6,14 @@ include = "signoff/gemfish_roi.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Another build tree can be judged with -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/gemfish_roi/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/gemfish_roi/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/gemfish_roi/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/gemfish_roi/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
