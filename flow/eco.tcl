@@ -63,12 +63,17 @@ remove_buffer_chains 4
 if {$hold_wns < 0.0} {
     repair_timing -hold -hold_margin 0.05 -verbose
 }
+# Setup is repaired by sizing and pin swaps only: the routed database has
+# no global routes in memory, and rebuffering stopped on that (RSZ-0074)
 if {$setup_wns < 0.0} {
-    repair_timing -setup -skip_last_gasp -verbose
+    repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
 }
 
 # Cells that kept their master and location are locked while the legaliser
-# runs, so that only new and resized cells move
+# runs, so that only new and resized cells move. Antenna diodes stay free:
+# the router's antenna repair places them without the padding, and the
+# legaliser moves them clear of their padded neighbours.
 proc unchanged {inst before} {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -79,7 +84,8 @@ proc unchanged {inst before} {
 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]
+        && ![string match ANTENNA_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
