@@ -11,3 +11,4 @@ global_route,2ceeecc,global route,-0.22,,0.08,0,,,flow estimate; 37 extra iterat
 detailed_route,5012118,detailed route,,,,,0,,0 violations after 99 min (45711 at iteration 0); antenna repair failed to place 69 diodes (DPL-0036), no database written; record routing.rst
 clock_tree_leaf_sram,4cb6a4e,clock tree,-0.71,-7.7,-0.02,,,,SRAM clock pins on capture leaves; SRAM read path -0.712 ns; recovery -0.211 ns; record clock_tree.rst
 clock_tree_sram_buffers,6f26838,clock tree,-0.54,-2.3,-0.18,,,,own SRAM clock buffers three stages up; reset trees buf_4; 4 threads; clk_core slow 2.746-3.712 ns skew 0.966; 6853 hold buffers; record clock_tree.rst
+first_signoff,6f26838,signoff,-1.326,-47.78,met,0,drc not finished,,func slow 210 endpoints; lvs/routing/antenna pass; electrical and clock slew fail; no ECO; record signoff.rst

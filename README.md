@@ -15,35 +15,40 @@ along the south edge, the updater's fence at the east end of the corridor.*
 
 ## Targets and results
 
-Flow figures come from placement at commit da78a52, the clock tree at
-commit 4363996 and global routing at commit 2ceeecc; bench figures from
-commit 7fa64ec. Each names the run that gave it. No detailed-routed or
-extracted figure exists yet, so none of these is a sign-off figure.
+Layout figures come from the first full sign-off run (runs/signoff.rst), on
+the database routed with the flow of commit 6f26838 (placement and
+synthesis of commit 4cb6a4e, routing settings of commit fc767dc), without
+the ECO stage. Bench figures come from the same run and equal those of
+commit 7fa64ec. Each row names the run that gave it.
 
 | Target                                   | Limit                  | Measured                         | Run |
 |------------------------------------------|------------------------|----------------------------------|-----|
-| Core clock, slow corner with OCV          | 7.14 ns                | WNS -0.048 ns at placement, -0.22 ns at global route (flow estimates) | runs/placement.rst, runs/routing.rst |
-| Hold, both corners                        | met                    | +0.08 ns at global route (flow estimate) | runs/routing.rst |
+| Core clock, slow corner with OCV          | 7.14 ns                | setup WNS -1.326 ns, 210 endpoints failing (func mode); scan mode met | runs/signoff.rst |
+| Hold, both corners                        | met                    | met in both modes at every corner | runs/signoff.rst |
 | Cycles per full-occupancy event           | at most 1,400          | 830                              | bench `test=workload` |
 | Lane-cycles per event                     | at most 16,000         | 9,960 (12 lanes)                 | bench `test=workload` |
 | Window latency                            | at most 1,800 cycles   | 1,060 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
-| Cells                                     | about 32,000, synthesis at most 96,000 | 59,111 after synthesis (buffers and ties aside), 80,292 placed | `signoff --only size`, runs/placement.rst |
-| Starting utilisation                      | 48%                    | 48.8% without flow buffers, 51.5% placed | runs/placement.rst |
+| Cells                                     | about 32,000, synthesis at most 96,000 | 59,111 after synthesis (buffers and ties aside), 80,292 placed | signoff `size`, runs/placement.rst |
+| Utilisation                               | 48% at the start       | 48.8% at the floorplan, 59.8% routed (fillers aside) | `make report-clocks`, runs/signoff.rst |
 | CA update loop, slow with OCV             | one cycle              | 5.74 ns, slack +0.76 ns at placement | runs/placement.rst |
 | Updater fence                             | 55% with padding       | 585.6 x 359.1 um at 55.0%        | runs/placement.rst |
-| clk_core clock tree, slow                 | port registers within 0.3 ns of the mean arrival | 2.89 to 3.72 ns insertion, 0.83 ns skew over all registers; port registers not measured yet | runs/clock_tree.rst |
-| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the placed database of 4cb6a4e | runs/placement.rst, runs/own_checks.rst |
+| Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical | port registers met; 11 clock pins over the slew limit (269 ps); clk_core slow 2.75 to 3.71 ns insertion | runs/signoff.rst, runs/clock_tree.rst |
+| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the final database | runs/signoff.rst, runs/own_checks.rst |
 | Global routing                            | no overflow            | none (Metal2 49%, Metal3 53% of derated capacity) | runs/routing.rst |
-| Detailed routing, DRC, LVS, antennas      | clean                  | the router reached 0 violations in 99 min; the antenna repair after it could not place its diodes, so no routed database exists | runs/routing.rst |
-| Static IR drop                            | 2% a rail              | not run yet                      | |
+| Detailed routing, antennas, LVS           | clean                  | router, opens, shorts and antennas clean; LVS passes | runs/routing.rst, runs/signoff.rst |
+| DRC                                       | clean                  | the kit's deck had not finished at this commit | runs/signoff.rst |
+| Electrical rules                          | Liberty limits, fanout 8 | SRAM pin slew (4 pins) and load (12 pins), 16 clock gate subtree roots with fanout 32 | runs/signoff.rst |
+| Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins | runs/signoff.rst |
 
 ## Status
 
-The design is not signed off. The flow runs through placement in CI. The
-clock tree and global routing have run on the full design, and the first
-detailed routing reached no violations, but its antenna repair found no
-free site for its diodes among the filler cells placed before routing, so
-the stage wrote no database. No ECO, GDS or full sign-off run exists.
+The design is not signed off. The first full pass has run: the full design
+went through scan, clock tree, global and detailed routing, fill and GDS,
+and the sign-off command ran on it in both modes. Its verdict is FAIL on
+setup in func mode, clock pin slew and electrical rules, each listed in
+signoff/pending with its figure. The ECO stage has not yet run on the
+signed-off database. CI runs the flow through placement and passed on
+commit eb8a1b8.
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
@@ -54,31 +59,44 @@ Closed:
   lock,design,bench,coverage,mutants` passes, coverage included, in CI.
 - The flow through placement at both corners, with scan, clock gates, the
   floorplan, pins, keep-outs, padding, reserved tracks, the grid and the
-  updater fence at 55%; setup at placement meets the target of -0.36 ns.
-  The floorplan check passes, and `signoff run --early` passes on the placed
-  database.
-- On the clock-tree database, signoff's crossings, structure, equiv and
-  gatesim checks pass.
-- The project's own checks: the four-state reset simulation, the scan shift
-  simulation, the rule check on the routed database and the clock report.
+  updater fence at 55%. The floorplan check and `signoff run --early` pass
+  on the placed database in CI.
+- The flow from placement to GDS: clock tree with each SRAM clocked ahead
+  of its capture registers, reset trees sized for recovery, global and
+  detailed routing with antenna repair, fill and GDS (runs/clock_tree.rst,
+  runs/routing.rst).
+- On the final database, signoff's bench, gatesim, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, antenna, power, ir, lvs,
+  corners, parasitics, sdc, constrained and exceptions checks pass.
+- The hand-off views (`make views`): LEF, Liberty at the slow and fast
+  corners, GDS, netlist, SPEF and SDC.
+- The project's own checks, each seen to fail on a broken input
+  (runs/own_checks.rst): the four-state reset simulation, the scan shift
+  simulation and the clock report pass on the final database.
 
 Open:
-- Detailed routing, the ECO stage, fill, GDS, the hand-off views, `make
-  signoff` and the full sign-off run have not completed. Filler cells now
-  go in after routing, which the next run must confirm (runs/routing.rst).
-- signoff's rtl check failed on the clock-tree database because synthesis
-  merged array ports into words and named registers by word. Synthesis now
-  maps arrays one register per element (commit 447b609); the check passed
-  on a synthesis with that change, and the layout has not been rebuilt
-  from it.
+- Setup in func mode at the slow corner: 210 endpoints, the worst -1.326 ns
+  in the pixel filter's window compare, where small cells drive long wires.
+  The hit loader (-0.60 ns), the doublet former's serve decision
+  (-0.58 ns), 19 clock gate enables (-0.73 ns) and 15 SRAM inputs
+  (-0.44 ns, now clocked too early) follow (runs/signoff.rst section 3).
+  Some of these need RTL changes, so RTL freeze has not been declared.
+- The ECO stage has run only as a trial on a copy of the routed database
+  (runs/signoff.rst section 6); `make signoff` from a clean checkout has not
+  been run.
+- Clock pin slew (11 pins at 269 ps), SRAM pin slew and load, and the
+  fanout of 16 clock gate subtree roots (runs/signoff.rst).
+- The routed-database rule check fails: clock trunk wires below Metal5, and
+  17 antenna diodes against padded cells.
+- Metal5 fill: every fill shape on Metal5 reached a reserved track, so the
+  prune step removed all of them (57,369); fill must be drawn between the
+  reserved tracks.
 - The clock tree is the tree builder's H-tree with its buffers spaced for
   the Metal5 and TopMetal1 trunk, not yet the designed spine and ribs of the
-  specification (section 9), and its clock gates are clustered over up to
-  1.6 mm.
+  specification (section 9).
 - A few signal nets have global-route guides on TopMetal1.
 - The design holds about 1.8 times the planned 32,000 cells, so the outline
   is 4.12 mm2 of core instead of the plan's 2.75 mm2.
-- RTL freeze has not been declared.
 
 ## Layout of the repository
 
@@ -107,12 +125,12 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 |-------------------------|---------------------------------------------------------------|
 | `make ci`               | The test command: the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make place`            | Synthesis, floorplan, grid, scan and placement                  |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The clock tree and global routing have run; the rest has not completed yet |
-| `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views (not run yet) |
-| `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml` and the project's own checks (not run yet) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The ECO has run only as a trial |
+| `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views |
+| `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml` and the project's own checks (not yet run from a clean checkout) |
 | `make unit`             | The unit testbenches (scripts/unit_tests.sh)                    |
 | `make check-floorplan`  | Holds the placed design to the floorplan and scan targets      |
 | `make early`            | `signoff run --early` on the placed database                   |
 | `make model-test`       | Checks of the reference model                                   |
 | `make cases-check`      | Regenerates the test cases into a scratch folder and fails if the committed ones differ |
-| `make own-checks`       | The project's own checks (reset and scan simulations, routed rules, clock report); fails until a routed database exists |
+| `make own-checks`       | The project's own checks (reset and scan simulations, routed rules, clock report) |
