@@ -81,7 +81,9 @@ records (runs/trial_placement.rst and runs/placement.rst).
    9   CA loop 5.25 ns at the slow corner with OCV on the placed trial netlist,
        slack +1.25 ns (runs/trial_placement.rst); after the RTL fixes 5.58 ns,
        +0.93 ns (7fa64ec), and in the fence sized for 55% density 5.74 ns,
-       +0.76 ns (da78a52, runs/placement.rst)
+       +0.76 ns (da78a52, runs/placement.rst); after routing, sign-off
+       gives -0.154 ns from state_low[225] to state_high[113], four
+       endpoints failing (runs/signoff.rst)
    10  ``test=samelayer``: 1,033 cycles per event with each layer's words in
        one run; one event in eight is truncated by a deadline
    === ============================================================================
