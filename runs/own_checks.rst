@@ -12,13 +12,16 @@ results.
 
 .. table:: Checks on good and broken inputs
 
-   ===================== ============================================= ====================================== ===========================================
-   Check                 Broken input                                  On the good input                      On the broken input
-   ===================== ============================================= ====================================== ===========================================
-   ``make reset-sim``    RTL copy with ``res_valid`` reset to X        PASS, 4,707 samples, none unknown      FAIL, 54 of 4,707 samples unknown
-   ``make scan-shift``   placed database (commit 4cb6a4e) with the     PASS, 9 chains, 23 to 39 ones in each  FAIL, chain 4 with 33 of 65 bits wrong
-                         scan enable of one flop on chain 4 tied low   65-bit window
-   ===================== ============================================= ====================================== ===========================================
+   ====================== =========================================== ====================================== ======================================
+   Check                  Broken input                                On the good input                      On the broken input
+   ====================== =========================================== ====================================== ======================================
+   ``make reset-sim``     RTL copy with ``res_valid`` reset to X      PASS, 4,707 samples, none unknown      FAIL, 54 of 4,707 samples unknown
+   ``make scan-shift``    placed database (commit 4cb6a4e) with the   PASS, 9 chains, 23 to 39 ones in each  FAIL, chain 4 with 33 of 65 bits wrong
+                          scan enable of one flop on chain 4 tied low 65-bit window
+   ``make check-routed``  final database (runs/signoff.rst) with one  FAIL, 2 rules broken (runs/signoff.rst FAIL, 3 rules broken, 1 shape on
+                          TopMetal2 stripe added on VDD               section 7), none on TopMetal2          TopMetal2
+   ``make report-clocks`` build folder without the final database     PASS with the final database           FAIL, no end database
+   ====================== =========================================== ====================================== ======================================
 
 2 Scan shift bench
 ==================
