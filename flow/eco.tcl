@@ -47,11 +47,20 @@ if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Every placed cell is recorded, so that the nets of new, resized and moved
-# cells can be found after legalisation.
+# Every placed cell is recorded with its master, location and pin nets, so
+# that the nets of new, resized, moved and pin-swapped cells can be found
+# after legalisation.
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 remove_fillers
@@ -79,8 +88,7 @@ proc unchanged {inst before} {
     if {![dict exists $before $name]} {
         return 0
     }
-    lassign [dict get $before $name] master location
-    return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    return [expr {[dict get $before $name] eq [cell_state $inst]}]
 }
 set locked {}
 foreach inst [$block getInsts] {

@@ -138,7 +138,21 @@ read from disk has none. Setup is now repaired by sizing and pin swaps
 only. The second attempt then stopped at check_placement, on the padding of
 17 antenna diodes that the router's antenna repair had placed against
 padded cells. The diodes are now left free for the ECO's legaliser.
-The third attempt was still routing at this commit.
+
+The third and fourth attempts legalised cleanly and handed 94, then 192,
+nets to the router (the fourth also counts cells whose pins changed nets,
+as pin swaps do). Both stopped as the detailed router read the existing
+wiring, on 37 wires that it takes for non-orthogonal:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(4136.64, 734.16)
+                    end=(4138.08, 792.33), layer Metal2 on net _086768_
+
+The same nets appear in both attempts, so the cause lies in the routed
+database or in how it is read back, and not in the ECO's own edits. It is
+not found yet. Until it is, the ECO stage cannot finish, and its setup
+gain (-0.905 to -0.647 ns at the flow's estimate) is not in any database.
 
 7 Own checks
 ============
