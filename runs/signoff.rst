@@ -150,8 +150,13 @@ wiring, on 37 wires that it takes for non-orthogonal:
                     end=(4138.08, 792.33), layer Metal2 on net _086768_
 
 The same nets appear in both attempts, so the cause lies in the routed
-database or in how it is read back, and not in the ECO's own edits. It is
-not found yet. Until it is, the ECO stage cannot finish, and its setup
+database or in how it is read back, and not in the ECO's own edits.
+Decoded from the routed database, the wire of ``_086768_`` holds only a
+horizontal and a vertical Metal2 segment, the second ending with an
+extension (a POINT_EXT record), and a via, so the wiring itself is
+orthogonal. The detailed router appears to join the last point of one path
+to the first of the next when it reads such wiring back. The cause is not
+confirmed yet. Until it is, the ECO stage cannot finish, and its setup
 gain (-0.905 to -0.647 ns at the flow's estimate) is not in any database.
 
 7 Own checks
