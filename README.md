@@ -30,7 +30,7 @@ commit 7fa64ec. Each row names the run that gave it.
 | Window latency                            | at most 1,800 cycles   | 1,060 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
 | Cells                                     | about 32,000, synthesis at most 96,000 | 59,111 after synthesis (buffers and ties aside), 80,292 placed | signoff `size`, runs/placement.rst |
 | Utilisation                               | 48% at the start       | 48.8% at the floorplan, 59.8% routed (fillers aside) | `make report-clocks`, runs/signoff.rst |
-| CA update loop, slow with OCV             | one cycle              | 5.74 ns, slack +0.76 ns at placement | runs/placement.rst |
+| CA update loop, slow with OCV             | one cycle              | slack +0.76 ns at placement, -0.154 ns routed (4 endpoints) | runs/placement.rst, runs/signoff.rst |
 | Updater fence                             | 55% with padding       | 585.6 x 359.1 um at 55.0%        | runs/placement.rst |
 | Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical | port registers met; 11 clock pins over the slew limit (269 ps); clk_core slow 2.75 to 3.71 ns insertion | runs/signoff.rst, runs/clock_tree.rst |
 | Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the final database | runs/signoff.rst, runs/own_checks.rst |
