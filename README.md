@@ -47,8 +47,8 @@ went through scan, clock tree, global and detailed routing, fill and GDS,
 and the sign-off command ran on it in both modes. Its verdict is FAIL on
 setup in func mode, clock pin slew and electrical rules, each listed in
 signoff/pending with its figure. The ECO stage has not yet run on the
-signed-off database. CI runs the flow through placement and passed on
-commit eb8a1b8.
+signed-off database. CI runs the flow through placement, and a clean run of it
+passed on commit 844ec4b.
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
