@@ -42,7 +42,7 @@ summary lines.
    antenna      PASS
    power        PASS
    ir           PASS    0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins
-   drc          open    the kit's deck had not finished at this commit
+   drc          FAIL    density rules (section 8); three rule sets unfinished
    lvs          PASS    11 items
    corners      PASS
    parasitics   PASS
@@ -173,3 +173,35 @@ The routed-database rule check fails two of its rules:
 
 The clock report gives 59.8% utilisation of the core at the end (48.8% at
 the floorplan), without filler cells.
+
+8 DRC
+=====
+
+The kit's deck runs in several rule sets. At this commit the density set,
+the front-end, well and back-end tables and three of the six further sets
+had finished, and three further sets were still running after 85 minutes.
+Only the density set found anything, with the markers of the following
+table.
+
+.. table:: Density markers
+
+   ========== ======= ===============================================================
+   Rule       Markers Requirement
+   ========== ======= ===============================================================
+   M5Fil.h    22      Metal5 with fill at least 25% in every 800 x 800 um window
+   M2Fil.h    18      the same for Metal2
+   M3Fil.h    13      the same for Metal3
+   M4Fil.h    3       the same for Metal4
+   M1.j       1       Metal1 at least 35% over the block
+   M2.j       1       the same for Metal2
+   M3.j       1       the same for Metal3
+   M4.j       1       the same for Metal4
+   M5.j       1       the same for Metal5
+   AFil.g     1       Activ at least 35% over the block
+   TM2.c      1       TopMetal2 at least 25% over the block
+   ========== ======= ===============================================================
+
+The flow's density fill draws no Metal1 or Activ fill, too little on
+Metal2 to Metal4, and its Metal5 fill was removed whole by the prune step,
+because every shape reached a reserved track. TopMetal2 is kept free for
+the chip's grid, so TM2.c can only be met at the chip level.

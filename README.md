@@ -36,7 +36,7 @@ commit 7fa64ec. Each row names the run that gave it.
 | Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the final database | runs/signoff.rst, runs/own_checks.rst |
 | Global routing                            | no overflow            | none (Metal2 49%, Metal3 53% of derated capacity) | runs/routing.rst |
 | Detailed routing, antennas, LVS           | clean                  | router, opens, shorts and antennas clean; LVS passes | runs/routing.rst, runs/signoff.rst |
-| DRC                                       | clean                  | the kit's deck had not finished at this commit | runs/signoff.rst |
+| DRC                                       | clean                  | density: 63 markers (Metal1 to Metal5 and Activ below 35% over the block, Metal2 to Metal5 below 25% in 800 um windows, TopMetal2 empty); every other rule set that finished found nothing; three had not finished at this commit | runs/signoff.rst |
 | Electrical rules                          | Liberty limits, fanout 8 | SRAM pin slew (4 pins) and load (12 pins), 16 clock gate subtree roots with fanout 32 | runs/signoff.rst |
 | Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins | runs/signoff.rst |
 
@@ -88,9 +88,12 @@ Open:
   fanout of 16 clock gate subtree roots (runs/signoff.rst).
 - The routed-database rule check fails: clock trunk wires below Metal5, and
   17 antenna diodes against padded cells.
-- Metal5 fill: every fill shape on Metal5 reached a reserved track, so the
-  prune step removed all of them (57,369); fill must be drawn between the
-  reserved tracks.
+- Fill density: the kit's density rules fail on Activ and Metal1 to Metal5
+  (63 markers). The flow's fill leaves Metal1 and Activ unfilled, and every
+  fill shape on Metal5 reached a reserved track, so the prune step removed
+  all of them (57,369); fill must be drawn between the reserved tracks.
+  TopMetal2 is left to the chip's grid, so its density can only be met at
+  the chip level.
 - The clock tree is the tree builder's H-tree with its buffers spaced for
   the Metal5 and TopMetal1 trunk, not yet the designed spine and ribs of the
   specification (section 9).
