@@ -201,7 +201,7 @@ table.
    TM2.c      1       TopMetal2 at least 25% over the block
    ========== ======= ===============================================================
 
-The flow's density fill draws no Metal1 or Activ fill, too little on
-Metal2 to Metal4, and its Metal5 fill was removed whole by the prune step,
+The flow's density fill draws no Activ fill and too little on Metal1
+to Metal4, and its Metal5 fill was removed whole by the prune step,
 because every shape reached a reserved track. TopMetal2 is kept free for
 the chip's grid, so TM2.c can only be met at the chip level.

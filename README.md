@@ -89,8 +89,8 @@ Open:
 - The routed-database rule check fails: clock trunk wires below Metal5, and
   17 antenna diodes against padded cells.
 - Fill density: the kit's density rules fail on Activ and Metal1 to Metal5
-  (63 markers). The flow's fill leaves Metal1 and Activ unfilled, and every
-  fill shape on Metal5 reached a reserved track, so the prune step removed
+  (63 markers). The flow's fill draws no Activ fill and too little on Metal1
+  to Metal4, and every fill shape on Metal5 reached a reserved track, so the prune step removed
   all of them (57,369); fill must be drawn between the reserved tracks.
   TopMetal2 is left to the chip's grid, so its density can only be met at
   the chip level.
