@@ -44,11 +44,12 @@ commit 7fa64ec. Each row names the run that gave it.
 
 The design is not signed off. The first full pass has run: the full design
 went through scan, clock tree, global and detailed routing, fill and GDS,
-and the sign-off command ran on it in both modes. Its verdict is FAIL on
-setup in func mode, clock pin slew and electrical rules, each listed in
-signoff/pending with its figure. The ECO stage has not yet run on the
-signed-off database. CI runs the flow through placement, and a clean run of it
-passed on commit 844ec4b.
+and the sign-off command ran on it in both modes. Its checks fail on setup
+in func mode, clock pin slew, electrical rules and the density rules of
+DRC, each listed in signoff/pending with its figure. Three of the DRC rule
+sets had not finished at this commit, so the run has no final verdict yet.
+The ECO stage has not yet run on the signed-off database. CI runs the flow
+through placement, and a clean run of it passed on commit 844ec4b.
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
