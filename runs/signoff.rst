@@ -17,44 +17,49 @@ with ``make own-checks`` and the hand-off views with ``make views``.
 =========
 
 The following table gives each check's verdict, from the command's own
-summary lines.
+summary lines. Checks whose line had not been printed at this commit are
+marked as not done.
 
 .. table:: Sign-off checks
 
-   ============ ======= =========================================================
-   Check        Verdict Detail
-   ============ ======= =========================================================
+   ============ ======== =========================================================
+   Check        Verdict  Detail
+   ============ ======== =========================================================
    lock         PASS
    design       PASS
-   bench        PASS    16 items; figures as in the README
+   bench        PASS     16 items; figures as in the README
    coverage     PASS
    mutants      PASS
-   gatesim      PASS    24 items, synthesised and final netlists
+   gatesim      PASS     24 items, synthesised and final netlists
    size         PASS
-   equiv        PASS    compared with scan_en = 0 and test_mode = 0
-   rtl          PASS    7 items
+   equiv        PASS     compared with scan_en = 0 and test_mode = 0
+   rtl          PASS     7 items
    structure    PASS
    crossings    PASS
    placement    PASS
    macros       PASS
    grid         PASS
-   routing      PASS    router's check, opens, shorts, layers
+   routing      PASS     router's check, opens, shorts, layers
    antenna      PASS
    power        PASS
-   ir           PASS    0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins
-   drc          FAIL    density rules (section 8); three rule sets unfinished
-   lvs          PASS    11 items
+   ir           PASS     0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins
+   drc          not done density markers in the finished rule sets (section 8)
+   lvs          PASS     11 items
    corners      PASS
    parasitics   PASS
-   slack        FAIL    setup at the slow corner, func mode (section 3)
-   clocks       FAIL    clock pin slew at the typical corner (section 4)
-   electrical   FAIL    SRAM pin slew and load, clock gate fanout (section 5)
+   slack        FAIL     setup at the slow corner, func mode (section 3)
+   clocks       FAIL     clock pin slew at the typical corner (section 4)
+   electrical   FAIL     SRAM pin slew and load, clock gate fanout (section 5)
    sdc          PASS
    constrained  PASS
    exceptions   PASS
-   frozen       N/A     nothing frozen
-   rebuilt      N/A     no committed view
-   ============ ======= =========================================================
+   frozen       N/A      nothing frozen
+   rebuilt      N/A      no committed view
+   goals        not done
+   levels       not done
+   faults       not done
+   record       not done
+   ============ ======== =========================================================
 
 3 Setup
 =======
