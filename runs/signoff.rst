@@ -183,8 +183,8 @@ the floorplan), without filler cells.
 =====
 
 The kit's deck runs in several rule sets. At this commit the density set,
-the front-end, well and back-end tables and three of the six further sets
-had finished, and three further sets were still running after 85 minutes.
+the front-end, well and back-end tables and four of the six further sets
+had finished, and the other two were still running after two hours each.
 Only the density set found anything, with the markers of the following
 table.
 

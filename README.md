@@ -36,7 +36,7 @@ commit 7fa64ec. Each row names the run that gave it.
 | Scan                                      | 8 chains on clk_core, 1 on clk_reg | 13,523 flops, 1,631 or 1,632 a chain, 468 on clk_reg; shift simulation passes on the final database | runs/signoff.rst, runs/own_checks.rst |
 | Global routing                            | no overflow            | none (Metal2 49%, Metal3 53% of derated capacity) | runs/routing.rst |
 | Detailed routing, antennas, LVS           | clean                  | router, opens, shorts and antennas clean; LVS passes | runs/routing.rst, runs/signoff.rst |
-| DRC                                       | clean                  | density: 63 markers (Metal1 to Metal5 and Activ below 35% over the block, Metal2 to Metal5 below 25% in 800 um windows, TopMetal2 empty); every other rule set that finished found nothing; three had not finished at this commit | runs/signoff.rst |
+| DRC                                       | clean                  | density: 63 markers (Metal1 to Metal5 and Activ below 35% over the block, Metal2 to Metal5 below 25% in 800 um windows, TopMetal2 empty); every other rule set that finished found nothing; two had not finished at this commit | runs/signoff.rst |
 | Electrical rules                          | Liberty limits, fanout 8 | SRAM pin slew (4 pins) and load (12 pins), 16 clock gate subtree roots with fanout 32 | runs/signoff.rst |
 | Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.16% on VSS, fed over the TopMetal1 pins | runs/signoff.rst |
 
@@ -46,7 +46,7 @@ The design is not signed off. The first full pass has run: the full design
 went through scan, clock tree, global and detailed routing, fill and GDS,
 and the sign-off command ran on it in both modes. Its checks fail on setup
 in func mode, clock pin slew, electrical rules and the density rules of
-DRC, each listed in signoff/pending with its figure. Three of the DRC rule
+DRC, each listed in signoff/pending with its figure. Two of the DRC rule
 sets had not finished at this commit, so the run has no final verdict yet.
 The ECO stage has not yet run on the signed-off database. CI runs the flow
 through placement, and a clean run of it passed on commit 844ec4b.
