@@ -177,6 +177,11 @@ module doublet_former
   logic [3:0][3:0]  start_end;
   logic [3:0][7:0]  start_take;
   logic [1:0][7:0]  start_next_take;
+  logic [3:0][6:0]  start_first;
+  logic [3:0][6:0]  start_second;
+  logic [1:0][6:0]  stream_first;
+  logic [1:0][6:0]  stream_second;
+  logic [1:0][7:0]  stream_count;
 
   // ---------------------------------------------------------------------------
   // List walkers, one per hit memory
@@ -184,13 +189,25 @@ module doublet_former
   // A walker reads the first and second entries from the sector table, then
   // follows the skip link of each entry as it returns, so that with two cycles
   // of read latency one entry can be read every cycle.
+  //
+  // The table entries of a sector are copied into the walker when it enters
+  // the sector, and the sector after it is held ready, so that the read
+  // address comes from flops through a small mux. The hit memories are
+  // clocked ahead of the logic and leave no room for the table select.
 
   logic [3:0]           walk_busy;
   logic [3:0]           walk_whole;
-  logic [3:0][3:0]      walk_sector;
+  logic [3:0]           walk_final;
+  logic [3:0][3:0]      walk_following;
   logic [3:0][3:0]      walk_end;
   logic [3:0][1:0]      walk_position;
   logic [3:0][7:0]      walk_take;
+  logic [3:0]           take_zero;
+  logic [3:0]           take_one;
+  logic [3:0][6:0]      table_first;
+  logic [3:0][6:0]      table_second;
+  logic [3:0][6:0]      following_first;
+  logic [3:0][6:0]      following_second;
   logic [1:0][7:0]      walk_next_take;
   logic [3:0][1:0][6:0] link_queue;
   logic [3:0][1:0]      link_count;
@@ -211,7 +228,6 @@ module doublet_former
   logic [3:0]           candidate_valid;
   logic [3:0]           room;
   logic [3:0]           issued;
-  logic [3:0]           final_sector;
   logic [3:0]           marker;
   logic [3:0]           run_ends;
   logic [3:0][7:0]      next_count;
@@ -228,11 +244,11 @@ module doublet_former
       candidate_valid[l] = link_push[l];
       case (walk_position[l])
         AT_FIRST: begin
-          candidate[l]       = sector_first[l][walk_sector[l]];
+          candidate[l]       = table_first[l];
           candidate_valid[l] = 1'b1;
         end
         AT_SECOND: begin
-          candidate[l]       = sector_second[l][walk_sector[l]];
+          candidate[l]       = table_second[l];
           candidate_valid[l] = 1'b1;
         end
         default: begin
@@ -243,24 +259,27 @@ module doublet_former
         end
       endcase
 
-      read_request[l] = busy && !truncated && walk_busy[l] && walk_take[l] != 8'd0
+      read_request[l] = busy && !truncated && walk_busy[l] && !take_zero[l]
                      && room[l] && candidate_valid[l];
       read_address[l] = read_request[l] ? {slot, candidate[l]} : 8'd0;
       issued[l]       = read_request[l] && read_grant[l];
-      final_sector[l] = walk_whole[l] && walk_sector[l] == walk_end[l];
+
+      // Table entries of the sector after this one
+      following_first[l]  = sector_first[l][walk_following[l]];
+      following_second[l] = sector_second[l][walk_following[l]];
 
       // A stream whose last sector is empty closes its block with a marker
       // once its reads are back, so the marker stays behind them.
       if (STREAM) begin
-        marker[l]     = busy && !truncated && walk_busy[l] && walk_take[l] == 8'd0 && final_sector[l]
+        marker[l]     = busy && !truncated && walk_busy[l] && take_zero[l] && walk_final[l]
                      && !flight_1[l] && !flight_2[l] && fifo_count[l / 2] != 3'(FIFO_DEPTH);
-        next_count[l] = sector_count[l][walk_busy[l] ? walk_sector[l] + 4'd1 : next_low];
+        next_count[l] = sector_count[l][walk_following[l]];
       end else begin
         marker[l]     = 1'b0;
         next_count[l] = walk_next_take[l / 2];
       end
-      run_ends[l] = (walk_take[l] == 8'd1 && issued[l])
-                 || (walk_take[l] == 8'd0 && (marker[l] || !final_sector[l] || !STREAM));
+      run_ends[l] = (take_one[l] && issued[l])
+                 || (take_zero[l] && (marker[l] || !walk_final[l] || !STREAM));
 
       // Link queue, pop before push
       link_pop[l]    = issued[l] && walk_position[l] == AT_LINK && link_count[l] != 2'd0;
@@ -283,13 +302,18 @@ module doublet_former
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        walk_busy[l]     <= 1'b0;
-        walk_whole[l]    <= 1'b0;
-        walk_sector[l]   <= '0;
-        walk_end[l]      <= '0;
-        walk_position[l] <= '0;
-        walk_take[l]     <= '0;
-        link_count[l]    <= '0;
+        walk_busy[l]      <= 1'b0;
+        walk_whole[l]     <= 1'b0;
+        walk_final[l]     <= 1'b0;
+        walk_following[l] <= '0;
+        walk_end[l]       <= '0;
+        walk_position[l]  <= '0;
+        walk_take[l]      <= '0;
+        take_zero[l]      <= 1'b1;
+        take_one[l]       <= 1'b0;
+        table_first[l]    <= '0;
+        table_second[l]   <= '0;
+        link_count[l]     <= '0;
         flight_1[l]      <= 1'b0;
         flight_2[l]      <= 1'b0;
       end else begin
@@ -300,17 +324,24 @@ module doublet_former
         if (accept || finish) begin
           walk_busy[l] <= 1'b0;
         end else if (start_run[l]) begin
-          walk_busy[l]   <= 1'b1;
-          walk_whole[l]  <= start_whole[l];
-          walk_sector[l] <= start_sector[l];
-          walk_end[l]    <= start_end[l];
-          walk_take[l]   <= start_take[l];
+          walk_busy[l]      <= 1'b1;
+          walk_whole[l]     <= start_whole[l];
+          walk_final[l]     <= start_whole[l] && start_sector[l] == start_end[l];
+          walk_following[l] <= start_sector[l] + 4'd1;
+          walk_end[l]       <= start_end[l];
+          walk_take[l]      <= start_take[l];
+          take_zero[l]      <= start_take[l] == 8'd0;
+          take_one[l]       <= start_take[l] == 8'd1;
           if (start_fresh[l]) begin
             walk_position[l] <= AT_FIRST;
+            table_first[l]   <= start_first[l];
+            table_second[l]  <= start_second[l];
           end
         end else if (walk_busy[l]) begin
           if (issued[l]) begin
             walk_take[l] <= walk_take[l] - 8'd1;
+            take_zero[l] <= take_one[l];
+            take_one[l]  <= walk_take[l] == 8'd2;
             if (walk_position[l] != AT_LINK) begin
               walk_position[l] <= walk_position[l] + 2'd1;
             end
@@ -318,10 +349,15 @@ module doublet_former
 
           // Next sector of a whole-sector run
           if (run_ends[l]) begin
-            if (walk_whole[l] && !final_sector[l]) begin
-              walk_sector[l]   <= walk_sector[l] + 4'd1;
-              walk_position[l] <= AT_FIRST;
-              walk_take[l]     <= next_count[l];
+            if (walk_whole[l] && !walk_final[l]) begin
+              walk_following[l] <= walk_following[l] + 4'd1;
+              walk_final[l]     <= walk_following[l] == walk_end[l];
+              walk_position[l]  <= AT_FIRST;
+              walk_take[l]      <= next_count[l];
+              take_zero[l]      <= next_count[l] == 8'd0;
+              take_one[l]       <= next_count[l] == 8'd1;
+              table_first[l]    <= following_first[l];
+              table_second[l]   <= following_second[l];
             end else begin
               walk_busy[l] <= 1'b0;
             end
@@ -330,16 +366,14 @@ module doublet_former
       end
     end
 
+    // Loaded in every cycle and used only behind flight_1 and flight_2, so
+    // that the late grant does not become a clock gate enable.
     always_ff @(posedge clk) begin
-      link_queue[l] <= queue_next[l];
-      if (issued[l]) begin
-        flight_1_index[l] <= candidate[l];
-        flight_1_last[l]  <= final_sector[l] && walk_take[l] == 8'd1;
-      end
-      if (flight_1[l]) begin
-        flight_2_index[l] <= flight_1_index[l];
-        flight_2_last[l]  <= flight_1_last[l];
-      end
+      link_queue[l]     <= queue_next[l];
+      flight_1_index[l] <= candidate[l];
+      flight_1_last[l]  <= walk_final[l] && take_one[l];
+      flight_2_index[l] <= flight_1_index[l];
+      flight_2_last[l]  <= flight_1_last[l];
     end
 
     // Count of the second sector of a two-sector block
@@ -486,12 +520,23 @@ module doublet_former
     end
   end
 
-  // Stream range, one sector either side of the block
+  // Stream range, one sector either side of the block, with the table
+  // entries of its first sector
+  logic [3:0] low;
+
+  assign low = (here == 4'd0) ? 4'd0 : here - 4'd1;
+
   always_ff @(posedge clk) begin
     if (plan_block) begin
-      chunk_left_3 <= left_3 - take_3;
-      chunk_left_5 <= left_5 - take_5;
-      next_low     <= (here == 4'd0) ? 4'd0 : here - 4'd1;
+      chunk_left_3      <= left_3 - take_3;
+      chunk_left_5      <= left_5 - take_5;
+      next_low          <= low;
+      stream_first[S2]  <= sector_first[L2][low];
+      stream_first[S4]  <= sector_first[L4][low];
+      stream_second[S2] <= sector_second[L2][low];
+      stream_second[S4] <= sector_second[L4][low];
+      stream_count[S2]  <= sector_count[L2][low];
+      stream_count[S4]  <= sector_count[L4][low];
       if (two_sectors) begin
         next_high <= (after == 4'd15) ? 4'd15 : after + 4'd1;
       end else begin
@@ -517,6 +562,8 @@ module doublet_former
     start_end       = '0;
     start_take      = '0;
     start_next_take = '0;
+    start_first     = '0;
+    start_second    = '0;
 
     // Layers 3 and 5 into the lanes
     if (plan_block) begin
@@ -526,6 +573,8 @@ module doublet_former
         start_fresh[l]  = !plan_chunk;
         start_sector[l] = here;
         start_end[l]    = two_sectors ? after : here;
+        start_first[l]  = sector_first[l][here];
+        start_second[l] = sector_second[l][here];
       end
       start_take[L3]     = two_sectors ? count_3 : take_3;
       start_take[L5]     = two_sectors ? count_5 : take_5;
@@ -541,7 +590,9 @@ module doublet_former
         start_fresh[l]  = 1'b1;
         start_sector[l] = next_low;
         start_end[l]    = next_high;
-        start_take[l]   = next_count[l];
+        start_take[l]   = stream_count[l / 2];
+        start_first[l]  = stream_first[l / 2];
+        start_second[l] = stream_second[l / 2];
       end
     end
   end
