@@ -758,27 +758,33 @@ module doublet_former
   window_t          box_34;
   window_t          box_45;
   logic             active_valid;
+  logic [1:0]       stream_move;
+  logic [1:0]       compare_valid;
+  hit_value_t [1:0] compare_hit;
   logic [1:0]       advance;
   logic [1:0]       matches_clear;
 
   // Only entries of the block in the lanes are taken
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      advance[s]  = stream_valid[s] && matches_clear[s];
-      fifo_pop[s] = busy && !truncated && fifo_count[s] != 3'd0
-                 && (!stream_valid[s] || advance[s]) && (block_left[s] || swap);
+      advance[s]     = compare_valid[s] && matches_clear[s];
+      stream_move[s] = stream_valid[s] && (!compare_valid[s] || advance[s]);
+      fifo_pop[s]    = busy && !truncated && fifo_count[s] != 3'd0
+                    && (!stream_valid[s] || stream_move[s]) && (block_left[s] || swap);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_valid <= '0;
-      block_left   <= '0;
-      active_valid <= 1'b0;
+      stream_valid  <= '0;
+      compare_valid <= '0;
+      block_left    <= '0;
+      active_valid  <= 1'b0;
     end else if (accept) begin
-      stream_valid <= '0;
-      block_left   <= '0;
-      active_valid <= 1'b0;
+      stream_valid  <= '0;
+      compare_valid <= '0;
+      block_left    <= '0;
+      active_valid  <= 1'b0;
     end else begin
       if (swap) begin
         active_valid <= 1'b1;
@@ -786,8 +792,14 @@ module doublet_former
       for (int s = 0; s < 2; s++) begin
         if (fifo_pop[s]) begin
           stream_valid[s] <= !fifo_head[s].marker;
-        end else if (advance[s]) begin
+        end else if (stream_move[s]) begin
           stream_valid[s] <= 1'b0;
+        end
+
+        if (stream_move[s]) begin
+          compare_valid[s] <= 1'b1;
+        end else if (advance[s]) begin
+          compare_valid[s] <= 1'b0;
         end
 
         if (fifo_pop[s] && fifo_head[s].last) begin
@@ -817,15 +829,33 @@ module doublet_former
   // ---------------------------------------------------------------------------
   // Window comparators
   // ---------------------------------------------------------------------------
+  // The compare results are registered before the match vectors, so that the
+  // lane compare and the reduction into the serve summaries take a cycle each.
+
+  logic [LANES-1:0] inside_23;
+  logic [LANES-1:0] inside_34;
+  logic [LANES-1:0] inside_45;
   logic [LANES-1:0] near_23;
   logic [LANES-1:0] near_34;
   logic [LANES-1:0] near_45;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      near_23[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_23);
-      near_34[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_34);
-      near_45[i] = active_valid_5[i] && in_box(active_5[i].phi, active_5[i].z, box_45);
+      inside_23[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_23);
+      inside_34[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_34);
+      inside_45[i] = active_valid_5[i] && in_box(active_5[i].phi, active_5[i].z, box_45);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_move[S2]) begin
+      near_23         <= inside_23;
+      compare_hit[S2] <= stream_hit[S2];
+    end
+    if (stream_move[S4]) begin
+      near_34         <= inside_34;
+      near_45         <= inside_45;
+      compare_hit[S4] <= stream_hit[S4];
     end
   end
 
@@ -1009,10 +1039,10 @@ module doublet_former
 
   always_ff @(posedge clk) begin
     if (advance[S2]) begin
-      match_hit_2 <= stream_hit[S2];
+      match_hit_2 <= compare_hit[S2];
     end
     if (advance[S4]) begin
-      match_hit_4 <= stream_hit[S4];
+      match_hit_4 <= compare_hit[S4];
     end
   end
 
@@ -1175,14 +1205,15 @@ module doublet_former
   logic segment_overflow;
 
   assign drained = !active_valid
-                || (block_left == '0 && stream_valid == '0 && matches_clear[S2] && matches_clear[S4]);
+                || (block_left == '0 && stream_valid == '0 && compare_valid == '0
+                    && matches_clear[S2] && matches_clear[S4]);
 
   assign swap = busy && !truncated && next_valid && load_done && drained;
 
   // The last segment is written before the descriptor is offered
   assign finish = busy && flight_1 == '0 && flight_2 == '0 && !picked
                && (truncated || (plan_done && !next_valid && block_left == '0 && stream_valid == '0
-                                 && empty_23 && empty_34 && empty_45));
+                                 && compare_valid == '0 && empty_23 && empty_34 && empty_45));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
