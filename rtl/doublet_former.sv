@@ -678,6 +678,7 @@ module doublet_former
   stream_entry_t [1:0][FIFO_DEPTH-1:0] fifo_entry;
   logic [1:0][1:0]                     fifo_write_pointer;
   logic [1:0][1:0]                     fifo_read_pointer;
+  logic [1:0][1:0]                     fifo_after_pointer;
   logic [1:0]                          head_load;
   stream_entry_t [1:0]                 head_next;
   logic [1:0]                          fifo_push;
@@ -708,17 +709,20 @@ module doublet_former
       if (!rst_n) begin
         fifo_write_pointer[s] <= '0;
         fifo_read_pointer[s]  <= '0;
+        fifo_after_pointer[s] <= 2'd1;
         fifo_count[s]         <= '0;
       end else if (accept) begin
         fifo_write_pointer[s] <= '0;
         fifo_read_pointer[s]  <= '0;
+        fifo_after_pointer[s] <= 2'd1;
         fifo_count[s]         <= '0;
       end else begin
         if (fifo_push[s]) begin
           fifo_write_pointer[s] <= fifo_write_pointer[s] + 2'd1;
         end
         if (fifo_pop[s]) begin
-          fifo_read_pointer[s] <= fifo_read_pointer[s] + 2'd1;
+          fifo_read_pointer[s]  <= fifo_read_pointer[s] + 2'd1;
+          fifo_after_pointer[s] <= fifo_after_pointer[s] + 2'd1;
         end
         fifo_count[s] <= fifo_count[s] + 3'(fifo_push[s]) - 3'(fifo_pop[s]);
       end
@@ -737,7 +741,7 @@ module doublet_former
     always_comb begin
       head_load[s] = fifo_pop[s] || (fifo_push[s] && fifo_count[s] == 3'd0);
       if (fifo_count[s] >= 3'd2) begin
-        head_next[s] = fifo_entry[s][fifo_read_pointer[s] + 2'd1];
+        head_next[s] = fifo_entry[s][fifo_after_pointer[s]];
       end else begin
         head_next[s] = arriving[s];
       end
@@ -892,6 +896,12 @@ module doublet_former
   logic [LANES-1:0] next_23;
   logic [LANES-1:0] next_34;
   logic [LANES-1:0] next_45;
+  logic [LANES-1:0] pick_23;
+  logic [LANES-1:0] pick_34;
+  logic [LANES-1:0] pick_45;
+  logic [LANES-1:0] pick_23_next;
+  logic [LANES-1:0] pick_34_next;
+  logic [LANES-1:0] pick_45_next;
   logic             dropped;
 
   logic             prefer_2;
@@ -1006,11 +1016,40 @@ module doublet_former
     end
   end
 
+  // Lowest pending lane of each vector, held in flops beside it so that the
+  // lane gather of the serializer starts from a one-hot register
+  always_comb begin
+    if (advance[S2]) begin
+      pick_23_next = lowest(kept_23);
+    end else if (serve_23) begin
+      pick_23_next = full_23 ? '0 : lowest(match_23 & ~pick_23);
+    end else begin
+      pick_23_next = pick_23;
+    end
+
+    if (advance[S4]) begin
+      pick_34_next = lowest(kept_34);
+      pick_45_next = lowest(kept_45);
+    end else begin
+      pick_34_next = pick_34;
+      pick_45_next = pick_45;
+      if (serve_34) begin
+        pick_34_next = full_34 ? '0 : lowest(match_34 & ~pick_34);
+      end
+      if (serve_45) begin
+        pick_45_next = full_45 ? '0 : lowest(match_45 & ~pick_45);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_23 <= '0;
       match_34 <= '0;
       match_45 <= '0;
+      pick_23  <= '0;
+      pick_34  <= '0;
+      pick_45  <= '0;
       empty_23 <= 1'b1;
       empty_34 <= 1'b1;
       empty_45 <= 1'b1;
@@ -1020,6 +1059,9 @@ module doublet_former
       match_23 <= '0;
       match_34 <= '0;
       match_45 <= '0;
+      pick_23  <= '0;
+      pick_34  <= '0;
+      pick_45  <= '0;
       empty_23 <= 1'b1;
       empty_34 <= 1'b1;
       empty_45 <= 1'b1;
@@ -1029,6 +1071,9 @@ module doublet_former
       match_23 <= next_23;
       match_34 <= next_34;
       match_45 <= next_45;
+      pick_23  <= pick_23_next;
+      pick_34  <= pick_34_next;
+      pick_45  <= pick_45_next;
       empty_23 <= empty_23_next;
       empty_34 <= empty_34_next;
       empty_45 <= empty_45_next;
@@ -1049,9 +1094,6 @@ module doublet_former
   // ---------------------------------------------------------------------------
   // Segment serializer
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0] pick_23;
-  logic [LANES-1:0] pick_34;
-  logic [LANES-1:0] pick_45;
   logic             region_full;
   logic             write;
   logic             overflow;
@@ -1082,11 +1124,6 @@ module doublet_former
     matches_clear[S4] = (empty_34 && empty_45)
                      || (serve_34 && (single_4 || (full_34 && empty_45)))
                      || (serve_45 && (single_4 || full_45));
-
-    // Lowest lane first
-    pick_23 = lowest(match_23);
-    pick_34 = lowest(match_34);
-    pick_45 = lowest(match_45);
 
     // Each pair's address is formed from its own count and then gated, so
     // that the serve select comes after the adders.
