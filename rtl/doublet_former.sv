@@ -677,7 +677,6 @@ module doublet_former
   // ---------------------------------------------------------------------------
   stream_entry_t [1:0][FIFO_DEPTH-1:0] fifo_entry;
   logic [1:0][1:0]                     fifo_write_pointer;
-  logic [1:0][1:0]                     fifo_read_pointer;
   logic [1:0][1:0]                     fifo_after_pointer;
   logic [1:0]                          head_load;
   stream_entry_t [1:0]                 head_next;
@@ -708,12 +707,10 @@ module doublet_former
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fifo_write_pointer[s] <= '0;
-        fifo_read_pointer[s]  <= '0;
         fifo_after_pointer[s] <= 2'd1;
         fifo_count[s]         <= '0;
       end else if (accept) begin
         fifo_write_pointer[s] <= '0;
-        fifo_read_pointer[s]  <= '0;
         fifo_after_pointer[s] <= 2'd1;
         fifo_count[s]         <= '0;
       end else begin
@@ -721,7 +718,6 @@ module doublet_former
           fifo_write_pointer[s] <= fifo_write_pointer[s] + 2'd1;
         end
         if (fifo_pop[s]) begin
-          fifo_read_pointer[s]  <= fifo_read_pointer[s] + 2'd1;
           fifo_after_pointer[s] <= fifo_after_pointer[s] + 2'd1;
         end
         fifo_count[s] <= fifo_count[s] + 3'(fifo_push[s]) - 3'(fifo_pop[s]);
