@@ -55,6 +55,7 @@ module doublet_former
   // ---------------------------------------------------------------------------
   localparam int FILL_BITS  = $clog2(LANES + 1);
   localparam int FIFO_DEPTH = 4;
+  localparam int HALF       = LANES / 2;
 
   // Hit memory and sector table index of each outer layer
   localparam int L2 = 0;
@@ -754,15 +755,26 @@ module doublet_former
   // Streamed hit stage
   // ---------------------------------------------------------------------------
   hit_value_t [1:0] stream_hit;
-  window_t          box_23;
-  window_t          box_34;
-  window_t          box_45;
   logic             active_valid;
   logic [1:0]       stream_move;
   logic [1:0]       compare_valid;
   hit_value_t [1:0] compare_hit;
   logic [1:0]       advance;
   logic [1:0]       matches_clear;
+
+  // Window edges are held twice, the upper half of the lanes comparing
+  // against an inverted copy, so that an edge bit drives half the lanes.
+  // Synthesis merges equal registers even when marked keep, and the
+  // inversion keeps the copies apart.
+  window_t          box_23;
+  window_t          box_34;
+  window_t          box_45;
+  window_t          box_23_inverse;
+  window_t          box_34_inverse;
+  window_t          box_45_inverse;
+  window_t          box_23_upper;
+  window_t          box_34_upper;
+  window_t          box_45_upper;
 
   // Only entries of the block in the lanes are taken
   always_comb begin
@@ -818,11 +830,14 @@ module doublet_former
       end
     end
     if (fifo_pop[S2]) begin
-      box_23 <= box(fifo_head[S2].hit.phi, fifo_head[S2].hit.z, window_23);
+      box_23         <= box(fifo_head[S2].hit.phi, fifo_head[S2].hit.z, window_23);
+      box_23_inverse <= ~box(fifo_head[S2].hit.phi, fifo_head[S2].hit.z, window_23);
     end
     if (fifo_pop[S4]) begin
-      box_34 <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_34);
-      box_45 <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_45);
+      box_34         <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_34);
+      box_45         <= box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_45);
+      box_34_inverse <= ~box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_34);
+      box_45_inverse <= ~box(fifo_head[S4].hit.phi, fifo_head[S4].hit.z, window_45);
     end
   end
 
@@ -839,11 +854,20 @@ module doublet_former
   logic [LANES-1:0] near_34;
   logic [LANES-1:0] near_45;
 
+  assign box_23_upper = ~box_23_inverse;
+  assign box_34_upper = ~box_34_inverse;
+  assign box_45_upper = ~box_45_inverse;
+
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < HALF; i++) begin
       inside_23[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_23);
       inside_34[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_34);
       inside_45[i] = active_valid_5[i] && in_box(active_5[i].phi, active_5[i].z, box_45);
+    end
+    for (int i = HALF; i < LANES; i++) begin
+      inside_23[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_23_upper);
+      inside_34[i] = active_valid_3[i] && in_box(active_3[i].phi, active_3[i].z, box_34_upper);
+      inside_45[i] = active_valid_5[i] && in_box(active_5[i].phi, active_5[i].z, box_45_upper);
     end
   end
 
@@ -899,6 +923,18 @@ module doublet_former
   logic [LANES-1:0] pick_34_next;
   logic [LANES-1:0] pick_45_next;
   logic             dropped;
+
+  // The lane gather takes each field of the lane hit from its own copy of
+  // the pick registers, so that a pick bit drives about a dozen gates. The
+  // copies differ in polarity or reset, because synthesis merges equal
+  // registers even when marked keep. The copy without reset is cleared by
+  // every accept and read only behind a pending match.
+  logic [LANES-1:0] pick_23_inverse;
+  logic [LANES-1:0] pick_34_inverse;
+  logic [LANES-1:0] pick_45_inverse;
+  logic [LANES-1:0] pick_23_copy;
+  logic [LANES-1:0] pick_34_copy;
+  logic [LANES-1:0] pick_45_copy;
 
   logic             prefer_2;
   logic             serve_23;
@@ -1078,6 +1114,34 @@ module doublet_former
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_23_inverse <= '1;
+      pick_34_inverse <= '1;
+      pick_45_inverse <= '1;
+    end else if (accept || truncated) begin
+      pick_23_inverse <= '1;
+      pick_34_inverse <= '1;
+      pick_45_inverse <= '1;
+    end else begin
+      pick_23_inverse <= ~pick_23_next;
+      pick_34_inverse <= ~pick_34_next;
+      pick_45_inverse <= ~pick_45_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept || truncated) begin
+      pick_23_copy <= '0;
+      pick_34_copy <= '0;
+      pick_45_copy <= '0;
+    end else begin
+      pick_23_copy <= pick_23_next;
+      pick_34_copy <= pick_34_next;
+      pick_45_copy <= pick_45_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance[S2]) begin
       match_hit_2 <= compare_hit[S2];
@@ -1102,6 +1166,11 @@ module doublet_former
   hit_value_t       lane_45;
   hit_value_t       lane_hit;
 
+  logic             prefer_2_next;
+  logic             full_23_next;
+  logic             full_34_next;
+  logic             full_45_next;
+
   // Picked match, formatted in the next cycle
   logic             picked;
   logic [1:0]       picked_pair;
@@ -1110,16 +1179,36 @@ module doublet_former
   hit_value_t       picked_stream;
   segment_t         segment;
 
+  function automatic hit_value_t gather(input hit_value_t [LANES-1:0] hits,
+                                       input logic [2:0][LANES-1:0] pick);
+    gather = '0;
+    for (int i = 0; i < LANES; i++) begin
+      gather.index = gather.index | (hits[i].index & {$bits(gather.index){pick[0][i]}});
+      gather.phi   = gather.phi   | (hits[i].phi   & {$bits(gather.phi){pick[1][i]}});
+      gather.z     = gather.z     | (hits[i].z     & {$bits(gather.z){pick[2][i]}});
+    end
+  endfunction
+
+  // Stream stage may move on once the held matches are taken
+  function automatic logic [1:0] clears(input logic prefer, input logic none_23, input logic none_34,
+                                        input logic none_45, input logic lone_2, input logic lone_4,
+                                        input logic at_23, input logic at_34, input logic at_45);
+    logic take_23;
+    logic take_34;
+    logic take_45;
+    take_34    = !none_34 && (!prefer || none_23);
+    take_45    = none_34 && !none_45 && (!prefer || none_23);
+    take_23    = !none_23 && !take_34 && !take_45;
+    clears[S2] = none_23 || (take_23 && (lone_2 || at_23));
+    clears[S4] = (none_34 && none_45)
+              || (take_34 && (lone_4 || (at_34 && none_45)))
+              || (take_45 && (lone_4 || at_45));
+  endfunction
+
   always_comb begin
     serve_34 = !empty_34 && (!prefer_2 || empty_23);
     serve_45 = empty_34 && !empty_45 && (!prefer_2 || empty_23);
     serve_23 = !empty_23 && !serve_34 && !serve_45;
-
-    // Stream stage may move on
-    matches_clear[S2] = empty_23 || (serve_23 && (single_2 || full_23));
-    matches_clear[S4] = (empty_34 && empty_45)
-                     || (serve_34 && (single_4 || (full_34 && empty_45)))
-                     || (serve_45 && (single_4 || full_45));
 
     // Each pair's address is formed from its own count and then gated, so
     // that the serve select comes after the adders.
@@ -1141,17 +1230,35 @@ module doublet_former
     // Lane hit of the picked match. Each pair gathers its own lane from the
     // held vectors, so that the gather across the lanes runs beside the
     // serve decision and the serve select comes last.
-    lane_23 = '0;
-    lane_34 = '0;
-    lane_45 = '0;
-    for (int i = 0; i < LANES; i++) begin
-      lane_23 = lane_23 | (active_3[i] & {$bits(hit_value_t){pick_23[i]}});
-      lane_34 = lane_34 | (active_3[i] & {$bits(hit_value_t){pick_34[i]}});
-      lane_45 = lane_45 | (active_5[i] & {$bits(hit_value_t){pick_45[i]}});
-    end
+    lane_23 = gather(active_3, {pick_23_copy, ~pick_23_inverse, pick_23});
+    lane_34 = gather(active_3, {pick_34_copy, ~pick_34_inverse, pick_34});
+    lane_45 = gather(active_5, {pick_45_copy, ~pick_45_inverse, pick_45});
     lane_hit = (lane_23 & {$bits(hit_value_t){serve_23}})
              | (lane_34 & {$bits(hit_value_t){serve_34}})
              | (lane_45 & {$bits(hit_value_t){serve_45}});
+  end
+
+  // Next serve flags
+  always_comb begin
+    prefer_2_next = serve_23 ? 1'b0 : (serve_34 || serve_45 || prefer_2);
+    full_23_next  = full_23;
+    full_34_next  = full_34;
+    full_45_next  = full_45;
+    if (accept) begin
+      full_23_next = 1'b0;
+      full_34_next = 1'b0;
+      full_45_next = 1'b0;
+    end else if (write) begin
+      if (serve_23) begin
+        full_23_next = count_23 == 7'(SEG_SIZE_23 - 1);
+      end
+      if (serve_34) begin
+        full_34_next = count_34 == 7'(SEG_SIZE_34 - 1);
+      end
+      if (serve_45) begin
+        full_45_next = count_45 == 7'(SEG_SIZE_45 - 1);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1165,35 +1272,41 @@ module doublet_former
       full_45  <= 1'b0;
       picked   <= 1'b0;
     end else begin
-      if (serve_23) begin
-        prefer_2 <= 1'b0;
-      end else if (serve_34 || serve_45) begin
-        prefer_2 <= 1'b1;
-      end
+      prefer_2 <= prefer_2_next;
+      full_23  <= full_23_next;
+      full_34  <= full_34_next;
+      full_45  <= full_45_next;
 
       if (accept) begin
         count_23 <= '0;
         count_34 <= '0;
         count_45 <= '0;
-        full_23  <= 1'b0;
-        full_34  <= 1'b0;
-        full_45  <= 1'b0;
       end else if (write) begin
         if (serve_23) begin
           count_23 <= count_23 + 7'd1;
-          full_23  <= count_23 == 7'(SEG_SIZE_23 - 1);
         end
         if (serve_34) begin
           count_34 <= count_34 + 7'd1;
-          full_34  <= count_34 == 7'(SEG_SIZE_34 - 1);
         end
         if (serve_45) begin
           count_45 <= count_45 + 7'd1;
-          full_45  <= count_45 == 7'(SEG_SIZE_45 - 1);
         end
       end
 
       picked <= write;
+    end
+  end
+
+  // Clear flags are formed a cycle ahead from the next summaries, so that
+  // the stream move and the block swap start from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matches_clear <= '1;
+    end else if (accept || truncated) begin
+      matches_clear <= '1;
+    end else begin
+      matches_clear <= clears(prefer_2_next, empty_23_next, empty_34_next, empty_45_next,
+                              single_2_next, single_4_next, full_23_next, full_34_next, full_45_next);
     end
   end
 
