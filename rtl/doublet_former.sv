@@ -118,6 +118,8 @@ module doublet_former
   logic        accept;
   logic        finish;
   logic        truncated;
+  logic        busy_next;
+  logic        truncated_next;
   logic [15:0] elapsed;
   limit_t      window_23;
   limit_t      window_34;
@@ -128,21 +130,21 @@ module doublet_former
   assign table_slot  = slot;
   assign elapsed     = cycle - event_reg.stamp;
 
+  always_comb begin
+    busy_next      = accept || (busy && !finish);
+    truncated_next = !accept && (truncated || (busy && !finish && elapsed >= 16'(DEADLINE_FORMER)));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
       slot      <= 1'b0;
       truncated <= 1'b0;
-    end else if (accept) begin
-      busy      <= 1'b1;
-      slot      <= event_in.slot;
-      truncated <= 1'b0;
     end else begin
-      if (finish) begin
-        busy <= 1'b0;
-      end
-      if (busy && !finish && elapsed >= 16'(DEADLINE_FORMER)) begin
-        truncated <= 1'b1;
+      busy      <= busy_next;
+      truncated <= truncated_next;
+      if (accept) begin
+        slot <= event_in.slot;
       end
     end
   end
@@ -161,8 +163,8 @@ module doublet_former
   // ---------------------------------------------------------------------------
   logic             plan_block;
   logic             stream_start;
-  logic             load_done;
-  logic             drained;
+  logic             load_done_next;
+  logic             drained_next;
   logic             swap;
   logic [3:0]       next_low;
   logic [3:0]       next_high;
@@ -197,6 +199,7 @@ module doublet_former
   // clocked ahead of the logic and leave no room for the table select.
 
   logic [3:0]           walk_busy;
+  logic [3:0]           walk_busy_next;
   logic [3:0]           walk_whole;
   logic [3:0]           walk_final;
   logic [3:0][3:0]      walk_following;
@@ -282,6 +285,15 @@ module doublet_former
       run_ends[l] = (take_one[l] && issued[l])
                  || (take_zero[l] && (marker[l] || !walk_final[l] || !STREAM));
 
+      walk_busy_next[l] = walk_busy[l];
+      if (accept || finish) begin
+        walk_busy_next[l] = 1'b0;
+      end else if (start_run[l]) begin
+        walk_busy_next[l] = 1'b1;
+      end else if (walk_busy[l] && run_ends[l] && !(walk_whole[l] && !walk_final[l])) begin
+        walk_busy_next[l] = 1'b0;
+      end
+
       // Link queue, pop before push
       link_pop[l]    = issued[l] && walk_position[l] == AT_LINK && link_count[l] != 2'd0;
       link_bypass[l] = issued[l] && walk_position[l] == AT_LINK && link_count[l] == 2'd0;
@@ -321,11 +333,9 @@ module doublet_former
         flight_1[l]   <= issued[l];
         flight_2[l]   <= flight_1[l];
         link_count[l] <= accept ? 2'd0 : count_next[l];
+        walk_busy[l]  <= walk_busy_next[l];
 
-        if (accept || finish) begin
-          walk_busy[l] <= 1'b0;
-        end else if (start_run[l]) begin
-          walk_busy[l]      <= 1'b1;
+        if (start_run[l] && !accept && !finish) begin
           walk_whole[l]     <= start_whole[l];
           walk_final[l]     <= start_whole[l] && start_sector[l] == start_end[l];
           walk_following[l] <= start_sector[l] + 4'd1;
@@ -338,7 +348,7 @@ module doublet_former
             table_first[l]   <= start_first[l];
             table_second[l]  <= start_second[l];
           end
-        end else if (walk_busy[l]) begin
+        end else if (walk_busy[l] && !accept && !finish) begin
           if (issued[l]) begin
             walk_take[l] <= walk_take[l] - 8'd1;
             take_zero[l] <= take_one[l];
@@ -359,8 +369,6 @@ module doublet_former
               take_one[l]       <= next_count[l] == 8'd1;
               table_first[l]    <= following_first[l];
               table_second[l]   <= following_second[l];
-            end else begin
-              walk_busy[l] <= 1'b0;
             end
           end
         end
@@ -552,8 +560,8 @@ module doublet_former
   assign stream_start = busy && !truncated && next_valid && !next_streamed
                      && !walk_busy[L2] && !walk_busy[L4];
 
-  assign load_done = !walk_busy[L3] && !walk_busy[L5]
-                  && !flight_1[L3] && !flight_1[L5] && !flight_2[L3] && !flight_2[L5];
+  assign load_done_next = !walk_busy_next[L3] && !walk_busy_next[L5]
+                       && !issued[L3] && !issued[L5] && !flight_1[L3] && !flight_1[L5];
 
   always_comb begin
     start_run       = '0;
@@ -761,6 +769,11 @@ module doublet_former
   hit_value_t [1:0] compare_hit;
   logic [1:0]       advance;
   logic [1:0]       matches_clear;
+  logic [1:0]       clear_next;
+  logic [1:0]       stream_valid_next;
+  logic [1:0]       compare_valid_next;
+  logic [1:0]       block_left_next;
+  logic             active_valid_next;
 
   // Window edges are held twice, the upper half of the lanes comparing
   // against an inverted copy, so that an edge bit drives half the lanes.
@@ -786,40 +799,49 @@ module doublet_former
     end
   end
 
+  always_comb begin
+    active_valid_next = !accept && (active_valid || swap);
+    for (int s = 0; s < 2; s++) begin
+      stream_valid_next[s]  = stream_valid[s];
+      compare_valid_next[s] = compare_valid[s];
+      block_left_next[s]    = block_left[s];
+      if (accept) begin
+        stream_valid_next[s]  = 1'b0;
+        compare_valid_next[s] = 1'b0;
+        block_left_next[s]    = 1'b0;
+      end else begin
+        if (fifo_pop[s]) begin
+          stream_valid_next[s] = !fifo_head[s].marker;
+        end else if (stream_move[s]) begin
+          stream_valid_next[s] = 1'b0;
+        end
+
+        if (stream_move[s]) begin
+          compare_valid_next[s] = 1'b1;
+        end else if (advance[s]) begin
+          compare_valid_next[s] = 1'b0;
+        end
+
+        if (fifo_pop[s] && fifo_head[s].last) begin
+          block_left_next[s] = 1'b0;
+        end else if (swap) begin
+          block_left_next[s] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid  <= '0;
       compare_valid <= '0;
       block_left    <= '0;
       active_valid  <= 1'b0;
-    end else if (accept) begin
-      stream_valid  <= '0;
-      compare_valid <= '0;
-      block_left    <= '0;
-      active_valid  <= 1'b0;
     end else begin
-      if (swap) begin
-        active_valid <= 1'b1;
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (fifo_pop[s]) begin
-          stream_valid[s] <= !fifo_head[s].marker;
-        end else if (stream_move[s]) begin
-          stream_valid[s] <= 1'b0;
-        end
-
-        if (stream_move[s]) begin
-          compare_valid[s] <= 1'b1;
-        end else if (advance[s]) begin
-          compare_valid[s] <= 1'b0;
-        end
-
-        if (fifo_pop[s] && fifo_head[s].last) begin
-          block_left[s] <= 1'b0;
-        end else if (swap) begin
-          block_left[s] <= 1'b1;
-        end
-      end
+      stream_valid  <= stream_valid_next;
+      compare_valid <= compare_valid_next;
+      block_left    <= block_left_next;
+      active_valid  <= active_valid_next;
     end
   end
 
@@ -1299,14 +1321,20 @@ module doublet_former
 
   // Clear flags are formed a cycle ahead from the next summaries, so that
   // the stream move and the block swap start from flops.
+  always_comb begin
+    if (accept || truncated) begin
+      clear_next = '1;
+    end else begin
+      clear_next = clears(prefer_2_next, empty_23_next, empty_34_next, empty_45_next,
+                          single_2_next, single_4_next, full_23_next, full_34_next, full_45_next);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matches_clear <= '1;
-    end else if (accept || truncated) begin
-      matches_clear <= '1;
     end else begin
-      matches_clear <= clears(prefer_2_next, empty_23_next, empty_34_next, empty_45_next,
-                              single_2_next, single_4_next, full_23_next, full_34_next, full_45_next);
+      matches_clear <= clear_next;
     end
   end
 
@@ -1350,11 +1378,20 @@ module doublet_former
   // ---------------------------------------------------------------------------
   logic segment_overflow;
 
-  assign drained = !active_valid
-                || (block_left == '0 && stream_valid == '0 && compare_valid == '0
-                    && matches_clear[S2] && matches_clear[S4]);
+  assign drained_next = !active_valid_next
+                     || (block_left_next == '0 && stream_valid_next == '0 && compare_valid_next == '0
+                         && clear_next == '1);
 
-  assign swap = busy && !truncated && next_valid && load_done && drained;
+  // The swap is decided a cycle ahead from the next state of its inputs, so
+  // that the enable of the lane registers comes straight from a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap <= 1'b0;
+    end else begin
+      swap <= busy_next && !truncated_next && !accept && (plan_block || (next_valid && !swap))
+           && load_done_next && drained_next;
+    end
+  end
 
   // The last segment is written before the descriptor is offered
   assign finish = busy && flight_1 == '0 && flight_2 == '0 && !picked
