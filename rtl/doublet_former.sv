@@ -166,6 +166,8 @@ module doublet_former
   logic             load_done_next;
   logic             drained_next;
   logic             swap;
+  logic             lanes_hold;
+  logic             swap_next;
   logic [3:0]       next_low;
   logic [3:0]       next_high;
   logic [1:0][2:0]  fifo_count;
@@ -658,7 +660,7 @@ module doublet_former
         end
       end
 
-      if (swap) begin
+      if (!lanes_hold) begin
         active_valid_3 <= load_valid_3;
         active_valid_5 <= load_valid_5;
       end
@@ -675,7 +677,7 @@ module doublet_former
       end
     end
 
-    if (swap) begin
+    if (!lanes_hold) begin
       active_3 <= load_3;
       active_5 <= load_5;
     end
@@ -960,6 +962,9 @@ module doublet_former
 
   logic             prefer_2;
   logic             serve_23;
+  logic             serve_23_next;
+  logic             serve_34_next;
+  logic             serve_45_next;
   logic             serve_34;
   logic             serve_45;
   logic             lone_34;
@@ -1212,15 +1217,10 @@ module doublet_former
   endfunction
 
   // Stream stage may move on once the held matches are taken
-  function automatic logic [1:0] clears(input logic prefer, input logic none_23, input logic none_34,
-                                        input logic none_45, input logic lone_2, input logic lone_4,
+  function automatic logic [1:0] clears(input logic take_23, input logic take_34, input logic take_45,
+                                        input logic none_23, input logic none_34, input logic none_45,
+                                        input logic lone_2, input logic lone_4,
                                         input logic at_23, input logic at_34, input logic at_45);
-    logic take_23;
-    logic take_34;
-    logic take_45;
-    take_34    = !none_34 && (!prefer || none_23);
-    take_45    = none_34 && !none_45 && (!prefer || none_23);
-    take_23    = !none_23 && !take_34 && !take_45;
     clears[S2] = none_23 || (take_23 && (lone_2 || at_23));
     clears[S4] = (none_34 && none_45)
               || (take_34 && (lone_4 || (at_34 && none_45)))
@@ -1228,9 +1228,6 @@ module doublet_former
   endfunction
 
   always_comb begin
-    serve_34 = !empty_34 && (!prefer_2 || empty_23);
-    serve_45 = empty_34 && !empty_45 && (!prefer_2 || empty_23);
-    serve_23 = !empty_23 && !serve_34 && !serve_45;
 
     // Each pair's address is formed from its own count and then gated, so
     // that the serve select comes after the adders.
@@ -1319,21 +1316,35 @@ module doublet_former
     end
   end
 
-  // Clear flags are formed a cycle ahead from the next summaries, so that
-  // the stream move and the block swap start from flops.
+  // Serve select and clear flags are formed a cycle ahead from the next
+  // summaries, so that the serializer, the stream move and the block swap
+  // start from flops.
   always_comb begin
+    serve_34_next = !empty_34_next && (!prefer_2_next || empty_23_next);
+    serve_45_next = empty_34_next && !empty_45_next && (!prefer_2_next || empty_23_next);
+    serve_23_next = !empty_23_next && !serve_34_next && !serve_45_next;
     if (accept || truncated) begin
-      clear_next = '1;
+      serve_23_next = 1'b0;
+      serve_34_next = 1'b0;
+      serve_45_next = 1'b0;
+      clear_next    = '1;
     end else begin
-      clear_next = clears(prefer_2_next, empty_23_next, empty_34_next, empty_45_next,
+      clear_next = clears(serve_23_next, serve_34_next, serve_45_next,
+                          empty_23_next, empty_34_next, empty_45_next,
                           single_2_next, single_4_next, full_23_next, full_34_next, full_45_next);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      serve_23      <= 1'b0;
+      serve_34      <= 1'b0;
+      serve_45      <= 1'b0;
       matches_clear <= '1;
     end else begin
+      serve_23      <= serve_23_next;
+      serve_34      <= serve_34_next;
+      serve_45      <= serve_45_next;
       matches_clear <= clear_next;
     end
   end
@@ -1383,13 +1394,20 @@ module doublet_former
                          && clear_next == '1);
 
   // The swap is decided a cycle ahead from the next state of its inputs, so
-  // that the enable of the lane registers comes straight from a flop.
+  // that the enable of the lane registers comes straight from a flop. The
+  // lanes take it from an inverted copy (lanes_hold), so that their load
+  // tree stays off the stream control. The inversion stops synthesis from
+  // merging the two.
+  assign swap_next = busy_next && !truncated_next && !accept && (plan_block || (next_valid && !swap))
+                  && load_done_next && drained_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swap <= 1'b0;
+      swap       <= 1'b0;
+      lanes_hold <= 1'b1;
     end else begin
-      swap <= busy_next && !truncated_next && !accept && (plan_block || (next_valid && !swap))
-           && load_done_next && drained_next;
+      swap       <= swap_next;
+      lanes_hold <= !swap_next;
     end
   end
 
