@@ -422,6 +422,7 @@ module doublet_former
 
   logic [3:0] here;
   logic [3:0] after;
+  logic [3:0] low;
   logic [8:0] pair_3;
   logic [8:0] pair_5;
   logic       sector_empty;
@@ -454,17 +455,22 @@ module doublet_former
     plan_moves = plan_step && !plan_sector[4] && (!plan_block || two_sectors || !more_chunks);
   end
 
+  // The sector below the current one (low) moves with plan_sector, so that
+  // the table select of the stream range comes from flops. It is held at 0
+  // for sector 0 and is not used once plan_sector passes 15.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_sector <= '0;
       plan_fill   <= '0;
       plan_chunk  <= 1'b0;
       plan_done   <= 1'b0;
+      low         <= '0;
     end else if (accept) begin
       plan_sector <= '0;
       plan_fill   <= '0;
       plan_chunk  <= 1'b0;
       plan_done   <= 1'b0;
+      low         <= '0;
     end else begin
       if (busy && !plan_ready) begin
         plan_fill <= plan_fill + 2'd1;
@@ -477,12 +483,15 @@ module doublet_former
           plan_done <= 1'b1;
         end else if (!plan_block) begin
           plan_sector <= plan_sector + 5'd1;
+          low         <= here;
         end else if (two_sectors) begin
           plan_sector <= plan_sector + 5'd2;
+          low         <= after;
         end else begin
           plan_chunk <= more_chunks;
           if (!more_chunks) begin
             plan_sector <= plan_sector + 5'd1;
+            low         <= here;
           end
         end
       end
@@ -533,10 +542,6 @@ module doublet_former
 
   // Stream range, one sector either side of the block, with the table
   // entries of its first sector
-  logic [3:0] low;
-
-  assign low = (here == 4'd0) ? 4'd0 : here - 4'd1;
-
   always_ff @(posedge clk) begin
     if (plan_block) begin
       chunk_left_3      <= left_3 - take_3;
@@ -1349,13 +1354,13 @@ module doublet_former
     end
   end
 
+  // Loaded in every cycle and read only behind picked, so that the write
+  // decision does not become a clock gate enable.
   always_ff @(posedge clk) begin
-    if (write) begin
-      picked_pair    <= serve_34 ? PAIR_34 : (serve_45 ? PAIR_45 : PAIR_23);
-      picked_address <= address;
-      picked_lane    <= lane_hit;
-      picked_stream  <= serve_23 ? match_hit_2 : match_hit_4;
-    end
+    picked_pair    <= serve_34 ? PAIR_34 : (serve_45 ? PAIR_45 : PAIR_23);
+    picked_address <= address;
+    picked_lane    <= lane_hit;
+    picked_stream  <= serve_23 ? match_hit_2 : match_hit_4;
   end
 
   // Segment word, the lane hit is the inner hit of pair 3-4 only
