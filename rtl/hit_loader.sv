@@ -86,6 +86,7 @@ module hit_loader
   logic             stray_word;
   logic             open_allowed;
   logic             stall;
+  logic             pair_blocked;
   logic             opening;
   logic             closing;
   logic             hits_taken;
@@ -97,6 +98,8 @@ module hit_loader
   logic [1:0]       upper_layer;
   logic [7:0]       lower_number;
   logic [7:0]       upper_number;
+  logic [3:0]       layer_last;
+  logic             upper_after_lower;
   logic             lower_kept;
   logic             upper_kept;
   logic [3:0][1:0]  word_pushes;
@@ -107,11 +110,13 @@ module hit_loader
   logic             upper_pixel;
   logic             lower_pixel_kept;
   logic             upper_pixel_kept;
-  logic [9:0]       pixels_after_lower;
+  logic             pixel_full;
+  logic             pixel_last;
   logic             pixel_odd;
   logic             pixel_pair_done;
-  logic             pixel_hold_load;
+  logic             pixel_write_next;
   logic [31:0]      pixel_first;
+  logic [63:0]      pixel_word;
   logic [31:0]      pixel_hold;
 
   // Open event
@@ -140,12 +145,10 @@ module hit_loader
   logic             link_same;
   logic [1:0]       link_lower_layer;
   logic [1:0]       link_upper_layer;
-  logic [3:0]       link_lower_sector;
-  logic [3:0]       link_upper_sector;
-  logic [3:0]       link_lower_layer_select;
-  logic [3:0]       link_upper_layer_select;
-  logic [15:0]      link_lower_sector_select;
-  logic [15:0]      link_upper_sector_select;
+  logic [3:0]       link_lower_write;
+  logic [3:0]       link_upper_write;
+  logic [63:0]      link_lower_select;
+  logic [63:0]      link_upper_select;
   logic [6:0]       link_lower_number;
   logic [6:0]       link_upper_number;
   logic [23:0]      link_lower_position;
@@ -153,8 +156,6 @@ module hit_loader
 
   // Sector tables, entry 16 * layer + sector
   logic             held_slot;
-  logic [5:0]       lower_key;
-  logic [5:0]       upper_key;
   logic [63:0][6:0] fill_first;
   logic [63:0][6:0] fill_second;
   logic [63:0]      fill_short;
@@ -188,6 +189,8 @@ module hit_loader
   logic [3:0][2:0]  queue_count;
   logic [3:0][2:0]  queue_count_next;
   logic [3:0][1:0]  queue_read;
+  logic [3:0][1:0]  queue_read_next;
+  logic [3:0][3:0]  queue_head;
   logic [3:0][1:0]  queue_write;
   logic [7:0]       queue_address [4][4];
   logic [31:0]      queue_data    [4][4];
@@ -228,10 +231,10 @@ module hit_loader
       head_outer[1] <= load_word[63] ^ load_word[62];
       head_pixel[0] <= load_word[31:30] == 2'b00;
       head_pixel[1] <= load_word[63:62] == 2'b00;
+
+      // Layer codes are matched whole, so hit_data meets two gates here
       for (int l = 0; l < 4; l++) begin
-        head_pair[l] <= (load_word[31] ^ load_word[30]) & (load_word[63] ^ load_word[62])
-                      & ({load_word[31], load_word[29]} == 2'(l))
-                      & ({load_word[63], load_word[61]} == 2'(l));
+        head_pair[l] <= (load_word[31:29] == 3'(l + 2)) & (load_word[63:61] == 3'(l + 2));
       end
     end
     if (accept & head_valid & ~take) begin
@@ -257,9 +260,19 @@ module hit_loader
   assign lower_layer  = {lower.layer[2], lower.layer[0]};
   assign upper_layer  = {upper.layer[2], upper.layer[0]};
   assign lower_number = layer_hits[lower_layer];
-  assign upper_number = layer_hits[upper_layer] + 8'(lower_outer & (lower_layer == upper_layer));
+  assign upper_number = layer_hits[upper_layer] + 8'(upper_after_lower);
   assign lower_kept   = lower_outer & ~lower_number[7];
-  assign upper_kept   = upper_outer & ~upper_number[7];
+
+  // The limit of the upper hit is found without the adder's carry
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      layer_last[l] = layer_hits[l] == 8'd127;
+    end
+  end
+
+  assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
+  assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
+                           & ~(upper_after_lower & layer_last[upper_layer]);
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -269,14 +282,18 @@ module hit_loader
 
   assign open_allowed = hit_slot_free[next_slot] & pixel_slot_free[next_slot] & configured;
 
+  assign pair_blocked = |(head_pair & ~room_for_two);
+
   assign stall = (header & ~in_event & ~open_allowed)
                | (trailer & in_event & descriptor_pending)
-               | (hit_word & |(head_pair & ~room_for_two));
+               | (hit_word & pair_blocked);
 
+  // Each kind of word is qualified by its own stall term only, which keeps
+  // the slot-free inputs off the pixel and hit paths
   assign take       = head_valid & ~stall;
-  assign opening    = take & header & ~in_event;
-  assign closing    = take & trailer & in_event;
-  assign hits_taken = take & hit_word;
+  assign opening    = head_valid & header & ~in_event & open_allowed;
+  assign closing    = head_valid & trailer & in_event & ~descriptor_pending;
+  assign hits_taken = head_valid & hit_word & ~pair_blocked;
 
   // ---------------------------------------------------------------------------
   // Pixel pairing
@@ -284,22 +301,37 @@ module hit_loader
   // Pixel 2k goes to the lower half of word k, so a pair is written when
   // its second pixel arrives, and an odd pixel waits in pixel_hold.
 
-  assign lower_pixel        = hit_word & head_pixel[0];
-  assign upper_pixel        = hit_word & head_pixel[1];
-  assign lower_pixel_kept   = lower_pixel & ~pixel_count[9];
-  assign pixels_after_lower = pixel_count + 10'(lower_pixel_kept);
-  assign upper_pixel_kept   = upper_pixel & ~pixels_after_lower[9];
-  assign pixel_odd          = pixel_count[0];
-  assign pixel_first        = lower_pixel_kept ? lower : upper;
+  assign lower_pixel      = hit_word & head_pixel[0];
+  assign upper_pixel      = hit_word & head_pixel[1];
+  assign pixel_full       = pixel_count[9];
+  assign pixel_last       = pixel_count[8:0] == 9'h1FF;
+  assign lower_pixel_kept = lower_pixel & ~pixel_full;
+  assign upper_pixel_kept = upper_pixel & ~pixel_full & ~(lower_pixel_kept & pixel_last);
+  assign pixel_odd        = pixel_count[0];
+  assign pixel_first      = head_pixel[0] ? lower : upper;
 
   assign pixel_pair_done = pixel_odd ? (lower_pixel_kept | upper_pixel_kept)
                                      : (lower_pixel_kept & upper_pixel_kept);
-  assign pixel_hold_load = pixel_odd ? (lower_pixel_kept & upper_pixel_kept)
-                                     : (lower_pixel_kept ^ upper_pixel_kept);
 
+  assign pixel_write_next = (hits_taken & pixel_pair_done) | (closing & pixel_odd);
+
+  // The word is formed from registered selects alone, and the late write
+  // decision only clears it
+  always_comb begin
+    if (head_frame) begin
+      pixel_word = {PIXEL_EMPTY, pixel_hold};
+    end else if (pixel_odd) begin
+      pixel_word = {pixel_first, pixel_hold};
+    end else begin
+      pixel_word = {upper, lower};
+    end
+  end
+
+  // The last pixel of every word is held. It is needed only when the count
+  // ends odd, and a count held at the limit is even.
   always_ff @(posedge clk) begin
-    if (hits_taken & pixel_hold_load) begin
-      pixel_hold <= pixel_odd ? upper : pixel_first;
+    if (hits_taken & (head_pixel[0] | head_pixel[1])) begin
+      pixel_hold <= head_pixel[1] ? upper : lower;
     end
   end
 
@@ -310,22 +342,10 @@ module hit_loader
       pixel_address <= '0;
       pixel_data    <= '0;
     end else begin
-      pixel_write   <= 1'b0;
-      pixel_slot    <= 1'b0;
-      pixel_address <= '0;
-      pixel_data    <= '0;
-      if (hits_taken & pixel_pair_done) begin
-        pixel_write   <= 1'b1;
-        pixel_slot    <= event_slot;
-        pixel_address <= pixel_count[8:1];
-        pixel_data    <= pixel_odd ? {pixel_first, pixel_hold} : {upper, lower};
-      end
-      if (closing & pixel_odd) begin
-        pixel_write   <= 1'b1;
-        pixel_slot    <= event_slot;
-        pixel_address <= pixel_count[8:1];
-        pixel_data    <= {PIXEL_EMPTY, pixel_hold};
-      end
+      pixel_write   <= pixel_write_next;
+      pixel_slot    <= pixel_write_next & event_slot;
+      pixel_address <= {8{pixel_write_next}} & pixel_count[8:1];
+      pixel_data    <= {64{pixel_write_next}} & pixel_word;
     end
   end
 
@@ -389,7 +409,7 @@ module hit_loader
         if ((lower_pixel & ~lower_pixel_kept) | (upper_pixel & ~upper_pixel_kept)) begin
           event_pixel_overflow <= 1'b1;
         end
-        pixel_count <= pixels_after_lower + 10'(upper_pixel_kept);
+        pixel_count <= pixel_count + 10'(lower_pixel_kept) + 10'(upper_pixel_kept);
         for (int l = 0; l < 4; l++) begin
           layer_hits[l] <= layer_hits[l]
                          + 8'(lower_kept & (lower_layer == 2'(l)))
@@ -455,10 +475,16 @@ module hit_loader
       link_open        <= 1'b0;
       link_lower_valid <= 1'b0;
       link_upper_valid <= 1'b0;
+      link_lower_write <= '0;
+      link_upper_write <= '0;
     end else begin
       link_open        <= opening;
       link_lower_valid <= hits_taken & lower_kept;
       link_upper_valid <= hits_taken & upper_kept;
+      for (int l = 0; l < 4; l++) begin
+        link_lower_write[l] <= hits_taken & lower_kept & (lower_layer == 2'(l));
+        link_upper_write[l] <= hits_taken & upper_kept & (upper_layer == 2'(l));
+      end
     end
   end
 
@@ -472,8 +498,6 @@ module hit_loader
                            & (lower.phi[11:8] == upper.phi[11:8]);
       link_lower_layer    <= lower_layer;
       link_upper_layer    <= upper_layer;
-      link_lower_sector   <= lower.phi[11:8];
-      link_upper_sector   <= upper.phi[11:8];
       link_lower_number   <= lower_number[6:0];
       link_upper_number   <= upper_number[6:0];
       link_lower_position <= {lower.phi, lower.z};
@@ -481,16 +505,13 @@ module hit_loader
     end
   end
 
-  // Table update selects, decoded a stage early so that the sector and
-  // layer codes do not reach the 64 tables through comparators. The table
-  // reads keep the binary key, whose mux tree gathers the tables better
-  // than an AND-OR of these selects.
+  // Table selects, one flop for each of the 64 tables and each half, so
+  // that no key bit fans out across the tables. The per-layer write
+  // strobes above qualify them for the update.
   always_ff @(posedge clk) begin
     if (head_valid) begin
-      link_lower_layer_select  <= 4'b0001 << lower_layer;
-      link_upper_layer_select  <= 4'b0001 << upper_layer;
-      link_lower_sector_select <= 16'h0001 << lower.phi[11:8];
-      link_upper_sector_select <= 16'h0001 << upper.phi[11:8];
+      link_lower_select <= 64'd1 << {lower_layer, lower.phi[11:8]};
+      link_upper_select <= 64'd1 << {upper_layer, upper.phi[11:8]};
     end
   end
 
@@ -505,9 +526,6 @@ module hit_loader
   // the other slot. Opening a slot moves the fill tables into the held ones,
   // which is safe because a slot opens only after the former has released
   // the slot held so far.
-
-  assign lower_key = {link_lower_layer, link_lower_sector};
-  assign upper_key = {link_upper_layer, link_upper_sector};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -532,13 +550,15 @@ module hit_loader
       logic [7:0] held_count;
       logic [6:0] count_high_up;
 
-      assign lower_match = link_lower_valid & link_lower_layer_select[l] & link_lower_sector_select[c];
-      assign upper_match = link_upper_valid & link_upper_layer_select[l] & link_upper_sector_select[c];
+      assign lower_match = link_lower_write[l] & link_lower_select[KEY];
+      assign upper_match = link_upper_write[l] & link_upper_select[KEY];
       assign pair_match  = lower_match & upper_match;
 
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
       // unless both halves match, and bits 7:1 step up after an odd count
       // or for a pair. The step is formed ahead of the late match select.
+      // The opening clear comes second, because a header and a hit never
+      // share the link stage, so link_open reaches only the enable.
       assign count_high_up = count[7:1] + 7'd1;
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -553,13 +573,14 @@ module hit_loader
             held_first  <= first;
             held_second <= second;
             held_count  <= count;
-            count       <= '0;
           end
           if (lower_match | upper_match) begin
             first      <= upper_match ? link_upper_number : link_lower_number;
             second     <= pair_match ? link_lower_number : first;
             count[0]   <= count[0] ^ ~pair_match;
             count[7:1] <= (count[0] | pair_match) ? count_high_up : count[7:1];
+          end else if (link_open) begin
+            count <= '0;
           end
         end
       end
@@ -577,12 +598,22 @@ module hit_loader
   end
 
   // Table reads
-  assign lower_first  = fill_first[lower_key];
-  assign lower_second = fill_second[lower_key];
-  assign lower_short  = fill_short[lower_key];
-  assign lower_empty  = fill_empty[lower_key];
-  assign upper_second = fill_second[upper_key];
-  assign upper_short  = fill_short[upper_key];
+  always_comb begin
+    lower_first  = '0;
+    lower_second = '0;
+    lower_short  = 1'b0;
+    lower_empty  = 1'b0;
+    upper_second = '0;
+    upper_short  = 1'b0;
+    for (int k = 0; k < 64; k++) begin
+      lower_first  = lower_first | (fill_first[k] & {7{link_lower_select[k]}});
+      lower_second = lower_second | (fill_second[k] & {7{link_lower_select[k]}});
+      lower_short  = lower_short | (fill_short[k] & link_lower_select[k]);
+      lower_empty  = lower_empty | (fill_empty[k] & link_lower_select[k]);
+      upper_second = upper_second | (fill_second[k] & {7{link_upper_select[k]}});
+      upper_short  = upper_short | (fill_short[k] & link_upper_select[k]);
+    end
+  end
 
   // Memory entries, skip cleared where no link exists
   assign lower_entry.phi  = link_lower_position[23:12];
@@ -682,15 +713,25 @@ module hit_loader
     end
   end
 
+  // queue_head is the one-hot read position, all zero while the queue is
+  // empty, so the memory write port is a plain AND-OR of flops
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_read_next[l] = queue_read[l] + 2'(queue_busy[l]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_read  <= '0;
+      queue_head  <= '0;
       queue_write <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         queue_count[l] <= queue_count_next[l];
-        queue_read[l]  <= queue_read[l] + 2'(queue_busy[l]);
+        queue_read[l]  <= queue_read_next[l];
+        queue_head[l]  <= (queue_count_next[l] != 3'd0) ? 4'b0001 << queue_read_next[l] : 4'b0000;
         queue_write[l] <= queue_write[l]
                         + 2'(queue_lower_push[l])
                         + 2'(queue_upper_push[l]);
@@ -717,15 +758,14 @@ module hit_loader
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      read_grant[l]     = ~queue_busy[l];
-      hit_mem_enable[l] = queue_busy[l] | read_request[l];
-      hit_mem_write[l]  = queue_busy[l];
-      if (queue_busy[l]) begin
-        hit_mem_address[l]    = queue_address[l][queue_read[l]];
-        hit_mem_write_data[l] = queue_data[l][queue_read[l]];
-      end else begin
-        hit_mem_address[l]    = read_request[l] ? read_address[l] : 8'd0;
-        hit_mem_write_data[l] = '0;
+      read_grant[l]         = ~queue_busy[l];
+      hit_mem_enable[l]     = queue_busy[l] | read_request[l];
+      hit_mem_write[l]      = queue_busy[l];
+      hit_mem_address[l]    = {8{~queue_busy[l] & read_request[l]}} & read_address[l];
+      hit_mem_write_data[l] = '0;
+      for (int e = 0; e < 4; e++) begin
+        hit_mem_address[l]    = hit_mem_address[l] | ({8{queue_head[l][e]}} & queue_address[l][e]);
+        hit_mem_write_data[l] = hit_mem_write_data[l] | ({32{queue_head[l][e]}} & queue_data[l][e]);
       end
     end
   end
