@@ -116,6 +116,7 @@ module hit_loader
   logic             pixel_pair_done;
   logic             pixel_write_next;
   logic [31:0]      pixel_first;
+  logic [63:0]      pixel_word_next;
   logic [63:0]      pixel_word;
   logic [31:0]      pixel_hold;
 
@@ -139,6 +140,7 @@ module hit_loader
 
   // Link stage
   logic             link_open;
+  logic [3:0]       link_clear;
   logic             link_slot;
   logic             link_lower_valid;
   logic             link_upper_valid;
@@ -151,6 +153,8 @@ module hit_loader
   logic [63:0]      link_upper_select;
   logic [6:0]       link_lower_number;
   logic [6:0]       link_upper_number;
+  logic [3:0][6:0]  link_lower_layer_number;
+  logic [3:0][6:0]  link_upper_layer_number;
   logic [23:0]      link_lower_position;
   logic [23:0]      link_upper_position;
 
@@ -166,16 +170,22 @@ module hit_loader
   logic             lower_empty;
   logic [6:0]       upper_second;
   logic             upper_short;
-  hit_entry_t       lower_entry;
-  hit_entry_t       upper_entry;
 
   // Push stage
-  logic             push_lower_valid;
-  logic             push_upper_valid;
-  logic [1:0]       push_lower_layer;
-  logic [1:0]       push_upper_layer;
+  logic [3:0]       push_lower_write;
+  logic [3:0]       push_upper_write;
   logic [7:0]       push_lower_address;
   logic [7:0]       push_upper_address;
+  logic [23:0]      push_lower_position;
+  logic [23:0]      push_upper_position;
+  logic             push_same;
+  logic [6:0]       push_lower_first;
+  logic [6:0]       push_lower_second;
+  logic             push_lower_short;
+  logic             push_lower_empty;
+  logic [6:0]       push_upper_second;
+  logic             push_upper_short;
+  logic             push_upper_last;
   hit_entry_t       push_lower_entry;
   hit_entry_t       push_upper_entry;
 
@@ -315,15 +325,13 @@ module hit_loader
 
   assign pixel_write_next = (hits_taken & pixel_pair_done) | (closing & pixel_odd);
 
-  // The word is formed from registered selects alone, and the late write
-  // decision only clears it
   always_comb begin
     if (head_frame) begin
-      pixel_word = {PIXEL_EMPTY, pixel_hold};
+      pixel_word_next = {PIXEL_EMPTY, pixel_hold};
     end else if (pixel_odd) begin
-      pixel_word = {pixel_first, pixel_hold};
+      pixel_word_next = {pixel_first, pixel_hold};
     end else begin
-      pixel_word = {upper, lower};
+      pixel_word_next = {upper, lower};
     end
   end
 
@@ -340,14 +348,23 @@ module hit_loader
       pixel_write   <= 1'b0;
       pixel_slot    <= 1'b0;
       pixel_address <= '0;
-      pixel_data    <= '0;
     end else begin
       pixel_write   <= pixel_write_next;
       pixel_slot    <= pixel_write_next & event_slot;
       pixel_address <= {8{pixel_write_next}} & pixel_count[8:1];
-      pixel_data    <= {64{pixel_write_next}} & pixel_word;
     end
   end
+
+  // The word register is loaded from registered selects alone, and the
+  // registered write clears it at the port, so the late write decision
+  // does not fan out to 64 flops
+  always_ff @(posedge clk) begin
+    if (head_valid) begin
+      pixel_word <= pixel_word_next;
+    end
+  end
+
+  assign pixel_data = {64{pixel_write}} & pixel_word;
 
   // ---------------------------------------------------------------------------
   // Event framing
@@ -473,6 +490,7 @@ module hit_loader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_open        <= 1'b0;
+      link_clear       <= '0;
       link_lower_valid <= 1'b0;
       link_upper_valid <= 1'b0;
       link_lower_write <= '0;
@@ -482,6 +500,7 @@ module hit_loader
       link_lower_valid <= hits_taken & lower_kept;
       link_upper_valid <= hits_taken & upper_kept;
       for (int l = 0; l < 4; l++) begin
+        link_clear[l]       <= opening & (layer_hits[l] != 8'd0);
         link_lower_write[l] <= hits_taken & lower_kept & (lower_layer == 2'(l));
         link_upper_write[l] <= hits_taken & upper_kept & (upper_layer == 2'(l));
       end
@@ -500,6 +519,10 @@ module hit_loader
       link_upper_layer    <= upper_layer;
       link_lower_number   <= lower_number[6:0];
       link_upper_number   <= upper_number[6:0];
+      for (int l = 0; l < 4; l++) begin
+        link_lower_layer_number[l] <= {7{lower_layer == 2'(l)}} & lower_number[6:0];
+        link_upper_layer_number[l] <= {7{upper_layer == 2'(l)}} & upper_number[6:0];
+      end
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
     end
@@ -507,7 +530,8 @@ module hit_loader
 
   // Table selects, one flop for each of the 64 tables and each half, so
   // that no key bit fans out across the tables. The per-layer write
-  // strobes above qualify them for the update.
+  // strobes above qualify them for the update, and each layer takes the
+  // hit numbers from its own copy.
   always_ff @(posedge clk) begin
     if (head_valid) begin
       link_lower_select <= 64'd1 << {lower_layer, lower.phi[11:8]};
@@ -545,6 +569,8 @@ module hit_loader
       logic [6:0] first;
       logic [6:0] second;
       logic [7:0] count;
+      logic       empty;
+      logic       short;
       logic [6:0] held_first;
       logic [6:0] held_second;
       logic [7:0] held_count;
@@ -557,14 +583,19 @@ module hit_loader
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
       // unless both halves match, and bits 7:1 step up after an odd count
       // or for a pair. The step is formed ahead of the late match select.
-      // The opening clear comes second, because a header and a hit never
-      // share the link stage, so link_open reaches only the enable.
+      // A header and a hit never share the link stage, so the opening
+      // clear needs its strobe only in the enable. A layer that took no hits
+      // has nothing to clear, and the four strobes stay apart in synthesis.
+      // The empty and short flags follow the count as flops, because the
+      // table reads would otherwise start with a comparator on every count.
       assign count_high_up = count[7:1] + 7'd1;
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           first       <= '0;
           second      <= '0;
           count       <= '0;
+          empty       <= 1'b1;
+          short       <= 1'b1;
           held_first  <= '0;
           held_second <= '0;
           held_count  <= '0;
@@ -575,20 +606,23 @@ module hit_loader
             held_count  <= count;
           end
           if (lower_match | upper_match) begin
-            first      <= upper_match ? link_upper_number : link_lower_number;
-            second     <= pair_match ? link_lower_number : first;
-            count[0]   <= count[0] ^ ~pair_match;
-            count[7:1] <= (count[0] | pair_match) ? count_high_up : count[7:1];
-          end else if (link_open) begin
-            count <= '0;
+            first  <= upper_match ? link_upper_layer_number[l] : link_lower_layer_number[l];
+            second <= pair_match ? link_lower_layer_number[l] : first;
+          end
+          if (lower_match | upper_match | link_clear[l]) begin
+            count[0]   <= (lower_match | upper_match) & (count[0] ^ ~pair_match);
+            count[7:1] <= {7{lower_match | upper_match}}
+                        & ((count[0] | pair_match) ? count_high_up : count[7:1]);
+            empty      <= ~(lower_match | upper_match);
+            short      <= ~(lower_match | upper_match) | (empty & ~pair_match);
           end
         end
       end
 
       assign fill_first[KEY]  = first;
       assign fill_second[KEY] = second;
-      assign fill_short[KEY]  = count[7:1] == 7'd0;
-      assign fill_empty[KEY]  = count == 8'd0;
+      assign fill_short[KEY]  = short;
+      assign fill_empty[KEY]  = empty;
 
       // Tables of the slot read by the former
       assign sector_first[l][c]  = (table_slot == held_slot) ? held_first  : first;
@@ -615,46 +649,54 @@ module hit_loader
     end
   end
 
-  // Memory entries, skip cleared where no link exists
-  assign lower_entry.phi  = link_lower_position[23:12];
-  assign lower_entry.z    = link_lower_position[11:0];
-  assign lower_entry.last = lower_short;
-  assign lower_entry.skip = lower_short ? 7'd0 : lower_second;
-
-  // The upper hit of a same-sector pair links past the lower one
-  assign upper_entry.phi  = link_upper_position[23:12];
-  assign upper_entry.z    = link_upper_position[11:0];
-  assign upper_entry.last = link_same ? lower_empty : upper_short;
-  assign upper_entry.skip = upper_entry.last ? 7'd0 : (link_same ? lower_first : upper_second);
-
   // ---------------------------------------------------------------------------
   // Push stage
   // ---------------------------------------------------------------------------
-  // The link fields come out of a 64-way table read, so they are registered
-  // here before the queue write to keep that read off the queue inputs.
+  // The table fields come out of a 64-way read, so they are registered
+  // here as read, and the entries are formed on the way into the queues.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_lower_valid <= 1'b0;
-      push_upper_valid <= 1'b0;
+      push_lower_write <= '0;
+      push_upper_write <= '0;
     end else begin
-      push_lower_valid <= link_lower_valid;
-      push_upper_valid <= link_upper_valid;
+      push_lower_write <= link_lower_write;
+      push_upper_write <= link_upper_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link_lower_valid) begin
-      push_lower_layer   <= link_lower_layer;
-      push_lower_address <= {link_slot, link_lower_number};
-      push_lower_entry   <= lower_entry;
+      push_lower_address  <= {link_slot, link_lower_number};
+      push_lower_position <= link_lower_position;
+      push_lower_first    <= lower_first;
+      push_lower_second   <= lower_second;
+      push_lower_short    <= lower_short;
+      push_lower_empty    <= lower_empty;
     end
     if (link_upper_valid) begin
-      push_upper_layer   <= link_upper_layer;
-      push_upper_address <= {link_slot, link_upper_number};
-      push_upper_entry   <= upper_entry;
+      push_upper_address  <= {link_slot, link_upper_number};
+      push_upper_position <= link_upper_position;
+      push_same           <= link_same;
+      push_upper_second   <= upper_second;
+      push_upper_short    <= upper_short;
     end
   end
+
+  // Memory entries, skip cleared where no link exists
+  assign push_lower_entry.phi  = push_lower_position[23:12];
+  assign push_lower_entry.z    = push_lower_position[11:0];
+  assign push_lower_entry.skip = push_lower_short ? 7'd0 : push_lower_second;
+  assign push_lower_entry.last = push_lower_short;
+
+  // The upper hit of a same-sector pair links past the lower one, whose
+  // fields were loaded in the same cycle
+  assign push_upper_last       = push_same ? push_lower_empty : push_upper_short;
+  assign push_upper_entry.phi  = push_upper_position[23:12];
+  assign push_upper_entry.z    = push_upper_position[11:0];
+  assign push_upper_entry.skip = push_upper_last ? 7'd0
+                               : push_same ? push_lower_first : push_upper_second;
+  assign push_upper_entry.last = push_upper_last;
 
   // ---------------------------------------------------------------------------
   // Write queues
@@ -666,9 +708,8 @@ module hit_loader
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      queue_lower_push[l]  = push_lower_valid & (push_lower_layer == 2'(l));
-      queue_upper_push[l]  = push_upper_valid & (push_upper_layer == 2'(l));
-      queue_busy[l]        = queue_count[l] != 3'd0;
+      queue_lower_push[l]  = push_lower_write[l];
+      queue_upper_push[l]  = push_upper_write[l];
       queue_count_next[l]  = queue_count[l]
                            + 3'(queue_lower_push[l])
                            + 3'(queue_upper_push[l])
@@ -714,7 +755,8 @@ module hit_loader
   end
 
   // queue_head is the one-hot read position, all zero while the queue is
-  // empty, so the memory write port is a plain AND-OR of flops
+  // empty, so the memory write port is a plain AND-OR of flops. The busy
+  // flags are registered for the same reason.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       queue_read_next[l] = queue_read[l] + 2'(queue_busy[l]);
@@ -724,12 +766,14 @@ module hit_loader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_busy  <= '0;
       queue_read  <= '0;
       queue_head  <= '0;
       queue_write <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         queue_count[l] <= queue_count_next[l];
+        queue_busy[l]  <= queue_count_next[l] != 3'd0;
         queue_read[l]  <= queue_read_next[l];
         queue_head[l]  <= (queue_count_next[l] != 3'd0) ? 4'b0001 << queue_read_next[l] : 4'b0000;
         queue_write[l] <= queue_write[l]
