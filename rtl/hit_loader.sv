@@ -182,9 +182,7 @@ module hit_loader
   logic [6:0]       push_lower_first;
   logic [6:0]       push_lower_second;
   logic             push_lower_short;
-  logic             push_lower_empty;
   logic [6:0]       push_upper_second;
-  logic             push_upper_short;
   logic             push_upper_last;
   hit_entry_t       push_lower_entry;
   hit_entry_t       push_upper_entry;
@@ -489,20 +487,31 @@ module hit_loader
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_open        <= 1'b0;
-      link_clear       <= '0;
-      link_lower_valid <= 1'b0;
-      link_upper_valid <= 1'b0;
-      link_lower_write <= '0;
-      link_upper_write <= '0;
+      link_open         <= 1'b0;
+      link_clear        <= '0;
+      link_lower_valid  <= 1'b0;
+      link_upper_valid  <= 1'b0;
+      link_lower_write  <= '0;
+      link_upper_write  <= '0;
+      link_lower_select <= '0;
+      link_upper_select <= '0;
     end else begin
       link_open        <= opening;
       link_lower_valid <= hits_taken & lower_kept;
       link_upper_valid <= hits_taken & upper_kept;
+
+      // Opening clears and queue strobes for each layer
       for (int l = 0; l < 4; l++) begin
         link_clear[l]       <= opening & (layer_hits[l] != 8'd0);
         link_lower_write[l] <= hits_taken & lower_kept & (lower_layer == 2'(l));
         link_upper_write[l] <= hits_taken & upper_kept & (upper_layer == 2'(l));
+      end
+
+      // One select flop for each of the 64 tables and each half, so that
+      // no key bit or valid bit fans out across the tables
+      for (int k = 0; k < 64; k++) begin
+        link_lower_select[k] <= hits_taken & lower_kept & ({lower_layer, lower.phi[11:8]} == 6'(k));
+        link_upper_select[k] <= hits_taken & upper_kept & ({upper_layer, upper.phi[11:8]} == 6'(k));
       end
     end
   end
@@ -519,23 +528,14 @@ module hit_loader
       link_upper_layer    <= upper_layer;
       link_lower_number   <= lower_number[6:0];
       link_upper_number   <= upper_number[6:0];
+
+      // Each layer's tables take the hit numbers from their own copy
       for (int l = 0; l < 4; l++) begin
         link_lower_layer_number[l] <= {7{lower_layer == 2'(l)}} & lower_number[6:0];
         link_upper_layer_number[l] <= {7{upper_layer == 2'(l)}} & upper_number[6:0];
       end
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
-    end
-  end
-
-  // Table selects, one flop for each of the 64 tables and each half, so
-  // that no key bit fans out across the tables. The per-layer write
-  // strobes above qualify them for the update, and each layer takes the
-  // hit numbers from its own copy.
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      link_lower_select <= 64'd1 << {lower_layer, lower.phi[11:8]};
-      link_upper_select <= 64'd1 << {upper_layer, upper.phi[11:8]};
     end
   end
 
@@ -576,8 +576,8 @@ module hit_loader
       logic [7:0] held_count;
       logic [6:0] count_high_up;
 
-      assign lower_match = link_lower_write[l] & link_lower_select[KEY];
-      assign upper_match = link_upper_write[l] & link_upper_select[KEY];
+      assign lower_match = link_lower_select[KEY];
+      assign upper_match = link_upper_select[KEY];
       assign pair_match  = lower_match & upper_match;
 
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
@@ -672,14 +672,13 @@ module hit_loader
       push_lower_first    <= lower_first;
       push_lower_second   <= lower_second;
       push_lower_short    <= lower_short;
-      push_lower_empty    <= lower_empty;
     end
     if (link_upper_valid) begin
       push_upper_address  <= {link_slot, link_upper_number};
       push_upper_position <= link_upper_position;
       push_same           <= link_same;
       push_upper_second   <= upper_second;
-      push_upper_short    <= upper_short;
+      push_upper_last     <= link_same ? lower_empty : upper_short;
     end
   end
 
@@ -691,7 +690,6 @@ module hit_loader
 
   // The upper hit of a same-sector pair links past the lower one, whose
   // fields were loaded in the same cycle
-  assign push_upper_last       = push_same ? push_lower_empty : push_upper_short;
   assign push_upper_entry.phi  = push_upper_position[23:12];
   assign push_upper_entry.z    = push_upper_position[11:0];
   assign push_upper_entry.skip = push_upper_last ? 7'd0
