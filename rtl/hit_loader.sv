@@ -74,6 +74,8 @@ module hit_loader
   logic [1:0]       head_outer;
   logic [1:0]       head_pixel;
   logic [3:0]       head_pair;
+  logic [3:0]       head_lower_layer;
+  logic [3:0]       head_upper_layer;
   logic [63:0]      spare_word;
   logic [15:0]      spare_cycle;
 
@@ -102,6 +104,8 @@ module hit_loader
   logic             upper_after_lower;
   logic             lower_kept;
   logic             upper_kept;
+  logic [3:0]       lower_layer_kept;
+  logic [3:0]       upper_layer_kept;
   logic [3:0][1:0]  word_pushes;
   logic [3:0]       room_for_two;
 
@@ -145,12 +149,12 @@ module hit_loader
   logic             link_lower_valid;
   logic             link_upper_valid;
   logic             link_same;
-  logic [1:0]       link_lower_layer;
-  logic [1:0]       link_upper_layer;
   logic [3:0]       link_lower_write;
   logic [3:0]       link_upper_write;
   logic [63:0]      link_lower_select;
   logic [63:0]      link_upper_select;
+  logic [63:0]      link_lower_read;
+  logic [63:0]      link_upper_read;
   logic [6:0]       link_lower_number;
   logic [6:0]       link_upper_number;
   logic [3:0][6:0]  link_lower_layer_number;
@@ -164,12 +168,12 @@ module hit_loader
   logic [63:0][6:0] fill_second;
   logic [63:0]      fill_short;
   logic [63:0]      fill_empty;
-  logic [6:0]       lower_first;
-  logic [6:0]       lower_second;
-  logic             lower_short;
-  logic             lower_empty;
-  logic [6:0]       upper_second;
-  logic             upper_short;
+  logic [3:0][6:0]  lower_first;
+  logic [3:0][6:0]  lower_second;
+  logic [3:0]       lower_short;
+  logic [3:0]       lower_empty;
+  logic [3:0][6:0]  upper_second;
+  logic [3:0]       upper_short;
 
   // Push stage
   logic [3:0]       push_lower_write;
@@ -179,13 +183,15 @@ module hit_loader
   logic [23:0]      push_lower_position;
   logic [23:0]      push_upper_position;
   logic             push_same;
-  logic [6:0]       push_lower_first;
-  logic [6:0]       push_lower_second;
-  logic             push_lower_short;
-  logic [6:0]       push_upper_second;
-  logic             push_upper_last;
-  hit_entry_t       push_lower_entry;
-  hit_entry_t       push_upper_entry;
+  logic [3:0][6:0]  push_lower_first;
+  logic [3:0][6:0]  push_lower_second;
+  logic [3:0]       push_lower_short;
+  logic [3:0]       push_lower_empty;
+  logic [3:0][6:0]  push_upper_second;
+  logic [3:0]       push_upper_short;
+  logic [3:0]       push_upper_last;
+  hit_entry_t       push_lower_entry [4];
+  hit_entry_t       push_upper_entry [4];
 
   // Write queues
   logic [3:0][1:0]  link_pushes;
@@ -235,14 +241,19 @@ module hit_loader
       head_word     <= load_word;
       head_cycle    <= spare_valid ? spare_cycle : cycle;
       head_frame    <= load_word[63:61] == LAYER_FRAME;
+      header        <= load_word[63:60] == {LAYER_FRAME, 1'b0};
+      trailer       <= load_word[63:60] == {LAYER_FRAME, 1'b1};
       head_outer[0] <= load_word[31] ^ load_word[30];
       head_outer[1] <= load_word[63] ^ load_word[62];
       head_pixel[0] <= load_word[31:30] == 2'b00;
       head_pixel[1] <= load_word[63:62] == 2'b00;
 
-      // Layer codes are matched whole, so hit_data meets two gates here
+      // One-hot outer layer of each half, and both halves on one layer.
+      // Layer codes are matched whole, so hit_data meets two gates here.
       for (int l = 0; l < 4; l++) begin
-        head_pair[l] <= (load_word[31:29] == 3'(l + 2)) & (load_word[63:61] == 3'(l + 2));
+        head_lower_layer[l] <= load_word[31:29] == 3'(l + 2);
+        head_upper_layer[l] <= load_word[63:61] == 3'(l + 2);
+        head_pair[l]        <= (load_word[31:29] == 3'(l + 2)) & (load_word[63:61] == 3'(l + 2));
       end
     end
     if (accept & head_valid & ~take) begin
@@ -257,8 +268,6 @@ module hit_loader
 
   assign lower      = head_word[31:0];
   assign upper      = head_word[63:32];
-  assign header     = head_frame & ~head_word[60];
-  assign trailer    = head_frame & head_word[60];
   assign hit_word   = ~head_frame & in_event;
   assign stray_word = (~head_frame & ~in_event) | (trailer & ~in_event) | (header & in_event);
 
@@ -281,6 +290,16 @@ module hit_loader
   assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
   assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
                            & ~(upper_after_lower & layer_last[upper_layer]);
+
+  // The same decisions for each layer, from the one-hot layer flags, for
+  // the table and queue strobes
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lower_layer_kept[l] = hit_word & head_lower_layer[l] & ~layer_hits[l][7];
+      upper_layer_kept[l] = hit_word & head_upper_layer[l] & ~layer_hits[l][7]
+                          & ~(head_pair[l] & layer_last[l]);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -500,18 +519,20 @@ module hit_loader
       link_lower_valid <= hits_taken & lower_kept;
       link_upper_valid <= hits_taken & upper_kept;
 
-      // Opening clears and queue strobes for each layer
+      // Opening clears and queue strobes for each layer. A layer that took
+      // no hits has nothing to clear, and that term also keeps synthesis
+      // from merging the four clear strobes into one flop.
       for (int l = 0; l < 4; l++) begin
         link_clear[l]       <= opening & (layer_hits[l] != 8'd0);
-        link_lower_write[l] <= hits_taken & lower_kept & (lower_layer == 2'(l));
-        link_upper_write[l] <= hits_taken & upper_kept & (upper_layer == 2'(l));
+        link_lower_write[l] <= hits_taken & lower_layer_kept[l];
+        link_upper_write[l] <= hits_taken & upper_layer_kept[l];
       end
 
-      // One select flop for each of the 64 tables and each half, so that
-      // no key bit or valid bit fans out across the tables
+      // One write select flop for each of the 64 tables and each half, so
+      // that no key bit or valid bit fans out across the tables
       for (int k = 0; k < 64; k++) begin
-        link_lower_select[k] <= hits_taken & lower_kept & ({lower_layer, lower.phi[11:8]} == 6'(k));
-        link_upper_select[k] <= hits_taken & upper_kept & ({upper_layer, upper.phi[11:8]} == 6'(k));
+        link_lower_select[k] <= hits_taken & lower_layer_kept[k / 16] & (lower.phi[11:8] == 4'(k % 16));
+        link_upper_select[k] <= hits_taken & upper_layer_kept[k / 16] & (upper.phi[11:8] == 4'(k % 16));
       end
     end
   end
@@ -524,8 +545,6 @@ module hit_loader
       link_same           <= lower_kept & upper_kept
                            & (lower_layer == upper_layer)
                            & (lower.phi[11:8] == upper.phi[11:8]);
-      link_lower_layer    <= lower_layer;
-      link_upper_layer    <= upper_layer;
       link_lower_number   <= lower_number[6:0];
       link_upper_number   <= upper_number[6:0];
 
@@ -536,6 +555,11 @@ module hit_loader
       end
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
+
+      // The reads take their own selects, which keeps the read trees off
+      // the loads of the write selects
+      link_lower_read <= 64'd1 << {lower_layer, lower.phi[11:8]};
+      link_upper_read <= 64'd1 << {upper_layer, upper.phi[11:8]};
     end
   end
 
@@ -583,12 +607,11 @@ module hit_loader
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
       // unless both halves match, and bits 7:1 step up after an odd count
       // or for a pair. The step is formed ahead of the late match select.
-      // A header and a hit never share the link stage, so the opening
-      // clear needs its strobe only in the enable. A layer that took no hits
-      // has nothing to clear, and the four strobes stay apart in synthesis.
-      // The empty and short flags follow the count as flops, because the
-      // table reads would otherwise start with a comparator on every count.
       assign count_high_up = count[7:1] + 7'd1;
+
+      // A header and a hit never share the link stage, so the opening clear
+      // reaches only the enable. The empty and short flags are kept as flops
+      // beside the count, which keeps comparators out of the table reads.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           first       <= '0;
@@ -631,29 +654,32 @@ module hit_loader
     end
   end
 
-  // Table reads
+  // Table reads, gathered over the 16 tables of each layer only, because
+  // a layer's queue takes only that layer's entries
   always_comb begin
     lower_first  = '0;
     lower_second = '0;
-    lower_short  = 1'b0;
-    lower_empty  = 1'b0;
+    lower_short  = '0;
+    lower_empty  = '0;
     upper_second = '0;
-    upper_short  = 1'b0;
-    for (int k = 0; k < 64; k++) begin
-      lower_first  = lower_first | (fill_first[k] & {7{link_lower_select[k]}});
-      lower_second = lower_second | (fill_second[k] & {7{link_lower_select[k]}});
-      lower_short  = lower_short | (fill_short[k] & link_lower_select[k]);
-      lower_empty  = lower_empty | (fill_empty[k] & link_lower_select[k]);
-      upper_second = upper_second | (fill_second[k] & {7{link_upper_select[k]}});
-      upper_short  = upper_short | (fill_short[k] & link_upper_select[k]);
+    upper_short  = '0;
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        lower_first[l]  = lower_first[l] | (fill_first[16 * l + c] & {7{link_lower_read[16 * l + c]}});
+        lower_second[l] = lower_second[l] | (fill_second[16 * l + c] & {7{link_lower_read[16 * l + c]}});
+        lower_short[l]  = lower_short[l] | (fill_short[16 * l + c] & link_lower_read[16 * l + c]);
+        lower_empty[l]  = lower_empty[l] | (fill_empty[16 * l + c] & link_lower_read[16 * l + c]);
+        upper_second[l] = upper_second[l] | (fill_second[16 * l + c] & {7{link_upper_read[16 * l + c]}});
+        upper_short[l]  = upper_short[l] | (fill_short[16 * l + c] & link_upper_read[16 * l + c]);
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Push stage
   // ---------------------------------------------------------------------------
-  // The table fields come out of a 64-way read, so they are registered
-  // here as read, and the entries are formed on the way into the queues.
+  // The table fields are registered here as read, for each layer, and the
+  // entries are formed on the way into the queues.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -669,32 +695,45 @@ module hit_loader
     if (link_lower_valid) begin
       push_lower_address  <= {link_slot, link_lower_number};
       push_lower_position <= link_lower_position;
-      push_lower_first    <= lower_first;
-      push_lower_second   <= lower_second;
-      push_lower_short    <= lower_short;
     end
     if (link_upper_valid) begin
       push_upper_address  <= {link_slot, link_upper_number};
       push_upper_position <= link_upper_position;
       push_same           <= link_same;
-      push_upper_second   <= upper_second;
-      push_upper_last     <= link_same ? lower_empty : upper_short;
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      if (link_lower_write[l]) begin
+        push_lower_first[l]  <= lower_first[l];
+        push_lower_second[l] <= lower_second[l];
+        push_lower_short[l]  <= lower_short[l];
+        push_lower_empty[l]  <= lower_empty[l];
+      end
+      if (link_upper_write[l]) begin
+        push_upper_second[l] <= upper_second[l];
+        push_upper_short[l]  <= upper_short[l];
+      end
     end
   end
 
-  // Memory entries, skip cleared where no link exists
-  assign push_lower_entry.phi  = push_lower_position[23:12];
-  assign push_lower_entry.z    = push_lower_position[11:0];
-  assign push_lower_entry.skip = push_lower_short ? 7'd0 : push_lower_second;
-  assign push_lower_entry.last = push_lower_short;
+  // Memory entries, skip cleared where no link exists. The upper hit of a
+  // same-sector pair links past the lower one, whose fields were loaded in
+  // the same cycle.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      push_lower_entry[l].phi  = push_lower_position[23:12];
+      push_lower_entry[l].z    = push_lower_position[11:0];
+      push_lower_entry[l].skip = push_lower_short[l] ? 7'd0 : push_lower_second[l];
+      push_lower_entry[l].last = push_lower_short[l];
 
-  // The upper hit of a same-sector pair links past the lower one, whose
-  // fields were loaded in the same cycle
-  assign push_upper_entry.phi  = push_upper_position[23:12];
-  assign push_upper_entry.z    = push_upper_position[11:0];
-  assign push_upper_entry.skip = push_upper_last ? 7'd0
-                               : push_same ? push_lower_first : push_upper_second;
-  assign push_upper_entry.last = push_upper_last;
+      push_upper_last[l]       = push_same ? push_lower_empty[l] : push_upper_short[l];
+      push_upper_entry[l].phi  = push_upper_position[23:12];
+      push_upper_entry[l].z    = push_upper_position[11:0];
+      push_upper_entry[l].skip = push_upper_last[l] ? 7'd0
+                               : push_same ? push_lower_first[l] : push_upper_second[l];
+      push_upper_entry[l].last = push_upper_last[l];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Write queues
@@ -712,8 +751,7 @@ module hit_loader
                            + 3'(queue_lower_push[l])
                            + 3'(queue_upper_push[l])
                            - 3'(queue_busy[l]);
-      link_pushes[l]       = 2'(link_lower_valid & (link_lower_layer == 2'(l)))
-                           + 2'(link_upper_valid & (link_upper_layer == 2'(l)));
+      link_pushes[l]       = 2'(link_lower_write[l]) + 2'(link_upper_write[l]);
       queue_count_later[l] = queue_count_next[l]
                            - 3'(queue_count_next[l] != 3'd0)
                            + 3'(link_pushes[l]);
@@ -785,11 +823,11 @@ module hit_loader
     for (int l = 0; l < 4; l++) begin
       if (queue_lower_push[l]) begin
         queue_address[l][queue_write[l]] <= push_lower_address;
-        queue_data[l][queue_write[l]]    <= push_lower_entry;
+        queue_data[l][queue_write[l]]    <= push_lower_entry[l];
       end
       if (queue_upper_push[l]) begin
         queue_address[l][queue_write[l] + 2'(queue_lower_push[l])] <= push_upper_address;
-        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= push_upper_entry;
+        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= push_upper_entry[l];
       end
     end
   end
