@@ -102,6 +102,7 @@ module hit_loader
   logic [7:0]       upper_number;
   logic [3:0]       layer_last;
   logic             upper_after_lower;
+  logic             pair_same_sector;
   logic             lower_kept;
   logic             upper_kept;
   logic [3:0]       lower_layer_kept;
@@ -148,13 +149,13 @@ module hit_loader
   logic             link_slot;
   logic             link_lower_valid;
   logic             link_upper_valid;
-  logic             link_same;
   logic [3:0]       link_lower_write;
   logic [3:0]       link_upper_write;
   logic [63:0]      link_lower_select;
   logic [63:0]      link_upper_select;
   logic [63:0]      link_lower_read;
   logic [63:0]      link_upper_read;
+  logic [63:0]      link_pair_read;
   logic [6:0]       link_lower_number;
   logic [6:0]       link_upper_number;
   logic [3:0][6:0]  link_lower_layer_number;
@@ -168,12 +169,10 @@ module hit_loader
   logic [63:0][6:0] fill_second;
   logic [63:0]      fill_short;
   logic [63:0]      fill_empty;
-  logic [3:0][6:0]  lower_first;
   logic [3:0][6:0]  lower_second;
   logic [3:0]       lower_short;
-  logic [3:0]       lower_empty;
-  logic [3:0][6:0]  upper_second;
-  logic [3:0]       upper_short;
+  logic [3:0][6:0]  upper_link;
+  logic [3:0]       upper_last;
 
   // Push stage
   logic [3:0]       push_lower_write;
@@ -182,13 +181,9 @@ module hit_loader
   logic [7:0]       push_upper_address;
   logic [23:0]      push_lower_position;
   logic [23:0]      push_upper_position;
-  logic             push_same;
-  logic [3:0][6:0]  push_lower_first;
-  logic [3:0][6:0]  push_lower_second;
-  logic [3:0]       push_lower_short;
-  logic [3:0]       push_lower_empty;
-  logic [3:0][6:0]  push_upper_second;
-  logic [3:0]       push_upper_short;
+  logic [3:0][6:0]  push_lower_link;
+  logic [3:0][6:0]  push_upper_link;
+  logic [3:0]       push_lower_last;
   logic [3:0]       push_upper_last;
   hit_entry_t       push_lower_entry [4];
   hit_entry_t       push_upper_entry [4];
@@ -288,6 +283,10 @@ module hit_loader
   end
 
   assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
+
+  // Both halves in one sector of one layer. The kept bits are not needed,
+  // because a kept upper hit of such a pair always follows a kept lower one.
+  assign pair_same_sector = (|head_pair) & (lower.phi[11:8] == upper.phi[11:8]);
   assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
                            & ~(upper_after_lower & layer_last[upper_layer]);
 
@@ -542,9 +541,6 @@ module hit_loader
   always_ff @(posedge clk) begin
     if (head_valid) begin
       link_slot           <= in_event ? event_slot : next_slot;
-      link_same           <= lower_kept & upper_kept
-                           & (lower_layer == upper_layer)
-                           & (lower.phi[11:8] == upper.phi[11:8]);
       link_lower_number   <= lower_number[6:0];
       link_upper_number   <= upper_number[6:0];
 
@@ -557,9 +553,12 @@ module hit_loader
       link_upper_position <= {upper.phi, upper.z};
 
       // The reads take their own selects, which keeps the read trees off
-      // the loads of the write selects
+      // the loads of the write selects. The upper hit of a same-sector
+      // pair reads the first entry and the empty flag through
+      // link_pair_read, so no late mux follows the read.
       link_lower_read <= 64'd1 << {lower_layer, lower.phi[11:8]};
-      link_upper_read <= 64'd1 << {upper_layer, upper.phi[11:8]};
+      link_upper_read <= pair_same_sector ? 64'd0 : 64'd1 << {upper_layer, upper.phi[11:8]};
+      link_pair_read  <= pair_same_sector ? 64'd1 << {upper_layer, upper.phi[11:8]} : 64'd0;
     end
   end
 
@@ -657,20 +656,18 @@ module hit_loader
   // Table reads, gathered over the 16 tables of each layer only, because
   // a layer's queue takes only that layer's entries
   always_comb begin
-    lower_first  = '0;
     lower_second = '0;
     lower_short  = '0;
-    lower_empty  = '0;
-    upper_second = '0;
-    upper_short  = '0;
+    upper_link   = '0;
+    upper_last   = '0;
     for (int l = 0; l < 4; l++) begin
       for (int c = 0; c < 16; c++) begin
-        lower_first[l]  = lower_first[l] | (fill_first[16 * l + c] & {7{link_lower_read[16 * l + c]}});
         lower_second[l] = lower_second[l] | (fill_second[16 * l + c] & {7{link_lower_read[16 * l + c]}});
         lower_short[l]  = lower_short[l] | (fill_short[16 * l + c] & link_lower_read[16 * l + c]);
-        lower_empty[l]  = lower_empty[l] | (fill_empty[16 * l + c] & link_lower_read[16 * l + c]);
-        upper_second[l] = upper_second[l] | (fill_second[16 * l + c] & {7{link_upper_read[16 * l + c]}});
-        upper_short[l]  = upper_short[l] | (fill_short[16 * l + c] & link_upper_read[16 * l + c]);
+        upper_link[l]   = upper_link[l] | (fill_second[16 * l + c] & {7{link_upper_read[16 * l + c]}})
+                                        | (fill_first[16 * l + c] & {7{link_pair_read[16 * l + c]}});
+        upper_last[l]   = upper_last[l] | (fill_short[16 * l + c] & link_upper_read[16 * l + c])
+                                        | (fill_empty[16 * l + c] & link_pair_read[16 * l + c]);
       end
     end
   end
@@ -699,38 +696,30 @@ module hit_loader
     if (link_upper_valid) begin
       push_upper_address  <= {link_slot, link_upper_number};
       push_upper_position <= link_upper_position;
-      push_same           <= link_same;
     end
 
     for (int l = 0; l < 4; l++) begin
       if (link_lower_write[l]) begin
-        push_lower_first[l]  <= lower_first[l];
-        push_lower_second[l] <= lower_second[l];
-        push_lower_short[l]  <= lower_short[l];
-        push_lower_empty[l]  <= lower_empty[l];
+        push_lower_link[l] <= lower_second[l];
+        push_lower_last[l] <= lower_short[l];
       end
       if (link_upper_write[l]) begin
-        push_upper_second[l] <= upper_second[l];
-        push_upper_short[l]  <= upper_short[l];
+        push_upper_link[l] <= upper_link[l];
+        push_upper_last[l] <= upper_last[l];
       end
     end
   end
 
-  // Memory entries, skip cleared where no link exists. The upper hit of a
-  // same-sector pair links past the lower one, whose fields were loaded in
-  // the same cycle.
+  // Memory entries, skip cleared where no link exists
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       push_lower_entry[l].phi  = push_lower_position[23:12];
       push_lower_entry[l].z    = push_lower_position[11:0];
-      push_lower_entry[l].skip = push_lower_short[l] ? 7'd0 : push_lower_second[l];
-      push_lower_entry[l].last = push_lower_short[l];
-
-      push_upper_last[l]       = push_same ? push_lower_empty[l] : push_upper_short[l];
+      push_lower_entry[l].skip = push_lower_last[l] ? 7'd0 : push_lower_link[l];
+      push_lower_entry[l].last = push_lower_last[l];
       push_upper_entry[l].phi  = push_upper_position[23:12];
       push_upper_entry[l].z    = push_upper_position[11:0];
-      push_upper_entry[l].skip = push_upper_last[l] ? 7'd0
-                               : push_same ? push_lower_first[l] : push_upper_second[l];
+      push_upper_entry[l].skip = push_upper_last[l] ? 7'd0 : push_upper_link[l];
       push_upper_entry[l].last = push_upper_last[l];
     end
   end

@@ -536,8 +536,8 @@ module hit_loader_tb
       else stall_queue++;
     end
     if (!dut.queues_open) queues_full++;
-    if (dut.link_lower_valid && dut.link_upper_valid && dut.link_same) begin
-      same_sector_pairs[dut.lower_empty ? 0 : dut.lower_short ? 1 : 2]++;
+    if (dut.link_lower_valid && dut.link_upper_valid && |dut.link_pair_read) begin
+      same_sector_pairs[|dut.upper_last ? 0 : |dut.lower_short ? 1 : 2]++;
     end
     for (int l = 0; l < 4; l++) begin
       if (hit_ready && dut.queue_count[l] > 3'd2) fail("hit_ready high with fewer than two free queue entries");
