@@ -99,7 +99,7 @@ module hit_loader
   logic [1:0]       lower_layer;
   logic [1:0]       upper_layer;
   logic [7:0]       lower_number;
-  logic [7:0]       upper_number;
+  logic [6:0]       upper_number;
   logic [3:0]       layer_last;
   logic             upper_after_lower;
   logic             pair_same_sector;
@@ -272,7 +272,7 @@ module hit_loader
   assign lower_layer  = {lower.layer[2], lower.layer[0]};
   assign upper_layer  = {upper.layer[2], upper.layer[0]};
   assign lower_number = layer_hits[lower_layer];
-  assign upper_number = layer_hits[upper_layer] + 8'(upper_after_lower);
+  assign upper_number = layer_hits[upper_layer][6:0] + 7'(upper_after_lower);
   assign lower_kept   = lower_outer & ~lower_number[7];
 
   // The limit of the upper hit is found without the adder's carry
@@ -283,12 +283,12 @@ module hit_loader
   end
 
   assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
+  assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
+                           & ~(upper_after_lower & layer_last[upper_layer]);
 
   // Both halves in one sector of one layer. The kept bits are not needed,
   // because a kept upper hit of such a pair always follows a kept lower one.
   assign pair_same_sector = (|head_pair) & (lower.phi[11:8] == upper.phi[11:8]);
-  assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
-                           & ~(upper_after_lower & layer_last[upper_layer]);
 
   // The same decisions for each layer, from the one-hot layer flags, for
   // the table and queue strobes
@@ -542,12 +542,12 @@ module hit_loader
     if (head_valid) begin
       link_slot           <= in_event ? event_slot : next_slot;
       link_lower_number   <= lower_number[6:0];
-      link_upper_number   <= upper_number[6:0];
+      link_upper_number   <= upper_number;
 
       // Each layer's tables take the hit numbers from their own copy
       for (int l = 0; l < 4; l++) begin
         link_lower_layer_number[l] <= {7{lower_layer == 2'(l)}} & lower_number[6:0];
-        link_upper_layer_number[l] <= {7{upper_layer == 2'(l)}} & upper_number[6:0];
+        link_upper_layer_number[l] <= {7{upper_layer == 2'(l)}} & upper_number;
       end
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
