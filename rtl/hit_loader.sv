@@ -194,6 +194,7 @@ module hit_loader
   logic [3:0][2:0]  queue_settled;
   logic [3:0]       queue_lower_push;
   logic [3:0]       queue_upper_push;
+  logic [3:0]       queue_occupied;
   logic [3:0]       queue_busy;
   logic [3:0][2:0]  queue_count;
   logic [3:0][2:0]  queue_count_next;
@@ -736,10 +737,11 @@ module hit_loader
     for (int l = 0; l < 4; l++) begin
       queue_lower_push[l]  = push_lower_write[l];
       queue_upper_push[l]  = push_upper_write[l];
+      queue_occupied[l]    = queue_count[l] != 3'd0;
       queue_count_next[l]  = queue_count[l]
                            + 3'(queue_lower_push[l])
                            + 3'(queue_upper_push[l])
-                           - 3'(queue_busy[l]);
+                           - 3'(queue_occupied[l]);
       link_pushes[l]       = 2'(link_lower_write[l]) + 2'(link_upper_write[l]);
       queue_count_later[l] = queue_count_next[l]
                            - 3'(queue_count_next[l] != 3'd0)
@@ -780,11 +782,12 @@ module hit_loader
   end
 
   // queue_head is the one-hot read position, all zero while the queue is
-  // empty, so the memory write port is a plain AND-OR of flops. The busy
-  // flags are registered for the same reason.
+  // empty, so the memory write port is a plain AND-OR of flops. The ports
+  // take a registered copy of the occupied flag, queue_busy, which keeps
+  // their long wires off the count arithmetic.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      queue_read_next[l] = queue_read[l] + 2'(queue_busy[l]);
+      queue_read_next[l] = queue_read[l] + 2'(queue_occupied[l]);
     end
   end
 
