@@ -151,8 +151,8 @@ module hit_loader
   logic             link_upper_valid;
   logic [3:0]       link_lower_write;
   logic [3:0]       link_upper_write;
-  logic [63:0]      link_lower_select;
-  logic [63:0]      link_upper_select;
+  logic [7:0]       link_lower_strobe;
+  logic [7:0]       link_upper_strobe;
   logic [63:0]      link_lower_read;
   logic [63:0]      link_upper_read;
   logic [63:0]      link_pair_read;
@@ -512,8 +512,8 @@ module hit_loader
       link_upper_valid  <= 1'b0;
       link_lower_write  <= '0;
       link_upper_write  <= '0;
-      link_lower_select <= '0;
-      link_upper_select <= '0;
+      link_lower_strobe <= '0;
+      link_upper_strobe <= '0;
     end else begin
       link_open        <= opening;
       link_lower_valid <= hits_taken & lower_kept;
@@ -528,11 +528,12 @@ module hit_loader
         link_upper_write[l] <= hits_taken & upper_layer_kept[l];
       end
 
-      // One write select flop for each of the 64 tables and each half, so
-      // that no key bit or valid bit fans out across the tables
-      for (int k = 0; k < 64; k++) begin
-        link_lower_select[k] <= hits_taken & lower_layer_kept[k / 16] & (lower.phi[11:8] == 4'(k % 16));
-        link_upper_select[k] <= hits_taken & upper_layer_kept[k / 16] & (upper.phi[11:8] == 4'(k % 16));
+      // Table write strobes for each half of the sectors of each layer,
+      // which qualify the one-hot table selects below. Eight tables share
+      // a strobe, so the late take decision reaches only 16 flops.
+      for (int j = 0; j < 8; j++) begin
+        link_lower_strobe[j] <= hits_taken & lower_layer_kept[j / 2] & (lower.phi[11] == 1'(j % 2));
+        link_upper_strobe[j] <= hits_taken & upper_layer_kept[j / 2] & (upper.phi[11] == 1'(j % 2));
       end
     end
   end
@@ -553,10 +554,9 @@ module hit_loader
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
 
-      // The reads take their own selects, which keeps the read trees off
-      // the loads of the write selects. The upper hit of a same-sector
-      // pair reads the first entry and the empty flag through
-      // link_pair_read, so no late mux follows the read.
+      // One-hot table selects. The upper hit of a same-sector pair reads
+      // the first entry and the empty flag through link_pair_read, so no
+      // late mux follows the read.
       link_lower_read <= 64'd1 << {lower_layer, lower.phi[11:8]};
       link_upper_read <= pair_same_sector ? 64'd0 : 64'd1 << {upper_layer, upper.phi[11:8]};
       link_pair_read  <= pair_same_sector ? 64'd1 << {upper_layer, upper.phi[11:8]} : 64'd0;
@@ -600,8 +600,8 @@ module hit_loader
       logic [7:0] held_count;
       logic [6:0] count_high_up;
 
-      assign lower_match = link_lower_select[KEY];
-      assign upper_match = link_upper_select[KEY];
+      assign lower_match = link_lower_strobe[2 * l + c / 8] & link_lower_read[KEY];
+      assign upper_match = link_upper_strobe[2 * l + c / 8] & (link_upper_read[KEY] | link_pair_read[KEY]);
       assign pair_match  = lower_match & upper_match;
 
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
