@@ -539,7 +539,7 @@ module hit_loader
   end
 
   // Loaded whether or not the word is taken, which keeps these registers
-  // off the stall decision. The valid bits above qualify them.
+  // off the stall decision. The valid bits and strobes above qualify them.
   always_ff @(posedge clk) begin
     if (head_valid) begin
       link_slot           <= in_event ? event_slot : next_slot;
