@@ -74,6 +74,8 @@ module hit_loader
   logic [1:0]       head_outer;
   logic [1:0]       head_pixel;
   logic [3:0]       head_pair;
+  logic [3:0]       head_lower_layer;
+  logic [3:0]       head_upper_layer;
   logic [63:0]      spare_word;
   logic [15:0]      spare_cycle;
 
@@ -86,6 +88,7 @@ module hit_loader
   logic             stray_word;
   logic             open_allowed;
   logic             stall;
+  logic             pair_blocked;
   logic             opening;
   logic             closing;
   logic             hits_taken;
@@ -96,9 +99,14 @@ module hit_loader
   logic [1:0]       lower_layer;
   logic [1:0]       upper_layer;
   logic [7:0]       lower_number;
-  logic [7:0]       upper_number;
+  logic [6:0]       upper_number;
+  logic [3:0]       layer_last;
+  logic             upper_after_lower;
+  logic             pair_same_sector;
   logic             lower_kept;
   logic             upper_kept;
+  logic [3:0]       lower_layer_kept;
+  logic [3:0]       upper_layer_kept;
   logic [3:0][1:0]  word_pushes;
   logic [3:0]       room_for_two;
 
@@ -107,11 +115,14 @@ module hit_loader
   logic             upper_pixel;
   logic             lower_pixel_kept;
   logic             upper_pixel_kept;
-  logic [9:0]       pixels_after_lower;
+  logic             pixel_full;
+  logic             pixel_last;
   logic             pixel_odd;
   logic             pixel_pair_done;
-  logic             pixel_hold_load;
+  logic             pixel_write_next;
   logic [31:0]      pixel_first;
+  logic [63:0]      pixel_word_next;
+  logic [63:0]      pixel_word;
   logic [31:0]      pixel_hold;
 
   // Open event
@@ -134,49 +145,48 @@ module hit_loader
 
   // Link stage
   logic             link_open;
+  logic [3:0]       link_clear;
   logic             link_slot;
   logic             link_lower_valid;
   logic             link_upper_valid;
-  logic             link_same;
-  logic [1:0]       link_lower_layer;
-  logic [1:0]       link_upper_layer;
-  logic [3:0]       link_lower_sector;
-  logic [3:0]       link_upper_sector;
-  logic [3:0]       link_lower_layer_select;
-  logic [3:0]       link_upper_layer_select;
-  logic [15:0]      link_lower_sector_select;
-  logic [15:0]      link_upper_sector_select;
+  logic [3:0]       link_lower_write;
+  logic [3:0]       link_upper_write;
+  logic [7:0]       link_lower_strobe;
+  logic [7:0]       link_upper_strobe;
+  logic [63:0]      link_lower_read;
+  logic [63:0]      link_upper_read;
+  logic [63:0]      link_pair_read;
   logic [6:0]       link_lower_number;
   logic [6:0]       link_upper_number;
+  logic [3:0][6:0]  link_lower_layer_number;
+  logic [3:0][6:0]  link_upper_layer_number;
   logic [23:0]      link_lower_position;
   logic [23:0]      link_upper_position;
 
   // Sector tables, entry 16 * layer + sector
   logic             held_slot;
-  logic [5:0]       lower_key;
-  logic [5:0]       upper_key;
   logic [63:0][6:0] fill_first;
   logic [63:0][6:0] fill_second;
   logic [63:0]      fill_short;
   logic [63:0]      fill_empty;
-  logic [6:0]       lower_first;
-  logic [6:0]       lower_second;
-  logic             lower_short;
-  logic             lower_empty;
-  logic [6:0]       upper_second;
-  logic             upper_short;
-  hit_entry_t       lower_entry;
-  hit_entry_t       upper_entry;
+  logic [3:0][6:0]  lower_second;
+  logic [3:0]       lower_short;
+  logic [3:0][6:0]  upper_link;
+  logic [3:0]       upper_last;
 
   // Push stage
-  logic             push_lower_valid;
-  logic             push_upper_valid;
-  logic [1:0]       push_lower_layer;
-  logic [1:0]       push_upper_layer;
+  logic [3:0]       push_lower_write;
+  logic [3:0]       push_upper_write;
   logic [7:0]       push_lower_address;
   logic [7:0]       push_upper_address;
-  hit_entry_t       push_lower_entry;
-  hit_entry_t       push_upper_entry;
+  logic [23:0]      push_lower_position;
+  logic [23:0]      push_upper_position;
+  logic [3:0][6:0]  push_lower_link;
+  logic [3:0][6:0]  push_upper_link;
+  logic [3:0]       push_lower_last;
+  logic [3:0]       push_upper_last;
+  hit_entry_t       push_lower_entry [4];
+  hit_entry_t       push_upper_entry [4];
 
   // Write queues
   logic [3:0][1:0]  link_pushes;
@@ -184,10 +194,13 @@ module hit_loader
   logic [3:0][2:0]  queue_settled;
   logic [3:0]       queue_lower_push;
   logic [3:0]       queue_upper_push;
+  logic [3:0]       queue_occupied;
   logic [3:0]       queue_busy;
   logic [3:0][2:0]  queue_count;
   logic [3:0][2:0]  queue_count_next;
   logic [3:0][1:0]  queue_read;
+  logic [3:0][1:0]  queue_read_next;
+  logic [3:0][3:0]  queue_head;
   logic [3:0][1:0]  queue_write;
   logic [7:0]       queue_address [4][4];
   logic [31:0]      queue_data    [4][4];
@@ -224,14 +237,19 @@ module hit_loader
       head_word     <= load_word;
       head_cycle    <= spare_valid ? spare_cycle : cycle;
       head_frame    <= load_word[63:61] == LAYER_FRAME;
+      header        <= load_word[63:60] == {LAYER_FRAME, 1'b0};
+      trailer       <= load_word[63:60] == {LAYER_FRAME, 1'b1};
       head_outer[0] <= load_word[31] ^ load_word[30];
       head_outer[1] <= load_word[63] ^ load_word[62];
       head_pixel[0] <= load_word[31:30] == 2'b00;
       head_pixel[1] <= load_word[63:62] == 2'b00;
+
+      // One-hot outer layer of each half, and both halves on one layer.
+      // Layer codes are matched whole, so hit_data meets two gates here.
       for (int l = 0; l < 4; l++) begin
-        head_pair[l] <= (load_word[31] ^ load_word[30]) & (load_word[63] ^ load_word[62])
-                      & ({load_word[31], load_word[29]} == 2'(l))
-                      & ({load_word[63], load_word[61]} == 2'(l));
+        head_lower_layer[l] <= load_word[31:29] == 3'(l + 2);
+        head_upper_layer[l] <= load_word[63:61] == 3'(l + 2);
+        head_pair[l]        <= (load_word[31:29] == 3'(l + 2)) & (load_word[63:61] == 3'(l + 2));
       end
     end
     if (accept & head_valid & ~take) begin
@@ -246,8 +264,6 @@ module hit_loader
 
   assign lower      = head_word[31:0];
   assign upper      = head_word[63:32];
-  assign header     = head_frame & ~head_word[60];
-  assign trailer    = head_frame & head_word[60];
   assign hit_word   = ~head_frame & in_event;
   assign stray_word = (~head_frame & ~in_event) | (trailer & ~in_event) | (header & in_event);
 
@@ -257,9 +273,33 @@ module hit_loader
   assign lower_layer  = {lower.layer[2], lower.layer[0]};
   assign upper_layer  = {upper.layer[2], upper.layer[0]};
   assign lower_number = layer_hits[lower_layer];
-  assign upper_number = layer_hits[upper_layer] + 8'(lower_outer & (lower_layer == upper_layer));
+  assign upper_number = layer_hits[upper_layer][6:0] + 7'(upper_after_lower);
   assign lower_kept   = lower_outer & ~lower_number[7];
-  assign upper_kept   = upper_outer & ~upper_number[7];
+
+  // The limit of the upper hit is found without the adder's carry
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      layer_last[l] = layer_hits[l] == 8'd127;
+    end
+  end
+
+  assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
+  assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
+                           & ~(upper_after_lower & layer_last[upper_layer]);
+
+  // Both halves in one sector of one layer. The kept bits are not needed,
+  // because a kept upper hit of such a pair always follows a kept lower one.
+  assign pair_same_sector = (|head_pair) & (lower.phi[11:8] == upper.phi[11:8]);
+
+  // The same decisions for each layer, from the one-hot layer flags, for
+  // the table and queue strobes
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lower_layer_kept[l] = hit_word & head_lower_layer[l] & ~layer_hits[l][7];
+      upper_layer_kept[l] = hit_word & head_upper_layer[l] & ~layer_hits[l][7]
+                          & ~(head_pair[l] & layer_last[l]);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -269,14 +309,18 @@ module hit_loader
 
   assign open_allowed = hit_slot_free[next_slot] & pixel_slot_free[next_slot] & configured;
 
+  assign pair_blocked = |(head_pair & ~room_for_two);
+
   assign stall = (header & ~in_event & ~open_allowed)
                | (trailer & in_event & descriptor_pending)
-               | (hit_word & |(head_pair & ~room_for_two));
+               | (hit_word & pair_blocked);
 
+  // Each kind of word is qualified by its own stall term only, which keeps
+  // the slot-free inputs off the pixel and hit paths
   assign take       = head_valid & ~stall;
-  assign opening    = take & header & ~in_event;
-  assign closing    = take & trailer & in_event;
-  assign hits_taken = take & hit_word;
+  assign opening    = head_valid & header & ~in_event & open_allowed;
+  assign closing    = head_valid & trailer & in_event & ~descriptor_pending;
+  assign hits_taken = head_valid & hit_word & ~pair_blocked;
 
   // ---------------------------------------------------------------------------
   // Pixel pairing
@@ -284,22 +328,35 @@ module hit_loader
   // Pixel 2k goes to the lower half of word k, so a pair is written when
   // its second pixel arrives, and an odd pixel waits in pixel_hold.
 
-  assign lower_pixel        = hit_word & head_pixel[0];
-  assign upper_pixel        = hit_word & head_pixel[1];
-  assign lower_pixel_kept   = lower_pixel & ~pixel_count[9];
-  assign pixels_after_lower = pixel_count + 10'(lower_pixel_kept);
-  assign upper_pixel_kept   = upper_pixel & ~pixels_after_lower[9];
-  assign pixel_odd          = pixel_count[0];
-  assign pixel_first        = lower_pixel_kept ? lower : upper;
+  assign lower_pixel      = hit_word & head_pixel[0];
+  assign upper_pixel      = hit_word & head_pixel[1];
+  assign pixel_full       = pixel_count[9];
+  assign pixel_last       = pixel_count[8:0] == 9'h1FF;
+  assign lower_pixel_kept = lower_pixel & ~pixel_full;
+  assign upper_pixel_kept = upper_pixel & ~pixel_full & ~(lower_pixel_kept & pixel_last);
+  assign pixel_odd        = pixel_count[0];
+  assign pixel_first      = head_pixel[0] ? lower : upper;
 
   assign pixel_pair_done = pixel_odd ? (lower_pixel_kept | upper_pixel_kept)
                                      : (lower_pixel_kept & upper_pixel_kept);
-  assign pixel_hold_load = pixel_odd ? (lower_pixel_kept & upper_pixel_kept)
-                                     : (lower_pixel_kept ^ upper_pixel_kept);
 
+  assign pixel_write_next = (hits_taken & pixel_pair_done) | (closing & pixel_odd);
+
+  always_comb begin
+    if (head_frame) begin
+      pixel_word_next = {PIXEL_EMPTY, pixel_hold};
+    end else if (pixel_odd) begin
+      pixel_word_next = {pixel_first, pixel_hold};
+    end else begin
+      pixel_word_next = {upper, lower};
+    end
+  end
+
+  // The last pixel of every word is held. It is needed only when the count
+  // ends odd, and a count held at the limit is even.
   always_ff @(posedge clk) begin
-    if (hits_taken & pixel_hold_load) begin
-      pixel_hold <= pixel_odd ? upper : pixel_first;
+    if (hits_taken & (head_pixel[0] | head_pixel[1])) begin
+      pixel_hold <= head_pixel[1] ? upper : lower;
     end
   end
 
@@ -308,26 +365,23 @@ module hit_loader
       pixel_write   <= 1'b0;
       pixel_slot    <= 1'b0;
       pixel_address <= '0;
-      pixel_data    <= '0;
     end else begin
-      pixel_write   <= 1'b0;
-      pixel_slot    <= 1'b0;
-      pixel_address <= '0;
-      pixel_data    <= '0;
-      if (hits_taken & pixel_pair_done) begin
-        pixel_write   <= 1'b1;
-        pixel_slot    <= event_slot;
-        pixel_address <= pixel_count[8:1];
-        pixel_data    <= pixel_odd ? {pixel_first, pixel_hold} : {upper, lower};
-      end
-      if (closing & pixel_odd) begin
-        pixel_write   <= 1'b1;
-        pixel_slot    <= event_slot;
-        pixel_address <= pixel_count[8:1];
-        pixel_data    <= {PIXEL_EMPTY, pixel_hold};
-      end
+      pixel_write   <= pixel_write_next;
+      pixel_slot    <= pixel_write_next & event_slot;
+      pixel_address <= {8{pixel_write_next}} & pixel_count[8:1];
     end
   end
+
+  // The word register is loaded from registered selects alone, and the
+  // registered write clears it at the port, so the late write decision
+  // does not fan out to 64 flops
+  always_ff @(posedge clk) begin
+    if (head_valid) begin
+      pixel_word <= pixel_word_next;
+    end
+  end
+
+  assign pixel_data = {64{pixel_write}} & pixel_word;
 
   // ---------------------------------------------------------------------------
   // Event framing
@@ -389,7 +443,7 @@ module hit_loader
         if ((lower_pixel & ~lower_pixel_kept) | (upper_pixel & ~upper_pixel_kept)) begin
           event_pixel_overflow <= 1'b1;
         end
-        pixel_count <= pixels_after_lower + 10'(upper_pixel_kept);
+        pixel_count <= pixel_count + 10'(lower_pixel_kept) + 10'(upper_pixel_kept);
         for (int l = 0; l < 4; l++) begin
           layer_hits[l] <= layer_hits[l]
                          + 8'(lower_kept & (lower_layer == 2'(l)))
@@ -452,45 +506,60 @@ module hit_loader
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_open        <= 1'b0;
-      link_lower_valid <= 1'b0;
-      link_upper_valid <= 1'b0;
+      link_open         <= 1'b0;
+      link_clear        <= '0;
+      link_lower_valid  <= 1'b0;
+      link_upper_valid  <= 1'b0;
+      link_lower_write  <= '0;
+      link_upper_write  <= '0;
+      link_lower_strobe <= '0;
+      link_upper_strobe <= '0;
     end else begin
       link_open        <= opening;
       link_lower_valid <= hits_taken & lower_kept;
       link_upper_valid <= hits_taken & upper_kept;
+
+      // Opening clears and queue strobes for each layer. A layer that took
+      // no hits has nothing to clear, and that term also keeps synthesis
+      // from merging the four clear strobes into one flop.
+      for (int l = 0; l < 4; l++) begin
+        link_clear[l]       <= opening & (layer_hits[l] != 8'd0);
+        link_lower_write[l] <= hits_taken & lower_layer_kept[l];
+        link_upper_write[l] <= hits_taken & upper_layer_kept[l];
+      end
+
+      // Table write strobes for each half of the sectors of each layer,
+      // which qualify the one-hot table selects below. Eight tables share
+      // a strobe, so the late take decision reaches only 16 flops.
+      for (int j = 0; j < 8; j++) begin
+        link_lower_strobe[j] <= hits_taken & lower_layer_kept[j / 2] & (lower.phi[11] == 1'(j % 2));
+        link_upper_strobe[j] <= hits_taken & upper_layer_kept[j / 2] & (upper.phi[11] == 1'(j % 2));
+      end
     end
   end
 
   // Loaded whether or not the word is taken, which keeps these registers
-  // off the stall decision. The valid bits above qualify them.
+  // off the stall decision. The valid bits and strobes above qualify them.
   always_ff @(posedge clk) begin
     if (head_valid) begin
       link_slot           <= in_event ? event_slot : next_slot;
-      link_same           <= lower_kept & upper_kept
-                           & (lower_layer == upper_layer)
-                           & (lower.phi[11:8] == upper.phi[11:8]);
-      link_lower_layer    <= lower_layer;
-      link_upper_layer    <= upper_layer;
-      link_lower_sector   <= lower.phi[11:8];
-      link_upper_sector   <= upper.phi[11:8];
       link_lower_number   <= lower_number[6:0];
-      link_upper_number   <= upper_number[6:0];
+      link_upper_number   <= upper_number;
+
+      // Each layer's tables take the hit numbers from their own copy
+      for (int l = 0; l < 4; l++) begin
+        link_lower_layer_number[l] <= {7{lower_layer == 2'(l)}} & lower_number[6:0];
+        link_upper_layer_number[l] <= {7{upper_layer == 2'(l)}} & upper_number;
+      end
       link_lower_position <= {lower.phi, lower.z};
       link_upper_position <= {upper.phi, upper.z};
-    end
-  end
 
-  // Table update selects, decoded a stage early so that the sector and
-  // layer codes do not reach the 64 tables through comparators. The table
-  // reads keep the binary key, whose mux tree gathers the tables better
-  // than an AND-OR of these selects.
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      link_lower_layer_select  <= 4'b0001 << lower_layer;
-      link_upper_layer_select  <= 4'b0001 << upper_layer;
-      link_lower_sector_select <= 16'h0001 << lower.phi[11:8];
-      link_upper_sector_select <= 16'h0001 << upper.phi[11:8];
+      // One-hot table selects. The upper hit of a same-sector pair reads
+      // the first entry and the empty flag through link_pair_read, so no
+      // late mux follows the read.
+      link_lower_read <= 64'd1 << {lower_layer, lower.phi[11:8]};
+      link_upper_read <= pair_same_sector ? 64'd0 : 64'd1 << {upper_layer, upper.phi[11:8]};
+      link_pair_read  <= pair_same_sector ? 64'd1 << {upper_layer, upper.phi[11:8]} : 64'd0;
     end
   end
 
@@ -505,9 +574,6 @@ module hit_loader
   // the other slot. Opening a slot moves the fill tables into the held ones,
   // which is safe because a slot opens only after the former has released
   // the slot held so far.
-
-  assign lower_key = {link_lower_layer, link_lower_sector};
-  assign upper_key = {link_upper_layer, link_upper_sector};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -527,24 +593,32 @@ module hit_loader
       logic [6:0] first;
       logic [6:0] second;
       logic [7:0] count;
+      logic       empty;
+      logic       short;
       logic [6:0] held_first;
       logic [6:0] held_second;
       logic [7:0] held_count;
       logic [6:0] count_high_up;
 
-      assign lower_match = link_lower_valid & link_lower_layer_select[l] & link_lower_sector_select[c];
-      assign upper_match = link_upper_valid & link_upper_layer_select[l] & link_upper_sector_select[c];
+      assign lower_match = link_lower_strobe[2 * l + c / 8] & link_lower_read[KEY];
+      assign upper_match = link_upper_strobe[2 * l + c / 8] & (link_upper_read[KEY] | link_pair_read[KEY]);
       assign pair_match  = lower_match & upper_match;
 
       // A hit adds one and a same-sector pair adds two, so bit 0 flips
       // unless both halves match, and bits 7:1 step up after an odd count
       // or for a pair. The step is formed ahead of the late match select.
       assign count_high_up = count[7:1] + 7'd1;
+
+      // A header and a hit never share the link stage, so the opening clear
+      // reaches only the enable. The empty and short flags are kept as flops
+      // beside the count, which keeps comparators out of the table reads.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           first       <= '0;
           second      <= '0;
           count       <= '0;
+          empty       <= 1'b1;
+          short       <= 1'b1;
           held_first  <= '0;
           held_second <= '0;
           held_count  <= '0;
@@ -553,21 +627,25 @@ module hit_loader
             held_first  <= first;
             held_second <= second;
             held_count  <= count;
-            count       <= '0;
           end
           if (lower_match | upper_match) begin
-            first      <= upper_match ? link_upper_number : link_lower_number;
-            second     <= pair_match ? link_lower_number : first;
-            count[0]   <= count[0] ^ ~pair_match;
-            count[7:1] <= (count[0] | pair_match) ? count_high_up : count[7:1];
+            first  <= upper_match ? link_upper_layer_number[l] : link_lower_layer_number[l];
+            second <= pair_match ? link_lower_layer_number[l] : first;
+          end
+          if (lower_match | upper_match | link_clear[l]) begin
+            count[0]   <= (lower_match | upper_match) & (count[0] ^ ~pair_match);
+            count[7:1] <= {7{lower_match | upper_match}}
+                        & ((count[0] | pair_match) ? count_high_up : count[7:1]);
+            empty      <= ~(lower_match | upper_match);
+            short      <= ~(lower_match | upper_match) | (empty & ~pair_match);
           end
         end
       end
 
       assign fill_first[KEY]  = first;
       assign fill_second[KEY] = second;
-      assign fill_short[KEY]  = count[7:1] == 7'd0;
-      assign fill_empty[KEY]  = count == 8'd0;
+      assign fill_short[KEY]  = short;
+      assign fill_empty[KEY]  = empty;
 
       // Tables of the slot read by the former
       assign sector_first[l][c]  = (table_slot == held_slot) ? held_first  : first;
@@ -576,52 +654,74 @@ module hit_loader
     end
   end
 
-  // Table reads
-  assign lower_first  = fill_first[lower_key];
-  assign lower_second = fill_second[lower_key];
-  assign lower_short  = fill_short[lower_key];
-  assign lower_empty  = fill_empty[lower_key];
-  assign upper_second = fill_second[upper_key];
-  assign upper_short  = fill_short[upper_key];
-
-  // Memory entries, skip cleared where no link exists
-  assign lower_entry.phi  = link_lower_position[23:12];
-  assign lower_entry.z    = link_lower_position[11:0];
-  assign lower_entry.last = lower_short;
-  assign lower_entry.skip = lower_short ? 7'd0 : lower_second;
-
-  // The upper hit of a same-sector pair links past the lower one
-  assign upper_entry.phi  = link_upper_position[23:12];
-  assign upper_entry.z    = link_upper_position[11:0];
-  assign upper_entry.last = link_same ? lower_empty : upper_short;
-  assign upper_entry.skip = upper_entry.last ? 7'd0 : (link_same ? lower_first : upper_second);
+  // Table reads, gathered over the 16 tables of each layer only, because
+  // a layer's queue takes only that layer's entries
+  always_comb begin
+    lower_second = '0;
+    lower_short  = '0;
+    upper_link   = '0;
+    upper_last   = '0;
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        lower_second[l] = lower_second[l] | (fill_second[16 * l + c] & {7{link_lower_read[16 * l + c]}});
+        lower_short[l]  = lower_short[l] | (fill_short[16 * l + c] & link_lower_read[16 * l + c]);
+        upper_link[l]   = upper_link[l] | (fill_second[16 * l + c] & {7{link_upper_read[16 * l + c]}})
+                                        | (fill_first[16 * l + c] & {7{link_pair_read[16 * l + c]}});
+        upper_last[l]   = upper_last[l] | (fill_short[16 * l + c] & link_upper_read[16 * l + c])
+                                        | (fill_empty[16 * l + c] & link_pair_read[16 * l + c]);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Push stage
   // ---------------------------------------------------------------------------
-  // The link fields come out of a 64-way table read, so they are registered
-  // here before the queue write to keep that read off the queue inputs.
+  // The table fields are registered here as read, for each layer, and the
+  // entries are formed on the way into the queues.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      push_lower_valid <= 1'b0;
-      push_upper_valid <= 1'b0;
+      push_lower_write <= '0;
+      push_upper_write <= '0;
     end else begin
-      push_lower_valid <= link_lower_valid;
-      push_upper_valid <= link_upper_valid;
+      push_lower_write <= link_lower_write;
+      push_upper_write <= link_upper_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link_lower_valid) begin
-      push_lower_layer   <= link_lower_layer;
-      push_lower_address <= {link_slot, link_lower_number};
-      push_lower_entry   <= lower_entry;
+      push_lower_address  <= {link_slot, link_lower_number};
+      push_lower_position <= link_lower_position;
     end
     if (link_upper_valid) begin
-      push_upper_layer   <= link_upper_layer;
-      push_upper_address <= {link_slot, link_upper_number};
-      push_upper_entry   <= upper_entry;
+      push_upper_address  <= {link_slot, link_upper_number};
+      push_upper_position <= link_upper_position;
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      if (link_lower_write[l]) begin
+        push_lower_link[l] <= lower_second[l];
+        push_lower_last[l] <= lower_short[l];
+      end
+      if (link_upper_write[l]) begin
+        push_upper_link[l] <= upper_link[l];
+        push_upper_last[l] <= upper_last[l];
+      end
+    end
+  end
+
+  // Memory entries, skip cleared where no link exists
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      push_lower_entry[l].phi  = push_lower_position[23:12];
+      push_lower_entry[l].z    = push_lower_position[11:0];
+      push_lower_entry[l].skip = push_lower_last[l] ? 7'd0 : push_lower_link[l];
+      push_lower_entry[l].last = push_lower_last[l];
+      push_upper_entry[l].phi  = push_upper_position[23:12];
+      push_upper_entry[l].z    = push_upper_position[11:0];
+      push_upper_entry[l].skip = push_upper_last[l] ? 7'd0 : push_upper_link[l];
+      push_upper_entry[l].last = push_upper_last[l];
     end
   end
 
@@ -635,15 +735,14 @@ module hit_loader
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      queue_lower_push[l]  = push_lower_valid & (push_lower_layer == 2'(l));
-      queue_upper_push[l]  = push_upper_valid & (push_upper_layer == 2'(l));
-      queue_busy[l]        = queue_count[l] != 3'd0;
+      queue_lower_push[l]  = push_lower_write[l];
+      queue_upper_push[l]  = push_upper_write[l];
+      queue_occupied[l]    = queue_count[l] != 3'd0;
       queue_count_next[l]  = queue_count[l]
                            + 3'(queue_lower_push[l])
                            + 3'(queue_upper_push[l])
-                           - 3'(queue_busy[l]);
-      link_pushes[l]       = 2'(link_lower_valid & (link_lower_layer == 2'(l)))
-                           + 2'(link_upper_valid & (link_upper_layer == 2'(l)));
+                           - 3'(queue_occupied[l]);
+      link_pushes[l]       = 2'(link_lower_write[l]) + 2'(link_upper_write[l]);
       queue_count_later[l] = queue_count_next[l]
                            - 3'(queue_count_next[l] != 3'd0)
                            + 3'(link_pushes[l]);
@@ -682,15 +781,29 @@ module hit_loader
     end
   end
 
+  // queue_head is the one-hot read position, all zero while the queue is
+  // empty, so the memory write port is a plain AND-OR of flops. The ports
+  // take a registered copy of the occupied flag, queue_busy, which keeps
+  // their long wires off the count arithmetic.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      queue_read_next[l] = queue_read[l] + 2'(queue_occupied[l]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_busy  <= '0;
       queue_read  <= '0;
+      queue_head  <= '0;
       queue_write <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         queue_count[l] <= queue_count_next[l];
-        queue_read[l]  <= queue_read[l] + 2'(queue_busy[l]);
+        queue_busy[l]  <= queue_count_next[l] != 3'd0;
+        queue_read[l]  <= queue_read_next[l];
+        queue_head[l]  <= (queue_count_next[l] != 3'd0) ? 4'b0001 << queue_read_next[l] : 4'b0000;
         queue_write[l] <= queue_write[l]
                         + 2'(queue_lower_push[l])
                         + 2'(queue_upper_push[l]);
@@ -702,11 +815,11 @@ module hit_loader
     for (int l = 0; l < 4; l++) begin
       if (queue_lower_push[l]) begin
         queue_address[l][queue_write[l]] <= push_lower_address;
-        queue_data[l][queue_write[l]]    <= push_lower_entry;
+        queue_data[l][queue_write[l]]    <= push_lower_entry[l];
       end
       if (queue_upper_push[l]) begin
         queue_address[l][queue_write[l] + 2'(queue_lower_push[l])] <= push_upper_address;
-        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= push_upper_entry;
+        queue_data[l][queue_write[l] + 2'(queue_lower_push[l])]    <= push_upper_entry[l];
       end
     end
   end
@@ -717,15 +830,14 @@ module hit_loader
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      read_grant[l]     = ~queue_busy[l];
-      hit_mem_enable[l] = queue_busy[l] | read_request[l];
-      hit_mem_write[l]  = queue_busy[l];
-      if (queue_busy[l]) begin
-        hit_mem_address[l]    = queue_address[l][queue_read[l]];
-        hit_mem_write_data[l] = queue_data[l][queue_read[l]];
-      end else begin
-        hit_mem_address[l]    = read_request[l] ? read_address[l] : 8'd0;
-        hit_mem_write_data[l] = '0;
+      read_grant[l]         = ~queue_busy[l];
+      hit_mem_enable[l]     = queue_busy[l] | read_request[l];
+      hit_mem_write[l]      = queue_busy[l];
+      hit_mem_address[l]    = {8{~queue_busy[l] & read_request[l]}} & read_address[l];
+      hit_mem_write_data[l] = '0;
+      for (int e = 0; e < 4; e++) begin
+        hit_mem_address[l]    = hit_mem_address[l] | ({8{queue_head[l][e]}} & queue_address[l][e]);
+        hit_mem_write_data[l] = hit_mem_write_data[l] | ({32{queue_head[l][e]}} & queue_data[l][e]);
       end
     end
   end
