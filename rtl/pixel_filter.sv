@@ -78,17 +78,23 @@ module pixel_filter
   logic                     waiting_valid;
   event_t                   intake_event;
   logic [4:0]               intake_count;
+  logic [WINDOWS-1:0]       intake_select;
+  logic                     windows_in;
+  logic [WINDOWS-1:0]       store_select;
+  window_t                  store_window;
   logic [WINDOWS-1:0]       window_present;
   window_t [WINDOWS-1:0]    window_bounds;
   logic                     intake_accept;
   logic                     intake_write;
-  logic                     intake_done;
   logic                     windows_free;
 
   // Run control
   run_state_t               run_state;
   event_t                   run_event;
   logic                     run_start;
+  logic                     run_idle;
+  logic                     waiting_next;
+  logic                     idle_next;
   logic [4:0]               remaining;
   logic [3:0]               emit_index;
   logic [WINDOWS-1:0]       emit_select;
@@ -99,6 +105,8 @@ module pixel_filter
   // Reads in flight
   logic [8:0]               read_pointer;
   logic                     read_phase;
+  logic                     reads_left;
+  logic                     pointer_last;
   logic                     read_issue;
   logic                     read_open;
   logic                     read_loss;
@@ -108,11 +116,21 @@ module pixel_filter
   logic                     capture_valid;
   logic [7:0]               capture_address;
   logic                     capture_last;
-  logic                     capture_loss;
+  logic                     hit_loss;
+
+  // Bound check stage
+  hit_t [1:0]                    pixels;
+  logic [1:0][WINDOWS-1:0][3:0]  bound_checks;
+  logic                          hit_valid;
+  logic [1:0][WINDOWS-1:0][3:0]  hit_checks;
+  logic [63:0]                   hit_pixels;
+  logic [7:0]                    hit_address;
+  logic                          hit_last;
 
   // Compare stage
-  hit_t [1:0]               pixels;
+  hit_t [1:0]               checked_pixels;
   logic [1:0]               pixel_match;
+  logic                     compare_open;
   logic                     compare_take;
   logic                     compare_valid;
   logic [1:0]               compare_match;
@@ -125,6 +143,8 @@ module pixel_filter
   logic                     word_valid;
   logic [63:0]              word_data;
   logic                     window_ready;
+  logic                     window_ready_next;
+  logic                     emit_last;
   logic                     word_trailer;
   logic                     pending_valid;
   logic [31:0]              pending_pixel;
@@ -138,6 +158,7 @@ module pixel_filter
   logic                     state_pixels;
   logic                     state_flush;
   logic                     state_trailer;
+  logic                     state_frame;
   logic                     header_next;
   logic                     windows_next;
   logic                     pixels_next;
@@ -152,7 +173,8 @@ module pixel_filter
   logic [31:0]              pending_pixel_next;
   event_t                   event_next;
   logic                     window_step;
-  logic                     window_bypass;
+  window_t                  window_current;
+  window_t                  window_following;
   window_t                  window_next;
   logic [63:0]              frame_word;
   logic                     take_frame;
@@ -174,30 +196,38 @@ module pixel_filter
 
   // The window flops are shared by the event being filtered and the next
   // one. A new event is taken only after the running one has sent its window
-  // words and compared its last pixel.
+  // words and checked its last pixel against them.
   assign windows_free  = (run_state == RUN_IDLE)
                        | (compare_done & (run_state != RUN_HEADER) & (run_state != RUN_WINDOWS));
   assign event_ready   = !waiting_valid & windows_free;
   assign intake_accept = event_valid & event_ready;
-  assign intake_write  = window_valid & (intake_count != intake_event.windows);
-  assign intake_done   = (intake_count == intake_event.windows);
+  assign intake_write  = window_valid & !windows_in;
 
+  // windows_in is intake_count == intake_event.windows, and intake_select is
+  // intake_count decoded, both kept as flops for the read request and the
+  // window write enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_valid  <= 1'b0;
       intake_count   <= '0;
+      intake_select  <= WINDOWS'(1);
+      windows_in     <= 1'b1;
       window_present <= '0;
     end else if (intake_accept) begin
       waiting_valid  <= 1'b1;
       intake_count   <= '0;
+      intake_select  <= WINDOWS'(1);
+      windows_in     <= (event_in.windows == 5'd0);
       window_present <= '0;
     end else begin
       if (run_start) begin
         waiting_valid <= 1'b0;
       end
+      window_present <= window_present | store_select;
       if (intake_write) begin
-        window_present[intake_count[3:0]] <= 1'b1;
-        intake_count                      <= intake_count + 5'd1;
+        intake_count   <= intake_count + 5'd1;
+        intake_select  <= {intake_select[WINDOWS-2:0], 1'b0};
+        windows_in     <= (intake_count + 5'd1 == intake_event.windows);
       end
     end
   end
@@ -208,10 +238,24 @@ module pixel_filter
     end
   end
 
+  // Window words are stored a cycle after they arrive, so that the write
+  // enables of the window flops come from flops and not from window_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_select <= '0;
+    end else begin
+      store_select <= intake_select & {WINDOWS{intake_write}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_window <= window_word[47:0];
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOWS; i++) begin
-      if (intake_write && intake_count[3:0] == 4'(i)) begin
-        window_bounds[i] <= window_word[47:0];
+      if (store_select[i]) begin
+        window_bounds[i] <= store_window;
       end
     end
   end
@@ -220,52 +264,67 @@ module pixel_filter
   // Run control
   // ---------------------------------------------------------------------------
 
-  assign run_start = (run_state == RUN_IDLE) & waiting_valid;
+  // run_start is (run_state == RUN_IDLE) & waiting_valid, formed a cycle
+  // ahead. The registers of the run load on every idle cycle, the run start
+  // included, so that run_start itself drives only the state and the header.
+  assign run_idle = (run_state == RUN_IDLE);
+
+  always_comb begin
+    waiting_next = intake_accept | (waiting_valid & !run_start);
+    idle_next    = !run_start & (output_open ? (next_run_state == RUN_IDLE) : run_idle);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_state    <= RUN_IDLE;
+      run_start <= 1'b0;
+      run_state <= RUN_IDLE;
+    end else begin
+      run_start <= waiting_next & idle_next;
+      if (run_start) begin
+        run_state <= RUN_HEADER;
+      end else if (output_open) begin
+        run_state <= next_run_state;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       remaining    <= '0;
       emit_index   <= '0;
       emit_select  <= WINDOWS'(1);
       word_count   <= '0;
       match_count  <= '0;
       compare_done <= 1'b0;
-    end else begin
-      if (run_start) begin
-        run_state    <= RUN_HEADER;
-        remaining    <= intake_event.windows + 5'd1;
-        emit_index   <= emit_index_next;
-        emit_select  <= emit_select_next;
-        match_count  <= match_count_next;
+    end else if (run_idle) begin
+      remaining   <= intake_event.windows + 5'd1;
+      emit_index  <= '0;
+      emit_select <= WINDOWS'(1);
+      match_count <= '0;
 
-        // Without windows no pixel can match, so the buffer is not read
-        if (intake_event.windows == 5'd0 || intake_event.pixels == 10'd0) begin
-          word_count   <= '0;
-          compare_done <= 1'b1;
-        end else begin
-          word_count   <= 9'((intake_event.pixels + 10'd1) >> 1);
-          compare_done <= 1'b0;
-        end
+      // Without windows no pixel can match, so the buffer is not read
+      if (intake_event.windows == 5'd0 || intake_event.pixels == 10'd0) begin
+        word_count   <= '0;
+        compare_done <= 1'b1;
       end else begin
-        if (output_open) begin
-          run_state <= next_run_state;
-        end
-        if (push && (run_state == RUN_HEADER || run_state == RUN_WINDOWS)) begin
-          remaining <= remaining - 5'd1;
-        end
-        emit_index  <= emit_index_next;
-        emit_select <= emit_select_next;
-        match_count <= match_count_next;
-        if (compare_take && capture_last) begin
-          compare_done <= 1'b1;
-        end
+        word_count   <= 9'((intake_event.pixels + 10'd1) >> 1);
+        compare_done <= 1'b0;
+      end
+    end else begin
+      if (push && (run_state == RUN_HEADER || run_state == RUN_WINDOWS)) begin
+        remaining <= remaining - 5'd1;
+      end
+      emit_index  <= emit_index_next;
+      emit_select <= emit_select_next;
+      match_count <= match_count_next;
+      if (compare_take && hit_last) begin
+        compare_done <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run_start) begin
+    if (run_idle) begin
       run_event <= intake_event;
     end
   end
@@ -274,15 +333,16 @@ module pixel_filter
   // Pixel buffer reads
   // ---------------------------------------------------------------------------
 
-  // Reads start once every window is in, and no earlier than three words
+  // Reads start once every window is in, and no earlier than four words
   // before the last window word, so that the first pixel pair reaches the
-  // compare stage just as the output turns to pixels. A pair that arrives
-  // while the compare stage is held is dropped and read again from its own
-  // address, since the capture register cannot be stalled.
-  assign read_phase = ((run_state == RUN_HEADER || run_state == RUN_WINDOWS) && intake_done && remaining <= 5'd3)
+  // compare stage just as the output turns to pixels. The capture and bound
+  // check registers load on every edge. A pair that reaches the end of the
+  // bound check stage while the compare stage is held is dropped and read
+  // again from its own address, together with the pairs behind it.
+  assign read_phase = ((run_state == RUN_HEADER || run_state == RUN_WINDOWS) && windows_in && remaining <= 5'd4)
                     | (run_state == RUN_PIXELS);
-  assign read_loss  = capture_valid & compare_valid & (run_state != RUN_PIXELS);
-  assign read_issue = read_phase & (read_pointer < word_count) & !read_loss & read_open;
+  assign read_loss  = hit_valid & compare_valid & (run_state != RUN_PIXELS);
+  assign read_issue = read_phase & reads_left & !read_loss & read_open;
 
   assign pixel_read    = read_issue;
   assign pixel_slot    = read_issue & run_event.slot;
@@ -291,7 +351,7 @@ module pixel_filter
   // The request takes its own copy of output_open, kept apart from the
   // original by its own feedback, because the original's fanout would
   // otherwise stand in front of the macro address pins. With the copy high,
-  // read_loss equals capture_loss.
+  // read_loss equals hit_loss.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_open <= 1'b1;
@@ -300,57 +360,92 @@ module pixel_filter
     end
   end
 
+  // reads_left is read_pointer < word_count, kept as a flop
+  assign pointer_last = (read_pointer == word_count - 9'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer  <= '0;
+      reads_left    <= 1'b0;
       issued_valid  <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      if (run_start) begin
+      if (run_idle) begin
         read_pointer <= '0;
-      end else if (capture_loss) begin
-        read_pointer <= {1'b0, capture_address};
+        reads_left   <= (intake_event.windows != 5'd0) && (intake_event.pixels != 10'd0);
+      end else if (hit_loss) begin
+        read_pointer <= {1'b0, hit_address};
+        reads_left   <= 1'b1;
       end else if (read_issue) begin
         read_pointer <= read_pointer + 9'd1;
+        reads_left   <= !pointer_last;
       end
       issued_valid  <= read_issue;
-      capture_valid <= issued_valid & !capture_loss;
+      capture_valid <= issued_valid & !hit_loss;
+      hit_valid     <= capture_valid & !hit_loss;
     end
   end
 
   always_ff @(posedge clk) begin
     issued_address  <= read_pointer[7:0];
-    issued_last     <= (read_pointer == word_count - 9'd1);
+    issued_last     <= pointer_last;
     capture_address <= issued_address;
     capture_last    <= issued_last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bound check stage
+  // ---------------------------------------------------------------------------
+
+  // Each pixel against the four bounds of every window, one flop for each
+  // comparison. The read capture, the slot mux and the fanout of every pixel
+  // bit to its 32 comparators take this whole cycle, so the windows are
+  // joined in the next one.
+  assign pixels = pixel_data;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int i = 0; i < WINDOWS; i++) begin
+        bound_checks[j][i][0] = pixels[j].phi >= window_bounds[i].phi_low;
+        bound_checks[j][i][1] = pixels[j].phi <= window_bounds[i].phi_high;
+        bound_checks[j][i][2] = pixels[j].z >= window_bounds[i].z_low;
+        bound_checks[j][i][3] = pixels[j].z <= window_bounds[i].z_high;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_checks  <= bound_checks;
+    hit_pixels  <= pixel_data;
+    hit_address <= capture_address;
+    hit_last    <= capture_last;
   end
 
   // ---------------------------------------------------------------------------
   // Compare stage
   // ---------------------------------------------------------------------------
 
-  // Both pixels against every window in one stage
-  assign pixels = pixel_data;
+  assign checked_pixels = hit_pixels;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       pixel_match[j] = 1'b0;
       for (int i = 0; i < WINDOWS; i++) begin
-        if (window_present[i]
-            && pixels[j].phi >= window_bounds[i].phi_low && pixels[j].phi <= window_bounds[i].phi_high
-            && pixels[j].z >= window_bounds[i].z_low && pixels[j].z <= window_bounds[i].z_high) begin
+        if (window_present[i] && hit_checks[j][i] == 4'b1111) begin
           pixel_match[j] = 1'b1;
         end
       end
-      if (pixels[j].layer[2:1] != 2'b00) begin
+      if (checked_pixels[j].layer[2:1] != 2'b00) begin
         pixel_match[j] = 1'b0;
       end
     end
   end
 
+  assign compare_open = !compare_valid | compare_consume;
+  assign compare_take = hit_valid & compare_open;
+  assign hit_loss     = hit_valid & !compare_open;
+
   assign compare_consume = (run_state == RUN_PIXELS) & compare_valid & output_open;
-  assign compare_take    = capture_valid & (!compare_valid | compare_consume);
-  assign capture_loss    = capture_valid & !compare_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,8 +458,8 @@ module pixel_filter
   always_ff @(posedge clk) begin
     if (compare_take) begin
       compare_match  <= pixel_match;
-      compare_pixels <= pixel_data;
-      compare_last   <= capture_last;
+      compare_pixels <= hit_pixels;
+      compare_last   <= hit_last;
     end
   end
 
@@ -396,7 +491,7 @@ module pixel_filter
       // Window words leave as they arrive
       RUN_WINDOWS: begin
         word_valid = window_ready;
-        if (window_ready && 5'(emit_index) + 5'd1 == run_event.windows) begin
+        if (window_ready && emit_last) begin
           if (word_count != 9'd0) begin
             next_run_state = RUN_PIXELS;
           end else begin
@@ -463,7 +558,32 @@ module pixel_filter
     endcase
   end
 
-  assign window_ready = |(window_present & emit_select);
+  // window_ready marks that frame_word holds the window at emit_select, and
+  // emit_last that it is the last window of the event. Both are flops,
+  // formed from the two candidates of the next emit_select, because the
+  // window step that picks one drives the whole frame word. A window is
+  // taken into frame_word only once it sits in its window flops.
+  always_comb begin
+    if (window_step) begin
+      window_ready_next = |(window_present[WINDOWS-1:1] & emit_select[WINDOWS-2:0]);
+    end else begin
+      window_ready_next = |(window_present & emit_select);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ready <= 1'b0;
+      emit_last    <= 1'b0;
+    end else begin
+      window_ready <= window_ready_next;
+      if (run_idle) begin
+        emit_last <= (intake_event.windows == 5'd1);
+      end else if (window_step) begin
+        emit_last <= (5'(emit_index) + 5'd2 == run_event.windows);
+      end
+    end
+  end
 
   // Values of the next cycle
   always_comb begin
@@ -486,43 +606,35 @@ module pixel_filter
       trailer_next = next_run_state == RUN_TRAILER;
     end
 
-    window_step      = push && run_state == RUN_WINDOWS;
+    window_step      = output_open && window_ready && run_state == RUN_WINDOWS;
     emit_index_next  = emit_index;
     emit_select_next = emit_select;
     match_count_next = match_count;
-    if (run_start) begin
-      emit_index_next  = '0;
-      emit_select_next = WINDOWS'(1);
-      match_count_next = '0;
-    end else begin
-      if (window_step) begin
-        emit_index_next  = emit_index + 4'd1;
-        emit_select_next = {emit_select[WINDOWS-2:0], 1'b0};
-      end
-      if (compare_consume) begin
-        match_count_next = match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
-      end
+    if (window_step) begin
+      emit_index_next  = emit_index + 4'd1;
+      emit_select_next = {emit_select[WINDOWS-2:0], 1'b0};
+    end
+    if (compare_consume) begin
+      match_count_next = match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
     end
 
     pending_valid_next = output_open ? next_pending_valid : pending_valid;
     pending_pixel_next = output_open ? next_pending_pixel : pending_pixel;
     event_next         = run_start ? intake_event : run_event;
 
-    // A window written in this cycle is taken from the port. Both compares
-    // are formed from flops, and the late step only picks one.
-    if (run_start) begin
-      window_bypass = intake_write && intake_count[3:0] == 4'd0;
-    end else if (window_step) begin
-      window_bypass = intake_write && intake_count[3:0] == emit_index + 4'd1;
-    end else begin
-      window_bypass = intake_write && intake_count[3:0] == emit_index;
-    end
-    window_next = '0;
+    window_next        = window_step ? window_following : window_current;
+  end
+
+  // The window being sent and the one after it are both selected from flops,
+  // and the late window step only picks one of them
+  always_comb begin
+    window_current   = '0;
+    window_following = '0;
     for (int i = 0; i < WINDOWS; i++) begin
-      window_next = window_next | (window_bounds[i] & {$bits(window_t){emit_select_next[i]}});
+      window_current = window_current | (window_bounds[i] & {$bits(window_t){emit_select[i]}});
     end
-    if (window_bypass) begin
-      window_next = window_word[47:0];
+    for (int i = 1; i < WINDOWS; i++) begin
+      window_following = window_following | (window_bounds[i] & {$bits(window_t){emit_select[i-1]}});
     end
   end
 
@@ -533,12 +645,14 @@ module pixel_filter
       state_pixels  <= 1'b0;
       state_flush   <= 1'b0;
       state_trailer <= 1'b0;
+      state_frame   <= 1'b0;
     end else begin
       state_header  <= header_next;
       state_windows <= windows_next;
       state_pixels  <= pixels_next;
       state_flush   <= flush_next;
       state_trailer <= trailer_next;
+      state_frame   <= header_next | windows_next | flush_next | trailer_next;
     end
   end
 
@@ -560,7 +674,7 @@ module pixel_filter
   end
 
   always_comb begin
-    take_frame        = state_header | state_windows | state_flush | state_trailer;
+    take_frame        = state_frame;
     take_low_pending  = state_pixels & compare_valid & pending_valid & compare_match[0];
     take_high_pending = state_pixels & compare_valid & pending_valid & (compare_match == 2'b10);
     take_pixels       = !(take_frame | take_low_pending | take_high_pending);

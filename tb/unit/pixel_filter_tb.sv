@@ -405,7 +405,7 @@ module pixel_filter_tb;
           error("read of the buffer being loaded");
         end
       end
-      if (dut.capture_loss) begin
+      if (dut.hit_loss) begin
         losses++;
       end
 
