@@ -86,7 +86,7 @@ module pixel_filter
   window_t [WINDOWS-1:0]    window_bounds;
   logic                     intake_accept;
   logic                     intake_write;
-  logic                     windows_free;
+  logic                     windows_free_next;
 
   // Run control
   run_state_t               run_state;
@@ -98,6 +98,7 @@ module pixel_filter
   logic [4:0]               remaining;
   logic [3:0]               emit_index;
   logic [WINDOWS-1:0]       emit_select;
+  logic [WINDOWS-1:0]       following_select;
   logic [8:0]               word_count;
   logic [9:0]               match_count;
   logic                     compare_done;
@@ -109,6 +110,8 @@ module pixel_filter
   logic                     pointer_last;
   logic                     read_issue;
   logic                     read_open;
+  logic                     frame_open;
+  logic                     consume_open;
   logic                     read_loss;
   logic                     issued_valid;
   logic [7:0]               issued_address;
@@ -173,6 +176,8 @@ module pixel_filter
   logic [31:0]              pending_pixel_next;
   event_t                   event_next;
   logic                     window_step;
+  logic                     frame_step;
+  logic                     step_next;
   window_t                  window_current;
   window_t                  window_following;
   window_t                  window_next;
@@ -196,10 +201,22 @@ module pixel_filter
 
   // The window flops are shared by the event being filtered and the next
   // one. A new event is taken only after the running one has sent its window
-  // words and checked its last pixel against them.
-  assign windows_free  = (run_state == RUN_IDLE)
-                       | (compare_done & (run_state != RUN_HEADER) & (run_state != RUN_WINDOWS));
-  assign event_ready   = !waiting_valid & windows_free;
+  // words and checked its last pixel against them. event_ready is a flop,
+  // formed a cycle ahead, so that the port net does not also carry the
+  // intake clear.
+  always_comb begin
+    windows_free_next = idle_next
+                      | ((compare_done | (compare_take & hit_last)) & !header_next & !windows_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_ready <= 1'b1;
+    end else begin
+      event_ready <= !waiting_next & windows_free_next;
+    end
+  end
+
   assign intake_accept = event_valid & event_ready;
   assign intake_write  = window_valid & !windows_in;
 
@@ -271,7 +288,7 @@ module pixel_filter
 
   always_comb begin
     waiting_next = intake_accept | (waiting_valid & !run_start);
-    idle_next    = !run_start & (output_open ? (next_run_state == RUN_IDLE) : run_idle);
+    idle_next    = !run_start & (frame_open ? (next_run_state == RUN_IDLE) : run_idle);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,17 +307,19 @@ module pixel_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining    <= '0;
-      emit_index   <= '0;
-      emit_select  <= WINDOWS'(1);
-      word_count   <= '0;
-      match_count  <= '0;
-      compare_done <= 1'b0;
+      remaining        <= '0;
+      emit_index       <= '0;
+      emit_select      <= WINDOWS'(1);
+      following_select <= WINDOWS'(2);
+      word_count       <= '0;
+      match_count      <= '0;
+      compare_done     <= 1'b0;
     end else if (run_idle) begin
-      remaining   <= intake_event.windows + 5'd1;
-      emit_index  <= '0;
-      emit_select <= WINDOWS'(1);
-      match_count <= '0;
+      remaining        <= intake_event.windows + 5'd1;
+      emit_index       <= '0;
+      emit_select      <= WINDOWS'(1);
+      following_select <= WINDOWS'(2);
+      match_count      <= '0;
 
       // Without windows no pixel can match, so the buffer is not read
       if (intake_event.windows == 5'd0 || intake_event.pixels == 10'd0) begin
@@ -316,6 +335,9 @@ module pixel_filter
       end
       emit_index  <= emit_index_next;
       emit_select <= emit_select_next;
+      if (window_step) begin
+        following_select <= {following_select[WINDOWS-2:0], 1'b0};
+      end
       match_count <= match_count_next;
       if (compare_take && hit_last) begin
         compare_done <= 1'b1;
@@ -348,10 +370,10 @@ module pixel_filter
   assign pixel_slot    = read_issue & run_event.slot;
   assign pixel_address = read_issue ? read_pointer[7:0] : 8'd0;
 
-  // The request takes its own copy of output_open, kept apart from the
-  // original by its own feedback, because the original's fanout would
-  // otherwise stand in front of the macro address pins. With the copy high,
-  // read_loss equals hit_loss.
+  // The request takes its own copy of output_open, because the original's
+  // fanout would otherwise stand in front of the macro address pins. With
+  // the copy high, read_loss equals hit_loss.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_open <= 1'b1;
@@ -445,7 +467,7 @@ module pixel_filter
   assign compare_take = hit_valid & compare_open;
   assign hit_loss     = hit_valid & !compare_open;
 
-  assign compare_consume = (run_state == RUN_PIXELS) & compare_valid & output_open;
+  assign compare_consume = (run_state == RUN_PIXELS) & compare_valid & consume_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -470,6 +492,27 @@ module pixel_filter
   // A word goes straight into the output buffer whenever the skid register
   // is empty
   assign output_open = !skid_valid;
+
+  // Copies of output_open for the frame word and for the compare stage
+  // hold, each with about a third of its loads. The keep attribute stops
+  // synthesis from merging them with read_open.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b1;
+    end else begin
+      frame_open <= main_enable | (frame_open & !push);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume_open <= 1'b1;
+    end else begin
+      consume_open <= main_enable | (consume_open & !push);
+    end
+  end
 
   always_comb begin
     next_run_state     = run_state;
@@ -565,7 +608,7 @@ module pixel_filter
   // taken into frame_word only once it sits in its window flops.
   always_comb begin
     if (window_step) begin
-      window_ready_next = |(window_present[WINDOWS-1:1] & emit_select[WINDOWS-2:0]);
+      window_ready_next = |(window_present & following_select);
     end else begin
       window_ready_next = |(window_present & emit_select);
     end
@@ -598,7 +641,7 @@ module pixel_filter
       pixels_next  = 1'b0;
       flush_next   = 1'b0;
       trailer_next = 1'b0;
-    end else if (output_open) begin
+    end else if (frame_open) begin
       header_next  = next_run_state == RUN_HEADER;
       windows_next = next_run_state == RUN_WINDOWS;
       pixels_next  = next_run_state == RUN_PIXELS;
@@ -606,7 +649,6 @@ module pixel_filter
       trailer_next = next_run_state == RUN_TRAILER;
     end
 
-    window_step      = output_open && window_ready && run_state == RUN_WINDOWS;
     emit_index_next  = emit_index;
     emit_select_next = emit_select;
     match_count_next = match_count;
@@ -618,11 +660,33 @@ module pixel_filter
       match_count_next = match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
     end
 
-    pending_valid_next = output_open ? next_pending_valid : pending_valid;
-    pending_pixel_next = output_open ? next_pending_pixel : pending_pixel;
+    pending_valid_next = frame_open ? next_pending_valid : pending_valid;
+    pending_pixel_next = frame_open ? next_pending_pixel : pending_pixel;
     event_next         = run_start ? intake_event : run_event;
 
-    window_next        = window_step ? window_following : window_current;
+    window_next        = frame_step ? window_following : window_current;
+
+    step_next = (main_enable | (frame_open & !push)) & window_ready_next & windows_next;
+  end
+
+  // window_step is frame_open & window_ready & (run_state == RUN_WINDOWS),
+  // formed a cycle ahead. frame_step is its copy for the 48 window bits of
+  // the frame word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_step <= 1'b0;
+    end else begin
+      window_step <= step_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_step <= 1'b0;
+    end else begin
+      frame_step <= step_next;
+    end
   end
 
   // The window being sent and the one after it are both selected from flops,
@@ -634,7 +698,7 @@ module pixel_filter
       window_current = window_current | (window_bounds[i] & {$bits(window_t){emit_select[i]}});
     end
     for (int i = 1; i < WINDOWS; i++) begin
-      window_following = window_following | (window_bounds[i] & {$bits(window_t){emit_select[i-1]}});
+      window_following = window_following | (window_bounds[i] & {$bits(window_t){following_select[i]}});
     end
   end
 
