@@ -170,7 +170,6 @@ module pixel_filter
 
   // Frame word, formed a cycle ahead
   logic [3:0]               emit_index_next;
-  logic [WINDOWS-1:0]       emit_select_next;
   logic [9:0]               match_count_next;
   logic                     pending_valid_next;
   logic [31:0]              pending_pixel_next;
@@ -178,7 +177,8 @@ module pixel_filter
   logic                     window_step;
   logic                     frame_step;
   logic                     step_next;
-  window_t                  window_current;
+  logic                     following_stored;
+  logic                     current_stored;
   window_t                  window_following;
   window_t                  window_next;
   logic [63:0]              frame_word;
@@ -308,17 +308,17 @@ module pixel_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining        <= '0;
-      emit_index       <= '0;
-      emit_select      <= WINDOWS'(1);
-      following_select <= WINDOWS'(2);
+      emit_index       <= '1;
+      emit_select      <= '0;
+      following_select <= WINDOWS'(1);
       word_count       <= '0;
       match_count      <= '0;
       compare_done     <= 1'b0;
     end else if (run_idle) begin
       remaining        <= intake_event.windows + 5'd1;
-      emit_index       <= '0;
-      emit_select      <= WINDOWS'(1);
-      following_select <= WINDOWS'(2);
+      emit_index       <= '1;
+      emit_select      <= '0;
+      following_select <= WINDOWS'(1);
       match_count      <= '0;
 
       // Without windows no pixel can match, so the buffer is not read
@@ -330,14 +330,12 @@ module pixel_filter
         compare_done <= 1'b0;
       end
     end else begin
-      if (push && (run_state == RUN_HEADER || run_state == RUN_WINDOWS)) begin
-        remaining <= remaining - 5'd1;
-      end
-      emit_index  <= emit_index_next;
-      emit_select <= emit_select_next;
       if (window_step) begin
+        remaining        <= remaining - 5'd1;
+        emit_select      <= following_select;
         following_select <= {following_select[WINDOWS-2:0], 1'b0};
       end
+      emit_index  <= emit_index_next;
       match_count <= match_count_next;
       if (compare_take && hit_last) begin
         compare_done <= 1'b1;
@@ -601,16 +599,25 @@ module pixel_filter
     endcase
   end
 
-  // window_ready marks that frame_word holds the window at emit_select, and
-  // emit_last that it is the last window of the event. Both are flops,
-  // formed from the two candidates of the next emit_select, because the
-  // window step that picks one drives the whole frame word. A window is
-  // taken into frame_word only once it sits in its window flops.
+  // The window in frame_word is the one at emit_select, and window_ready
+  // marks it valid. A window step, which is every header or window word
+  // sent, loads the next window from the window flops, or from the store
+  // register if it is written in this cycle. A window that was missing at
+  // its step is loaded from the store register when it is written. The
+  // header counts as the window before window 0.
   always_comb begin
+    following_stored = (store_select & following_select) != '0;
+    current_stored   = (store_select & emit_select) != '0;
+
+    window_following = '0;
+    for (int i = 0; i < WINDOWS; i++) begin
+      window_following = window_following | (window_bounds[i] & {$bits(window_t){following_select[i]}});
+    end
+
     if (window_step) begin
-      window_ready_next = |(window_present & following_select);
+      window_ready_next = ((window_present & following_select) != '0) | following_stored;
     end else begin
-      window_ready_next = |(window_present & emit_select);
+      window_ready_next = window_ready | current_stored;
     end
   end
 
@@ -622,7 +629,7 @@ module pixel_filter
       window_ready <= window_ready_next;
       if (run_idle) begin
         emit_last <= (intake_event.windows == 5'd1);
-      end else if (window_step) begin
+      end else if (window_step && run_state == RUN_WINDOWS) begin
         emit_last <= (5'(emit_index) + 5'd2 == run_event.windows);
       end
     end
@@ -649,13 +656,8 @@ module pixel_filter
       trailer_next = next_run_state == RUN_TRAILER;
     end
 
-    emit_index_next  = emit_index;
-    emit_select_next = emit_select;
+    emit_index_next  = window_step ? emit_index + 4'd1 : emit_index;
     match_count_next = match_count;
-    if (window_step) begin
-      emit_index_next  = emit_index + 4'd1;
-      emit_select_next = {emit_select[WINDOWS-2:0], 1'b0};
-    end
     if (compare_consume) begin
       match_count_next = match_count + 10'(compare_match[0]) + 10'(compare_match[1]);
     end
@@ -664,12 +666,16 @@ module pixel_filter
     pending_pixel_next = frame_open ? next_pending_pixel : pending_pixel;
     event_next         = run_start ? intake_event : run_event;
 
-    window_next        = frame_step ? window_following : window_current;
+    if (frame_step) begin
+      window_next = following_stored ? store_window : window_following;
+    end else begin
+      window_next = current_stored ? store_window : frame_word[47:0];
+    end
 
-    step_next = (main_enable | (frame_open & !push)) & window_ready_next & windows_next;
+    step_next = (main_enable | (frame_open & !push)) & (header_next | (windows_next & window_ready_next));
   end
 
-  // window_step is frame_open & window_ready & (run_state == RUN_WINDOWS),
+  // window_step is push while the run state is RUN_HEADER or RUN_WINDOWS,
   // formed a cycle ahead. frame_step is its copy for the 48 window bits of
   // the frame word.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -686,19 +692,6 @@ module pixel_filter
       frame_step <= 1'b0;
     end else begin
       frame_step <= step_next;
-    end
-  end
-
-  // The window being sent and the one after it are both selected from flops,
-  // and the late window step only picks one of them
-  always_comb begin
-    window_current   = '0;
-    window_following = '0;
-    for (int i = 0; i < WINDOWS; i++) begin
-      window_current = window_current | (window_bounds[i] & {$bits(window_t){emit_select[i]}});
-    end
-    for (int i = 1; i < WINDOWS; i++) begin
-      window_following = window_following | (window_bounds[i] & {$bits(window_t){following_select[i]}});
     end
   end
 
