@@ -80,6 +80,7 @@ module pixel_filter
   logic [4:0]               intake_count;
   logic [WINDOWS-1:0]       intake_select;
   logic                     windows_in;
+  logic                     windows_in_next;
   logic [WINDOWS-1:0]       store_select;
   window_t                  store_window;
   logic [WINDOWS-1:0]       window_present;
@@ -93,12 +94,15 @@ module pixel_filter
   event_t                   run_event;
   logic                     run_start;
   logic                     run_idle;
+  logic                     event_idle;
   logic                     waiting_next;
   logic                     idle_next;
   logic [4:0]               remaining;
+  logic [4:0]               remaining_next;
   logic [3:0]               emit_index;
   logic [WINDOWS-1:0]       emit_select;
   logic [WINDOWS-1:0]       following_select;
+  logic [3:0][WINDOWS-1:0]  bound_select;
   logic [8:0]               word_count;
   logic [9:0]               match_count;
   logic                     compare_done;
@@ -175,10 +179,13 @@ module pixel_filter
   logic [31:0]              pending_pixel_next;
   event_t                   event_next;
   logic                     window_step;
-  logic                     frame_step;
+  logic [3:0]               take_stored;
+  logic [3:0]               take_following;
   logic                     step_next;
   logic                     following_stored;
   logic                     current_stored;
+  logic                     following_stored_next;
+  logic                     current_stored_next;
   window_t                  window_following;
   window_t                  window_next;
   logic [63:0]              frame_word;
@@ -223,6 +230,16 @@ module pixel_filter
   // windows_in is intake_count == intake_event.windows, and intake_select is
   // intake_count decoded, both kept as flops for the read request and the
   // window write enables.
+  always_comb begin
+    if (intake_accept) begin
+      windows_in_next = (event_in.windows == 5'd0);
+    end else if (intake_write) begin
+      windows_in_next = (intake_count + 5'd1 == intake_event.windows);
+    end else begin
+      windows_in_next = windows_in;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_valid  <= 1'b0;
@@ -234,17 +251,17 @@ module pixel_filter
       waiting_valid  <= 1'b1;
       intake_count   <= '0;
       intake_select  <= WINDOWS'(1);
-      windows_in     <= (event_in.windows == 5'd0);
+      windows_in     <= windows_in_next;
       window_present <= '0;
     end else begin
       if (run_start) begin
         waiting_valid <= 1'b0;
       end
       window_present <= window_present | store_select;
+      windows_in     <= windows_in_next;
       if (intake_write) begin
         intake_count   <= intake_count + 5'd1;
         intake_select  <= {intake_select[WINDOWS-2:0], 1'b0};
-        windows_in     <= (intake_count + 5'd1 == intake_event.windows);
       end
     end
   end
@@ -315,7 +332,7 @@ module pixel_filter
       match_count      <= '0;
       compare_done     <= 1'b0;
     end else if (run_idle) begin
-      remaining        <= intake_event.windows + 5'd1;
+      remaining        <= remaining_next;
       emit_index       <= '1;
       emit_select      <= '0;
       following_select <= WINDOWS'(1);
@@ -331,7 +348,7 @@ module pixel_filter
       end
     end else begin
       if (window_step) begin
-        remaining        <= remaining - 5'd1;
+        remaining        <= remaining_next;
         emit_select      <= following_select;
         following_select <= {following_select[WINDOWS-2:0], 1'b0};
       end
@@ -343,9 +360,46 @@ module pixel_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (run_idle) begin
+      remaining_next = intake_event.windows + 5'd1;
+    end else if (window_step) begin
+      remaining_next = remaining - 5'd1;
+    end else begin
+      remaining_next = remaining;
+    end
+  end
+
+  // run_event takes its own copy of run_idle, so that its load enable does
+  // not wait for the fanout of the original
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_idle <= 1'b1;
+    end else begin
+      event_idle <= idle_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_idle) begin
       run_event <= intake_event;
+    end
+  end
+
+  // Copies of following_select, one for each 12-bit bound of the window
+  // mux, so that no select drives more than 12 mux inputs. The keep
+  // attribute stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_select <= {4{WINDOWS'(1)}};
+    end else if (run_idle) begin
+      bound_select <= {4{WINDOWS'(1)}};
+    end else if (window_step) begin
+      for (int b = 0; b < 4; b++) begin
+        bound_select[b] <= {bound_select[b][WINDOWS-2:0], 1'b0};
+      end
     end
   end
 
@@ -359,8 +413,14 @@ module pixel_filter
   // check registers load on every edge. A pair that reaches the end of the
   // bound check stage while the compare stage is held is dropped and read
   // again from its own address, together with the pairs behind it.
-  assign read_phase = ((run_state == RUN_HEADER || run_state == RUN_WINDOWS) && windows_in && remaining <= 5'd4)
-                    | (run_state == RUN_PIXELS);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_phase <= 1'b0;
+    end else begin
+      read_phase <= ((header_next | windows_next) & windows_in_next & (remaining_next <= 5'd4)) | pixels_next;
+    end
+  end
+
   assign read_loss  = hit_valid & compare_valid & (run_state != RUN_PIXELS);
   assign read_issue = read_phase & reads_left & !read_loss & read_open;
 
@@ -604,14 +664,26 @@ module pixel_filter
   // sent, loads the next window from the window flops, or from the store
   // register if it is written in this cycle. A window that was missing at
   // its step is loaded from the store register when it is written. The
-  // header counts as the window before window 0.
+  // header counts as the window before window 0. current_stored and
+  // following_stored flag a store to the window at emit_select and at
+  // following_select, and are formed a cycle ahead from the intake.
   always_comb begin
-    following_stored = (store_select & following_select) != '0;
-    current_stored   = (store_select & emit_select) != '0;
+    if (run_idle) begin
+      current_stored_next   = 1'b0;
+      following_stored_next = intake_write & intake_select[0];
+    end else if (window_step) begin
+      current_stored_next   = intake_write & ((intake_select & following_select) != '0);
+      following_stored_next = intake_write & ((intake_select[WINDOWS-1:1] & following_select[WINDOWS-2:0]) != '0);
+    end else begin
+      current_stored_next   = intake_write & ((intake_select & emit_select) != '0);
+      following_stored_next = intake_write & ((intake_select & following_select) != '0);
+    end
 
     window_following = '0;
     for (int i = 0; i < WINDOWS; i++) begin
-      window_following = window_following | (window_bounds[i] & {$bits(window_t){following_select[i]}});
+      for (int b = 0; b < 4; b++) begin
+        window_following[b*12 +: 12] = window_following[b*12 +: 12] | (window_bounds[i][b*12 +: 12] & {12{bound_select[b][i]}});
+      end
     end
 
     if (window_step) begin
@@ -623,10 +695,14 @@ module pixel_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_ready <= 1'b0;
-      emit_last    <= 1'b0;
+      window_ready     <= 1'b0;
+      emit_last        <= 1'b0;
+      current_stored   <= 1'b0;
+      following_stored <= 1'b0;
     end else begin
-      window_ready <= window_ready_next;
+      window_ready     <= window_ready_next;
+      current_stored   <= current_stored_next;
+      following_stored <= following_stored_next;
       if (run_idle) begin
         emit_last <= (intake_event.windows == 5'd1);
       end else if (window_step && run_state == RUN_WINDOWS) begin
@@ -666,18 +742,21 @@ module pixel_filter
     pending_pixel_next = frame_open ? next_pending_pixel : pending_pixel;
     event_next         = run_start ? intake_event : run_event;
 
-    if (frame_step) begin
-      window_next = following_stored ? store_window : window_following;
-    end else begin
-      window_next = current_stored ? store_window : frame_word[47:0];
+    for (int b = 0; b < 4; b++) begin
+      if (take_stored[b]) begin
+        window_next[b*12 +: 12] = store_window[b*12 +: 12];
+      end else if (take_following[b]) begin
+        window_next[b*12 +: 12] = window_following[b*12 +: 12];
+      end else begin
+        window_next[b*12 +: 12] = frame_word[b*12 +: 12];
+      end
     end
 
     step_next = (main_enable | (frame_open & !push)) & (header_next | (windows_next & window_ready_next));
   end
 
   // window_step is push while the run state is RUN_HEADER or RUN_WINDOWS,
-  // formed a cycle ahead. frame_step is its copy for the 48 window bits of
-  // the frame word.
+  // formed a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_step <= 1'b0;
@@ -686,12 +765,17 @@ module pixel_filter
     end
   end
 
+  // Source of each 12-bit bound of the framed window, formed a cycle ahead
+  // and kept in one copy for each bound: the store register, the following
+  // window, or frame_word itself
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_step <= 1'b0;
+      take_stored    <= '0;
+      take_following <= '0;
     end else begin
-      frame_step <= step_next;
+      take_stored    <= {4{step_next ? following_stored_next : current_stored_next}};
+      take_following <= {4{step_next & !following_stored_next}};
     end
   end
 
