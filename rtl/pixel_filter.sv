@@ -166,6 +166,7 @@ module pixel_filter
   logic                     state_flush;
   logic                     state_trailer;
   logic                     state_frame;
+  logic                     state_pending;
   logic                     header_next;
   logic                     windows_next;
   logic                     pixels_next;
@@ -176,8 +177,6 @@ module pixel_filter
   logic [3:0]               emit_index_next;
   logic [9:0]               match_count_next;
   logic                     pending_valid_next;
-  logic [31:0]              pending_pixel_next;
-  event_t                   event_next;
   logic                     window_step;
   logic [3:0]               take_stored;
   logic [3:0]               take_following;
@@ -739,8 +738,6 @@ module pixel_filter
     end
 
     pending_valid_next = frame_open ? next_pending_valid : pending_valid;
-    pending_pixel_next = frame_open ? next_pending_pixel : pending_pixel;
-    event_next         = run_start ? intake_event : run_event;
 
     for (int b = 0; b < 4; b++) begin
       if (take_stored[b]) begin
@@ -767,15 +764,18 @@ module pixel_filter
 
   // Source of each 12-bit bound of the framed window, formed a cycle ahead
   // and kept in one copy for each bound: the store register, the following
-  // window, or frame_word itself
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      take_stored    <= '0;
-      take_following <= '0;
-    end else begin
-      take_stored    <= {4{step_next ? following_stored_next : current_stored_next}};
-      take_following <= {4{step_next & !following_stored_next}};
+  // window, or frame_word itself. Each copy is a cell of its own, because
+  // synthesis narrows a register whose bits are all equal.
+  for (genvar b = 0; b < 4; b++) begin : bound_source
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_stored[b]    <= 1'b0;
+        take_following[b] <= 1'b0;
+      end else begin
+        take_stored[b]    <= step_next ? following_stored_next : current_stored_next;
+        take_following[b] <= step_next & !following_stored_next;
+      end
     end
   end
 
@@ -787,28 +787,33 @@ module pixel_filter
       state_flush   <= 1'b0;
       state_trailer <= 1'b0;
       state_frame   <= 1'b0;
+      state_pending <= 1'b0;
     end else begin
       state_header  <= header_next;
       state_windows <= windows_next;
       state_pixels  <= pixels_next;
       state_flush   <= flush_next;
       state_trailer <= trailer_next;
-      state_frame   <= header_next | windows_next | flush_next | trailer_next;
+      state_frame   <= header_next | windows_next | (flush_next & !pending_valid_next) | trailer_next;
+      state_pending <= flush_next & pending_valid_next;
     end
   end
 
-  // Header, window, flush and trailer words are formed a cycle ahead into
+  // Header, window and trailer words are formed a cycle ahead into
   // frame_word, so that the word mux in front of the output registers has
-  // four register inputs and selects that come straight from flops. The
-  // output registers sit at the pins, far from the window flops. A trailer
-  // never follows a run start directly, so it is formed from run_event.
+  // register inputs and selects that come straight from flops. The output
+  // registers sit at the pins, far from the window flops. frame_word is
+  // chosen by the present state, and holds the word that the next state
+  // sends wherever that state sends one. A flushed odd pixel is taken from
+  // pending_pixel.
   always_ff @(posedge clk) begin
-    if (header_next) begin
-      frame_word <= header_of(event_next);
-    end else if (windows_next) begin
+    if (run_state == RUN_IDLE) begin
+      frame_word <= header_of(intake_event);
+    end else if (run_state == RUN_HEADER && !frame_open) begin
+      frame_word <= header_of(run_event);
+    end else if ((run_state == RUN_HEADER && run_event.windows != 5'd0)
+                 || (run_state == RUN_WINDOWS && !(window_step && emit_last))) begin
       frame_word <= {RES_WINDOW, emit_index_next, 8'd0, window_next};
-    end else if (flush_next && pending_valid_next) begin
-      frame_word <= {PIXEL_EMPTY, pending_pixel_next};
     end else begin
       frame_word <= trailer_of(run_event, match_count_next);
     end
@@ -818,12 +823,13 @@ module pixel_filter
     take_frame        = state_frame;
     take_low_pending  = state_pixels & compare_valid & pending_valid & compare_match[0];
     take_high_pending = state_pixels & compare_valid & pending_valid & (compare_match == 2'b10);
-    take_pixels       = !(take_frame | take_low_pending | take_high_pending);
+    take_pixels       = !(take_frame | take_low_pending | take_high_pending | state_pending);
 
     word_data = (frame_word & {64{take_frame}})
               | (compare_pixels & {64{take_pixels}})
               | ({compare_pixels[31:0], pending_pixel} & {64{take_low_pending}})
-              | ({compare_pixels[63:32], pending_pixel} & {64{take_high_pending}});
+              | ({compare_pixels[63:32], pending_pixel} & {64{take_high_pending}})
+              | ({PIXEL_EMPTY, pending_pixel} & {64{state_pending}});
   end
 
   assign push = output_open & word_valid;
