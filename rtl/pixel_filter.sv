@@ -152,6 +152,10 @@ module pixel_filter
   logic                     window_ready;
   logic                     window_ready_next;
   logic                     emit_last;
+  logic                     emit_last_next;
+  logic                     windows_any_next;
+  logic                     frame_window_next;
+  logic [3:0]               frame_window;
   logic                     word_trailer;
   logic                     pending_valid;
   logic [31:0]              pending_pixel;
@@ -188,6 +192,8 @@ module pixel_filter
   window_t                  window_following;
   window_t                  window_next;
   logic [63:0]              frame_word;
+  logic [63:0]              window_frame_word;
+  logic [63:0]              trailer_frame_word;
   logic                     take_frame;
   logic                     take_low_pending;
   logic                     take_high_pending;
@@ -702,11 +708,17 @@ module pixel_filter
       window_ready     <= window_ready_next;
       current_stored   <= current_stored_next;
       following_stored <= following_stored_next;
-      if (run_idle) begin
-        emit_last <= (intake_event.windows == 5'd1);
-      end else if (window_step && run_state == RUN_WINDOWS) begin
-        emit_last <= (5'(emit_index) + 5'd2 == run_event.windows);
-      end
+      emit_last        <= emit_last_next;
+    end
+  end
+
+  always_comb begin
+    if (run_idle) begin
+      emit_last_next = (intake_event.windows == 5'd1);
+    end else if (window_step && run_state == RUN_WINDOWS) begin
+      emit_last_next = (5'(emit_index) + 5'd2 == run_event.windows);
+    end else begin
+      emit_last_next = emit_last;
     end
   end
 
@@ -750,6 +762,9 @@ module pixel_filter
     end
 
     step_next = (main_enable | (frame_open & !push)) & (header_next | (windows_next & window_ready_next));
+
+    windows_any_next  = run_idle ? (intake_event.windows != 5'd0) : (run_event.windows != 5'd0);
+    frame_window_next = (header_next & windows_any_next) | (windows_next & !(step_next & emit_last_next));
   end
 
   // window_step is push while the run state is RUN_HEADER or RUN_WINDOWS,
@@ -794,28 +809,39 @@ module pixel_filter
       state_pixels  <= pixels_next;
       state_flush   <= flush_next;
       state_trailer <= trailer_next;
-      state_frame   <= header_next | windows_next | (flush_next & !pending_valid_next) | trailer_next;
+      state_frame   <= windows_next | (flush_next & !pending_valid_next) | trailer_next;
       state_pending <= flush_next & pending_valid_next;
     end
   end
 
-  // Header, window and trailer words are formed a cycle ahead into
-  // frame_word, so that the word mux in front of the output registers has
-  // register inputs and selects that come straight from flops. The output
-  // registers sit at the pins, far from the window flops. frame_word is
-  // chosen by the present state, and holds the word that the next state
-  // sends wherever that state sends one. A flushed odd pixel is taken from
+  // Window and trailer words are formed a cycle ahead into frame_word, so
+  // that the word mux in front of the output registers has register inputs
+  // and selects that come straight from flops. The output registers sit at
+  // the pins, far from the window flops. frame_word takes the window word
+  // while a header or window word that is followed by another window is
+  // being sent, and the trailer otherwise. frame_window is that choice,
+  // formed a cycle ahead in one copy for each quarter of frame_word. The
+  // header and a flushed odd pixel go to the word mux from run_event and
   // pending_pixel.
+  for (genvar q = 0; q < 4; q++) begin : frame_choice
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_window[q] <= 1'b0;
+      end else begin
+        frame_window[q] <= frame_window_next;
+      end
+    end
+  end
+
+  always_comb begin
+    window_frame_word  = {RES_WINDOW, emit_index_next, 8'd0, window_next};
+    trailer_frame_word = trailer_of(run_event, match_count_next);
+  end
+
   always_ff @(posedge clk) begin
-    if (run_state == RUN_IDLE) begin
-      frame_word <= header_of(intake_event);
-    end else if (run_state == RUN_HEADER && !frame_open) begin
-      frame_word <= header_of(run_event);
-    end else if ((run_state == RUN_HEADER && run_event.windows != 5'd0)
-                 || (run_state == RUN_WINDOWS && !(window_step && emit_last))) begin
-      frame_word <= {RES_WINDOW, emit_index_next, 8'd0, window_next};
-    end else begin
-      frame_word <= trailer_of(run_event, match_count_next);
+    for (int q = 0; q < 4; q++) begin
+      frame_word[q*16 +: 16] <= frame_window[q] ? window_frame_word[q*16 +: 16] : trailer_frame_word[q*16 +: 16];
     end
   end
 
@@ -823,9 +849,10 @@ module pixel_filter
     take_frame        = state_frame;
     take_low_pending  = state_pixels & compare_valid & pending_valid & compare_match[0];
     take_high_pending = state_pixels & compare_valid & pending_valid & (compare_match == 2'b10);
-    take_pixels       = !(take_frame | take_low_pending | take_high_pending | state_pending);
+    take_pixels       = !(take_frame | take_low_pending | take_high_pending | state_pending | state_header);
 
     word_data = (frame_word & {64{take_frame}})
+              | (header_of(run_event) & {64{state_header}})
               | (compare_pixels & {64{take_pixels}})
               | ({compare_pixels[31:0], pending_pixel} & {64{take_low_pending}})
               | ({compare_pixels[63:32], pending_pixel} & {64{take_high_pending}})
