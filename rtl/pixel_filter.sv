@@ -155,7 +155,7 @@ module pixel_filter
   logic                     emit_last_next;
   logic                     windows_any_next;
   logic                     frame_window_next;
-  logic [3:0]               frame_window;
+  logic [4:0]               frame_window;
   logic                     word_trailer;
   logic                     pending_valid;
   logic [31:0]              pending_pixel;
@@ -820,10 +820,10 @@ module pixel_filter
   // the pins, far from the window flops. frame_word takes the window word
   // while a header or window word that is followed by another window is
   // being sent, and the trailer otherwise. frame_window is that choice,
-  // formed a cycle ahead in one copy for each quarter of frame_word. The
-  // header and a flushed odd pixel go to the word mux from run_event and
-  // pending_pixel.
-  for (genvar q = 0; q < 4; q++) begin : frame_choice
+  // formed a cycle ahead in one copy for each 12-bit bound and one for the
+  // upper 16 bits. The header and a flushed odd pixel go to the word mux
+  // from run_event and pending_pixel.
+  for (genvar q = 0; q < 5; q++) begin : frame_choice
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -841,8 +841,9 @@ module pixel_filter
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      frame_word[q*16 +: 16] <= frame_window[q] ? window_frame_word[q*16 +: 16] : trailer_frame_word[q*16 +: 16];
+      frame_word[q*12 +: 12] <= frame_window[q] ? window_frame_word[q*12 +: 12] : trailer_frame_word[q*12 +: 12];
     end
+    frame_word[63:48] <= frame_window[4] ? window_frame_word[63:48] : trailer_frame_word[63:48];
   end
 
   always_comb begin
