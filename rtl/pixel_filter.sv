@@ -95,6 +95,9 @@ module pixel_filter
   logic                     run_start;
   logic                     run_idle;
   logic                     event_idle;
+  logic                     select_idle;
+  logic                     read_idle;
+  logic                     event_reads;
   logic                     waiting_next;
   logic                     idle_next;
   logic [4:0]               remaining;
@@ -327,35 +330,23 @@ module pixel_filter
     end
   end
 
+  // Without windows no pixel can match, so the buffer is not read
+  assign event_reads = (intake_event.windows != 5'd0) && (intake_event.pixels != 10'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining        <= '0;
-      emit_index       <= '1;
-      emit_select      <= '0;
-      following_select <= WINDOWS'(1);
-      word_count       <= '0;
-      match_count      <= '0;
-      compare_done     <= 1'b0;
+      remaining    <= '0;
+      emit_index   <= '1;
+      match_count  <= '0;
+      compare_done <= 1'b0;
     end else if (run_idle) begin
-      remaining        <= remaining_next;
-      emit_index       <= '1;
-      emit_select      <= '0;
-      following_select <= WINDOWS'(1);
-      match_count      <= '0;
-
-      // Without windows no pixel can match, so the buffer is not read
-      if (intake_event.windows == 5'd0 || intake_event.pixels == 10'd0) begin
-        word_count   <= '0;
-        compare_done <= 1'b1;
-      end else begin
-        word_count   <= 9'((intake_event.pixels + 10'd1) >> 1);
-        compare_done <= 1'b0;
-      end
+      remaining    <= remaining_next;
+      emit_index   <= '1;
+      match_count  <= '0;
+      compare_done <= !event_reads;
     end else begin
       if (window_step) begin
-        remaining        <= remaining_next;
-        emit_select      <= following_select;
-        following_select <= {following_select[WINDOWS-2:0], 1'b0};
+        remaining <= remaining_next;
       end
       emit_index  <= emit_index_next;
       match_count <= match_count_next;
@@ -375,8 +366,9 @@ module pixel_filter
     end
   end
 
-  // run_event takes its own copy of run_idle, so that its load enable does
-  // not wait for the fanout of the original
+  // Copies of run_idle for the event registers, the window selects and the
+  // read pointer, so that none of their load enables waits for the fanout
+  // of the original. The keep attribute stops synthesis from merging them.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,22 +378,47 @@ module pixel_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_idle) begin
-      run_event <= intake_event;
-    end
-  end
-
-  // Copies of following_select, one for each 12-bit bound of the window
-  // mux, so that no select drives more than 12 mux inputs. The keep
-  // attribute stops synthesis from merging them.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound_select <= {4{WINDOWS'(1)}};
-    end else if (run_idle) begin
-      bound_select <= {4{WINDOWS'(1)}};
+      select_idle <= 1'b1;
+    end else begin
+      select_idle <= idle_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_idle <= 1'b1;
+    end else begin
+      read_idle <= idle_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_idle) begin
+      run_event  <= intake_event;
+      word_count <= event_reads ? 9'((intake_event.pixels + 10'd1) >> 1) : 9'd0;
+    end
+  end
+
+  // bound_select holds copies of following_select, one for each 12-bit
+  // bound of the window mux, so that no select drives more than 12 mux
+  // inputs
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_select      <= '0;
+      following_select <= WINDOWS'(1);
+      bound_select     <= {4{WINDOWS'(1)}};
+    end else if (select_idle) begin
+      emit_select      <= '0;
+      following_select <= WINDOWS'(1);
+      bound_select     <= {4{WINDOWS'(1)}};
     end else if (window_step) begin
+      emit_select      <= following_select;
+      following_select <= {following_select[WINDOWS-2:0], 1'b0};
       for (int b = 0; b < 4; b++) begin
         bound_select[b] <= {bound_select[b][WINDOWS-2:0], 1'b0};
       end
@@ -426,7 +443,7 @@ module pixel_filter
     end
   end
 
-  assign read_loss  = hit_valid & compare_valid & (run_state != RUN_PIXELS);
+  assign read_loss  = hit_valid & compare_valid & !state_pixels;
   assign read_issue = read_phase & reads_left & !read_loss & read_open;
 
   assign pixel_read    = read_issue;
@@ -455,9 +472,9 @@ module pixel_filter
       issued_valid  <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      if (run_idle) begin
+      if (read_idle) begin
         read_pointer <= '0;
-        reads_left   <= (intake_event.windows != 5'd0) && (intake_event.pixels != 10'd0);
+        reads_left   <= event_reads;
       end else if (hit_loss) begin
         read_pointer <= {1'b0, hit_address};
         reads_left   <= 1'b1;
