@@ -130,9 +130,9 @@ module pixel_filter
 
   // Bound check stage
   hit_t [1:0]                    pixels;
-  logic [1:0][WINDOWS-1:0][3:0]  bound_checks;
+  logic [2*WINDOWS*4-1:0]        bound_checks;
   logic                          hit_valid;
-  logic [1:0][WINDOWS-1:0][3:0]  hit_checks;
+  logic [2*WINDOWS*4-1:0]        hit_checks;
   logic [63:0]                   hit_pixels;
   logic [7:0]                    hit_address;
   logic                          hit_last;
@@ -193,6 +193,8 @@ module pixel_filter
   logic                     following_stored_next;
   logic                     current_stored_next;
   window_t                  window_following;
+  window_t                  window_candidate;
+  logic [WINDOWS-1:0]       select_copy;
   window_t                  window_next;
   logic [63:0]              frame_word;
   logic [63:0]              window_frame_word;
@@ -419,9 +421,8 @@ module pixel_filter
     end else if (window_step) begin
       emit_select      <= following_select;
       following_select <= {following_select[WINDOWS-2:0], 1'b0};
-      for (int b = 0; b < 4; b++) begin
-        bound_select[b] <= {bound_select[b][WINDOWS-2:0], 1'b0};
-      end
+      bound_select     <= {bound_select[3][WINDOWS-2:0], 1'b0, bound_select[2][WINDOWS-2:0], 1'b0,
+                           bound_select[1][WINDOWS-2:0], 1'b0, bound_select[0][WINDOWS-2:0], 1'b0};
     end
   end
 
@@ -500,18 +501,20 @@ module pixel_filter
   // ---------------------------------------------------------------------------
 
   // Each pixel against the four bounds of every window, one flop for each
-  // comparison. The read capture, the slot mux and the fanout of every pixel
-  // bit to its 32 comparators take this whole cycle, so the windows are
-  // joined in the next one.
+  // comparison, four bits for each pixel and window. The read capture, the
+  // slot mux and the fanout of every pixel bit to its 32 comparators take
+  // this whole cycle, so the windows are joined in the next one.
   assign pixels = pixel_data;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int i = 0; i < WINDOWS; i++) begin
-        bound_checks[j][i][0] = pixels[j].phi >= window_bounds[i].phi_low;
-        bound_checks[j][i][1] = pixels[j].phi <= window_bounds[i].phi_high;
-        bound_checks[j][i][2] = pixels[j].z >= window_bounds[i].z_low;
-        bound_checks[j][i][3] = pixels[j].z <= window_bounds[i].z_high;
+        bound_checks[(j*WINDOWS + i)*4 +: 4] = {
+          pixels[j].z <= window_bounds[i].z_high,
+          pixels[j].z >= window_bounds[i].z_low,
+          pixels[j].phi <= window_bounds[i].phi_high,
+          pixels[j].phi >= window_bounds[i].phi_low
+        };
       end
     end
   end
@@ -533,7 +536,7 @@ module pixel_filter
     for (int j = 0; j < 2; j++) begin
       pixel_match[j] = 1'b0;
       for (int i = 0; i < WINDOWS; i++) begin
-        if (window_present[i] && hit_checks[j][i] == 4'b1111) begin
+        if (window_present[i] && hit_checks[(j*WINDOWS + i)*4 +: 4] == 4'b1111) begin
           pixel_match[j] = 1'b1;
         end
       end
@@ -703,8 +706,10 @@ module pixel_filter
 
     window_following = '0;
     for (int i = 0; i < WINDOWS; i++) begin
+      window_candidate = window_bounds[i];
       for (int b = 0; b < 4; b++) begin
-        window_following[b*12 +: 12] = window_following[b*12 +: 12] | (window_bounds[i][b*12 +: 12] & {12{bound_select[b][i]}});
+        select_copy = bound_select[b];
+        window_following[b*12 +: 12] = window_following[b*12 +: 12] | (window_candidate[b*12 +: 12] & {12{select_copy[i]}});
       end
     end
 
