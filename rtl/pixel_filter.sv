@@ -166,7 +166,8 @@ module pixel_filter
   logic [31:0]              next_pending_pixel;
   run_state_t               next_run_state;
 
-  // One-hot copy of the run state for the word mux
+  // One-hot copy of the run state for the word mux. state_formed marks a
+  // word not taken from the compare stage.
   logic                     state_header;
   logic                     state_windows;
   logic                     state_pixels;
@@ -174,6 +175,7 @@ module pixel_filter
   logic                     state_trailer;
   logic                     state_frame;
   logic                     state_pending;
+  logic                     state_formed;
   logic                     header_next;
   logic                     windows_next;
   logic                     pixels_next;
@@ -825,6 +827,7 @@ module pixel_filter
       state_trailer <= 1'b0;
       state_frame   <= 1'b0;
       state_pending <= 1'b0;
+      state_formed  <= 1'b0;
     end else begin
       state_header  <= header_next;
       state_windows <= windows_next;
@@ -833,6 +836,7 @@ module pixel_filter
       state_trailer <= trailer_next;
       state_frame   <= windows_next | (flush_next & !pending_valid_next) | trailer_next;
       state_pending <= flush_next & pending_valid_next;
+      state_formed  <= header_next | windows_next | flush_next | trailer_next;
     end
   end
 
@@ -872,7 +876,7 @@ module pixel_filter
     take_frame        = state_frame;
     take_low_pending  = state_pixels & compare_valid & pending_valid & compare_match[0];
     take_high_pending = state_pixels & compare_valid & pending_valid & (compare_match == 2'b10);
-    take_pixels       = !(take_frame | take_low_pending | take_high_pending | state_pending | state_header);
+    take_pixels       = !(state_formed | take_low_pending | take_high_pending);
 
     word_data = (frame_word & {64{take_frame}})
               | (header_of(run_event) & {64{state_header}})
