@@ -62,13 +62,13 @@ proc capture_registers {inst} {
 # registers' own leaf, a far SRAM clock pin came 0.68 ns after the registers'
 # clock with a 0.7 ns edge, and the path failed by 0.71 ns. Each SRAM clock
 # pin therefore gets a buffer of its own beside the pin, fed from the tree
-# three stages above the leaf that holds most of its capture registers, so
-# that the SRAM is clocked about two buffer stages ahead of them. The
-# address and write inputs have several nanoseconds of setup to spare.
+# two stages above the leaf that holds most of its capture registers, so
+# that the SRAM is clocked ahead of them. Three stages up left the address
+# inputs 0.44 ns short at sign-off while the read path had 2.9 ns to spare.
 if {![info exists ::gemfish_sram_clocks]} {
     utl::error FLW 993 "cts_post: the SRAM clock pins were not recorded by cts_pre.tcl"
 }
-set levels_up 3
+set levels_up 2
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 
 set added 0
@@ -135,6 +135,126 @@ foreach entry $::gemfish_sram_clocks {
     utl::info FLW 995 "cts_post: $inst_name clock from [$source getName], $level stages above leaf $leaf_name"
 }
 global_connect
+
+# -----------------------------------------------------------------------------
+# Clock leaves over the fanout limit or far from their buffer
+# -----------------------------------------------------------------------------
+# The builder drives some small gated trees from a single buffer with 16 or
+# 32 sinks, against the Liberty fanout limit of 8, and it left the reset
+# synchroniser 1.4 mm from its leaf buffer, with 269 ps edges at the clock
+# pins. Such sinks are split into groups of at most eight neighbours, each
+# behind a buffer of its own at the group's centre.
+set dbu         [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_sink    [expr {200 * $dbu}]
+set group_gap   [expr {100 * $dbu}]
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads sorted by x, cut into runs of at most max_sinks with no gap wider
+# than group_gap
+proc load_groups {loads max_sinks group_gap} {
+    set placed {}
+    foreach load $loads {
+        lappend placed [concat [pin_centre $load] [list $load]]
+    }
+    set groups {}
+    set group {}
+    set last_x ""
+    foreach entry [lsort -integer -index 0 $placed] {
+        lassign $entry x y load
+        if {[llength $group] == $max_sinks || ($last_x ne "" && $x - $last_x > $group_gap)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
+        set last_x $x
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+if {[llength $clock_nets] == 0} {
+    utl::error FLW 998 "cts_post: no clock net found"
+}
+
+# A leaf net clocks at least one register or clock gate; trunk nets drive
+# buffers alone, which stand far apart by design
+proc is_leaf {loads} {
+    foreach load $loads {
+        if {![regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net $clock_nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    set loads [net_loads $net]
+
+    if {[llength $loads] > $max_sinks} {
+        set groups [load_groups $loads $max_sinks $group_gap]
+    } elseif {![is_leaf $loads]} {
+        continue
+    } else {
+        set distant {}
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink} {
+                lappend distant $load
+            }
+        }
+        set groups [load_groups $distant $max_sinks $group_gap]
+    }
+    if {[llength $groups] == 0} {
+        continue
+    }
+
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign [pin_centre $load] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count  [llength $group]
+        set buffer [odb::dbInst_create $block $leaf_buffer "clkbuf_leaf_$split_buffers"]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block "clknet_leaf_$split_buffers"]
+        $leaf setSigType CLOCK
+        foreach load $group {
+            $load disconnect
+            $load connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        incr split_buffers
+    }
+    puts "cts_post: [$net getName], [llength $loads] loads, [llength $groups] groups split off"
+    incr split_nets
+}
+global_connect
+utl::info FLW 997 "cts_post: $split_buffers leaf buffers added on $split_nets clock nets"
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree
