@@ -74,7 +74,11 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Setup is repaired twice: on the global placement, and again on the legal
-# one, where the padding has moved cells
+# one, where the padding has moved cells. Every repair keeps 0.4 ns in hand:
+# on the first routed database sign-off read setup 0.8 ns worse than the
+# estimate at global route, 12% of wire capacitance of which the platform
+# copy now carries.
+export SETUP_SLACK_MARGIN = 0.4
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = flow/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/legalise.tcl

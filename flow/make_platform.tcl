@@ -69,6 +69,30 @@ replace_line $target/config.mk {^export MIN_ROUTING_LAYER .*$} {export MIN_ROUTI
 replace_line $target/config.mk {^export MAX_ROUTING_LAYER .*$} {export MAX_ROUTING_LAYER    ?= Metal5}
 
 # -----------------------------------------------------------------------------
+# Wire capacitance
+# -----------------------------------------------------------------------------
+# The platform's wire model is a typical-corner correlation. On the first
+# routed database, sign-off's slow-corner extraction gave 12.0% more
+# capacitance than the flow's extraction on each of the 5,220 nets above
+# 50 fF, and the same resistance, so the estimates carry the same factor.
+set capacitance_factor 1.12
+set text [read_text $target/setRC.tcl]
+set scaled ""
+set count 0
+foreach line [split $text \n] {
+    if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )([0-9.eE+-]+)(.*)$} $line -> head value tail]} {
+        set line "$head[format %.5E [expr {$value * $capacitance_factor}]]$tail"
+        incr count
+    }
+    append scaled $line\n
+}
+if {$count < 7} {
+    puts stderr "make_platform: $count capacitance values found in setRC.tcl, 7 expected"
+    exit 1
+}
+write_text $target/setRC.tcl [string trimright $scaled \n]\n
+
+# -----------------------------------------------------------------------------
 # Supply grid
 # -----------------------------------------------------------------------------
 # The stock grid rings and straps on TopMetal2, which belongs to the chip.

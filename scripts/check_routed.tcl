@@ -106,12 +106,13 @@ set counts {}
 # -----------------------------------------------------------------------------
 # The clock network is followed from each clock port through buffers,
 # inverters (cells with one signal input and one output) and clock gates.
-# A trunk net is a clock net that drives a buffer or an inverter, so every
-# net from the port to the last buffer level before the sinks is one, gated
-# branches included. Its wires must be on Metal5 or TopMetal1. Vias are
-# allowed anywhere, and a wire below Metal5 only as a pin stub, which lies
-# wholly within pin_reach of one pin of the net, so that via stacks can land
-# on the pins.
+# A trunk net is a clock net whose loads are all buffers or inverters, so
+# every net from the port to the leaf-level buffers is one, gated branches
+# included. A leaf net, which clocks registers, clock gates or macros, may
+# also carry the tree builder's dummy loads and stays a leaf net. Trunk
+# wires must be on Metal5 or TopMetal1. Vias are allowed anywhere, and a
+# wire below Metal5 only as a pin stub, which lies wholly within pin_reach of
+# one pin of the net, so that via stacks can land on the pins.
 set pin_reach [expr {round(1.0 * $dbu)}]
 
 proc is_repeater {master} {
@@ -159,6 +160,7 @@ if {$stage eq "route"} {
             }
             dict set seen [$net getName] 1
             set drives_buffer 0
+            set drives_sink 0
             foreach iterm [$net getITerms] {
                 if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
                     continue
@@ -172,14 +174,17 @@ if {$stage eq "route"} {
                             lappend queue [$output getNet]
                         }
                     }
-                } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-                    set gated [[$inst findITerm GCLK] getNet]
-                    if {$gated ne "NULL"} {
-                        lappend queue $gated
+                } else {
+                    set drives_sink 1
+                    if {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                        set gated [[$inst findITerm GCLK] getNet]
+                        if {$gated ne "NULL"} {
+                            lappend queue $gated
+                        }
                     }
                 }
             }
-            if {$drives_buffer} {
+            if {$drives_buffer && !$drives_sink} {
                 lappend trunk $net
             }
         }
