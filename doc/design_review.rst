@@ -53,8 +53,10 @@ section 2.
 
 Each finding's result is given in the following table, with the run or
 commit that produced it. Bench figures come from the sign-off command's
-bench check at commit 896e940, and the same figures were given again at
-7fa64ec after the RTL timing fixes. Flow figures come from the placement
+bench check on the frozen RTL (the RTL timing rework of the pixel filter,
+hit loader and doublet former, section 3 of runs/rtl_freeze.rst); the
+figures before it, 830 cycles and 1,060 cycles of latency, were measured at
+commit 7fa64ec. Flow figures come from the placement
 records (runs/trial_placement.rst and runs/placement.rst).
 
 .. table:: Results of the findings
@@ -62,7 +64,7 @@ records (runs/trial_placement.rst and runs/placement.rst).
    === ============================================================================
    #   Result
    === ============================================================================
-   1   ``event_cycles`` 830 and ``lane_cycles`` 9,960 at 12 lanes (goal 16,000);
+   1   ``event_cycles`` 836 and ``lane_cycles`` 10,032 at 12 lanes (goal 16,000);
        the model gives 430 to 490 busy cycles a port on layers 2 and 4
    2   ``test=sector`` passes: 128 hits of each layer in one sector and spread
        over all sectors, every hit number carried by a chain, exact results
@@ -74,7 +76,7 @@ records (runs/trial_placement.rst and runs/placement.rst).
        back (second refused, COMMIT_REFUSED set)
    6   ``test=reg_reset`` and ``test=core_reset`` pass, each with an access in
        the first cycle after the reset ends
-   7   ``window_latency`` 1,060 in ``test=workload`` and 1,284 in ``test=worst``
+   7   ``window_latency`` 1,084 in ``test=workload`` and 1,284 in ``test=worst``
        (limit 1,800)
    8   First synthesis 61,748 cells at 16 lanes; ``LANES`` set to 12, giving
        57,929 cells and ``lane_cycles`` 9,960 (runs/first_synthesis.rst)
@@ -84,7 +86,7 @@ records (runs/trial_placement.rst and runs/placement.rst).
        +0.76 ns (da78a52, runs/placement.rst); after routing, sign-off
        gives -0.154 ns from state_low[225] to state_high[113], four
        endpoints failing (runs/signoff.rst)
-   10  ``test=samelayer``: 1,033 cycles per event with each layer's words in
+   10  ``test=samelayer``: 1,028 cycles per event with each layer's words in
        one run; one event in eight is truncated by a deadline
    === ============================================================================
 

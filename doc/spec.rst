@@ -295,8 +295,10 @@ one a cycle through two pipeline registers, once the filter takes the event.
 
 The filter takes an event when its windows have arrived, sends the header and
 the window words, then reads the slot's pixel buffer at one word (two pixels)
-a cycle and compares both pixels against all 16 windows in one stage. Matches
-are packed two to a word. After the trailer it releases the pixel buffer. The
+a cycle. Both pixels are checked against the four bounds of all 16 windows in
+one stage, and the next stage combines the results of each window and the
+layer check into the match. A pixel pair takes six cycles from the buffer
+read to the result port. Matches are packed two to a word. After the trailer it releases the pixel buffer. The
 output has a two-entry skid buffer, so ``res_ready`` reaches only a few gates
 and ``res_valid`` comes straight from a flop.
 
