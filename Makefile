@@ -75,7 +75,7 @@ $(STAMPS)/views.hash: FORCE
 	$(call write_hash,$@,flow/views.tcl,true,)
 
 $(STAMPS)/finish.hash: FORCE
-	$(call write_hash,$@,flow/fill_rules.py flow/fill_prune.tcl,$(call config_sections,Finishing),)
+	$(call write_hash,$@,flow/fill.py,true,)
 
 # -----------------------------------------------------------------------------
 # Platform
@@ -168,17 +168,19 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	touch $@
 
 # -----------------------------------------------------------------------------
-# Fill, final database and GDS
+# Final database, GDS and fill
 # -----------------------------------------------------------------------------
-FILL_RULES := $(abspath $(BUILD))/fill_rules.json
-
+# Fill is drawn into the GDS alone, after streaming, so the database keeps
+# no fill. Its Metal5 shapes stay clear of the reserved tracks, which the
+# DEF's track grid locates.
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
-	python3 flow/fill_rules.py $(PLATFORM)/fill.json $(FILL_RULES)
-	$(ORFS) do-finish $(ROUTE_VARS) FILL_CONFIG=$(FILL_RULES)
-	$(ORFS) do-gds $(ROUTE_VARS) FILL_CONFIG=$(FILL_RULES)
+	$(ORFS) do-finish $(ROUTE_VARS)
+	$(ORFS) do-gds $(ROUTE_VARS)
+	python3 flow/fill.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def \
+	    $(PLATFORM)/lef/sg13g2_tech.lef 4
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -132,11 +132,3 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # The last-gasp pass of timing repair at global route sizes every cell on
 # the worst paths and takes longer than the rest of the repair
 export SKIP_LAST_GASP = 1
-
-# -----------------------------------------------------------------------------
-# Finishing
-# -----------------------------------------------------------------------------
-# Metal fill for the density rules, kept off TopMetal2 and the reserved
-# Metal5 tracks
-export USE_FILL              = 1
-export POST_DENSITY_FILL_TCL = flow/fill_prune.tcl
