@@ -735,6 +735,28 @@ def placed_chain_event(number, before, after):
     return frame(number, pair(hits))
 
 
+def same_sector_event(rng, number, chain_upper):
+    """Sixteen chains, one a sector, each outer hit sharing its word with a hit of its own layer and sector.
+
+    The loader links two hits of one sector in one word through a separate
+    table select, so every layer and sector takes such a pair on a chain.
+    """
+    words = []
+    pixels = []
+    for sector in range(16):
+        hits = line(2, 256 * sector + 200, 150 + 240 * sector, rng.randint(-3, 3), rng.randint(-6, 6))
+        pixels += hits[:2]
+        for layer in range(2, 6):
+            partner = make_hit(layer, 256 * sector + 10 + 45 * (layer - 2), 150 + 240 * sector, 9)
+            if chain_upper:
+                words.append(make_word(partner, hits[layer]))
+            else:
+                words.append(make_word(hits[layer], partner))
+    words += pair(pixels)
+    rng.shuffle(words)
+    return frame(number, words)
+
+
 def case_sector(lanes):
     case = Case("sector", lanes)
     rng = random.Random(7007)
@@ -762,6 +784,11 @@ def case_sector(lanes):
     result = case.event(frame(number, []))
     assert result.sweeps == 1
     number += 1
+
+    for chain_upper in (True, False):
+        result = case.event(same_sector_event(rng, number, chain_upper))
+        assert len(result.windows) == 16 and len(result.store) == 48 and not any(result.flags.values())
+        number += 1
 
     # Chain first and last in the state group 64 to 79
     for before, after, address, count in ((((8, 8),), (4, 4), 64, 81), (((8, 8), (5, 3)), (2, 3), 79, 86)):
