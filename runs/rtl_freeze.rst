@@ -1,0 +1,125 @@
+=========================================
+Run record: RTL timing rework and freeze
+=========================================
+
+1 Cause
+=======
+
+The first sign-off run (runs/signoff.rst) failed setup in func mode at the
+slow corner on 210 endpoints. Besides the flow's own share (small cells on
+long wires that timing repair did not size, clock skew, early SRAM clocks),
+three units had paths with too many logic levels or too much fanout for the
+7.14 ns cycle once the wires of the 4.5 mm strip were added:
+
+* pixel filter: both pixels against all 16 windows and the OR in one stage
+  (-1.326 ns), and the frame word mux from ``window_present`` (-0.968 ns);
+* hit loader: the 64-way link table read into the queue entries (-0.601 ns),
+  clock gate enables from ``pixel_count`` and ``link_upper_valid`` (up to
+  -0.728 ns), and ``head_frame`` into the pixel word (-0.325 ns);
+* doublet former: the serve decision from the window edges (-0.585 ns), the
+  walkers' 16-way table select into the SRAM address and ``walk_take``
+  (-0.560 ns), and the priority pick into ``picked_lane`` (-0.352 ns).
+
+2 Changes
+=========
+
+* Pixel filter: the compare is split in two stages (``hit_checks`` holds the
+  128 bound checks, the next stage forms the match), window words are
+  registered before the window flops, the frame word keeps its window and
+  loads the next one from flops, and flags and high-fanout controls are
+  formed a cycle ahead or copied. The pixel path from buffer read to result
+  port is six cycles, the specification's limit.
+* Hit loader: one-hot read selects are registered, and each layer gathers
+  only its own 16 tables; table writes are qualified by a strobe for each
+  half layer, so the late take decision reaches 16 flops; the pixel word is
+  loaded from registered selects; ``pixel_hold`` loads on every taken word.
+* Doublet former: the walkers hold their sector's table entries in flops,
+  the lane compares are registered ahead of the match vectors, the serve
+  flags, the stream move and the lane swap are registered a cycle ahead, and
+  the pick registers and window edges are copied (with different polarity or
+  reset, since synthesis merges equal registers even with a keep attribute).
+
+The hit loader and pixel filter keep their cycle behaviour apart from one
+cycle of pixel path; the doublet former drains each block one cycle later.
+
+3 Bench and mutants
+===================
+
+The sign-off command's function checks pass on the reworked RTL (lock,
+design, bench, coverage, mutants), with the bench figures of the following
+table.
+
+.. table:: Bench figures before and after
+
+   ============================= ============ ============
+   Figure                        7688f89      Frozen RTL
+   ============================= ============ ============
+   ``event_cycles``              830          836
+   ``lane_cycles``               9,960        10,032
+   ``window_latency`` workload   1,060        1,084
+   ``window_latency`` worst      1,284        1,284
+   ``samelayer_event_cycles``    1,033        1,028
+   ============================= ============ ============
+
+The mutant check left six survivors; the sector run now sends same-sector
+pairs on every layer and sector and kills one, and the verdicts on the other
+five are in runs/mutants.rst.
+
+4 Unit estimates
+================
+
+Each unit was synthesised alone at 12 lanes and placed and repaired by
+scripts/unit_timing.sh, before (7688f89) and after the rework. The script
+repairs to 0.3 ns of slack, so the worst slack shows little; the count of
+endpoints with little slack shows the change. A unit alone is more compact
+than in the block, where about 1 to 2 ns more is lost to wires, clock skew
+and clock gates, so these figures are estimates. Register enables are timed
+as muxes here, which makes the hit loader's reworked enables (about 375
+flops behind ``head_valid``) its worst path in this estimate only.
+
+.. table:: Endpoints with little slack, unit alone (estimate)
+
+   =============== ============= ====================== ======================
+   Unit            Worst (ns)    Below +1.0 ns          Below +1.8 ns
+   =============== ============= ====================== ======================
+   Pixel filter    +0.09, +0.33  38, 16                 300, 100
+   Hit loader      -0.06, -0.16  979, 687               2,285, 1,895
+   Doublet former  +0.25, +0.31  492, 423               1,252, 856
+   =============== ============= ====================== ======================
+
+Each cell gives the figure before, then after. Register-to-register paths
+alone improved more: below +1.8 ns, 289 to 8 in the pixel filter, 845 to 546
+in the hit loader and 1,178 to 801 in the doublet former.
+
+5 Flow changes with it
+======================
+
+The flow changes that go with the freeze were tried on the old placement
+(commit 3dba25e, 4 threads) up to the clock tree:
+
+* the SRAM clock buffers are fed two stages above the capture leaf, not
+  three;
+* clock leaves with more than eight sinks, or with sinks more than 200 um
+  from their buffer, are split into groups behind buffers of their own
+  (253 buffers on 183 nets, among them the 16 gated-tree roots with 16 or 32
+  sinks and the reset synchroniser 1.4 mm from its leaf buffer);
+* every repair keeps 0.4 ns of setup margin (SETUP_SLACK_MARGIN);
+* the platform copy's wire capacitance is 1.12 times the stock model, since
+  sign-off's slow-corner extraction of the first routed database gave
+  12.0% more capacitance than the flow's on every net above 50 fF, with the
+  same resistance.
+
+After the tree and its repair, the flow's estimate gave setup WNS -0.40 ns
+(57 endpoints, the worst in the old pixel filter compare) and hold +0.09 ns,
+against -0.54 and -0.18 ns for commit 6f26838; the repair inserted 7,109
+hold buffers.
+
+6 Open
+======
+
+In the unit estimates several paths stay below the +1.8 ns aimed at: the
+pixel filter's ``hit_checks`` inputs (each pixel bit drives 32 comparators),
+the doublet former's lane swap look-ahead, pick copies and walker table
+loads, and the hit loader's table reads at +1.7 ns with clock gates. Their
+margin in the routed design is shown by the full run of the frozen RTL
+(runs/runs.csv).
