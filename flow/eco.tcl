@@ -30,9 +30,43 @@ proc extract {} {
     read_spef $spef
 }
 
+# Extraction rewrites every wire as one ordered path per net, which the
+# detailed router reads back wrongly: a turn into an extended end (on an
+# off-grid macro or port pin) becomes one diagonal wire (DRT-1010), and legs
+# after a via stack land on the wrong layer. A copy of each routed wire is
+# therefore kept aside and put back before the database is routed or written.
+proc keep_wires {block} {
+    set copies {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            dict set copies [$net getName] $copy
+        }
+    }
+    return $copies
+}
+
+proc restore_wires {block copies rerouted} {
+    dict for {name copy} $copies {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $rerouted $name]} {
+            odb::dbWire_destroy $copy
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $copy attach $net
+        $net setWireOrdered 0
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Timing on the routed database
 # -----------------------------------------------------------------------------
+set routed_wires [keep_wires $block]
 extract
 slack_summary before
 
@@ -40,6 +74,7 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
     utl::info FLW 961 "eco: no violation, database unchanged"
+    restore_wires $block $routed_wires {}
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
@@ -64,6 +99,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The database keeps the detailed router's signal range up to TopMetal1, so
+# the incremental global route of the changed nets gets the main route's
+# layers back
+set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
 global_route -start_incremental
 source $::env(GEMFISH_UNCHAIN)
 remove_buffer_chains 4
@@ -106,6 +146,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# -----------------------------------------------------------------------------
+# Nets routed again
+# -----------------------------------------------------------------------------
 set changed {}
 foreach inst [$block getInsts] {
     if {[unchanged $inst $before]} {
@@ -118,20 +161,99 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict values $changed] {
+
+# Nets with a macro or port pin or an extended wire end are routed again as
+# well, since these are the wires that the router failed to read.
+set decoder [odb::dbWireDecoder]
+set pinned {}
+foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    set reroute [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            set reroute 1
+        }
+    }
+    $decoder begin $wire
+    while {!$reroute && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set reroute [expr {$opcode == $odb::dbWireDecoder_POINT_EXT}]
+    }
+    if {$reroute} {
+        dict set pinned [$net getName] $net
     }
 }
-utl::info FLW 962 "eco: [dict size $changed] nets of changed cells rerouted"
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+restore_wires $block $routed_wires [dict merge $changed $pinned]
+destroy_wires [dict values $changed]
+destroy_wires [dict values $pinned]
+utl::info FLW 962 "eco: [dict size $changed] nets of changed cells and [dict size $pinned] nets on macro and port pins rerouted"
 global_route -end_incremental
+
+# The changed nets are in the incremental route. The others keep the guides
+# of the main global route, since none of their pins has moved.
+proc check_guides {nets} {
+    set unguided {}
+    foreach net $nets {
+        set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terms > 1 && [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided] > 0} {
+        utl::error FLW 965 "eco: no route guides on [llength $unguided] rerouted nets: [lrange $unguided 0 9]"
+    }
+}
+check_guides [concat [dict values $changed] [dict values $pinned]]
 
 # -----------------------------------------------------------------------------
 # Detailed routing, fill and result
 # -----------------------------------------------------------------------------
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# When the router stops on nets that it cannot read back or reach (DRT-1010,
+# DRT-1231), their wires are destroyed as well and it runs again, at most
+# twice
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set named {}
+    foreach line [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $output] {
+        foreach {- name} [regexp -all -inline {[Nn]et ([^ ,]+)} $line] {
+            set net [$block findNet [string trimright $name .]]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set named [$net getName] $net
+            }
+        }
+        foreach pin [regexp -all -inline {[^ ]+/[^ ,]+} $line] {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set named [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    if {$attempt == 3 || [dict size $named] == 0} {
+        error $message
+    }
+    utl::warn FLW 966 "eco: detailed routing stopped ($message), [dict size $named] named nets are routed again"
+    destroy_wires [dict values $named]
+    check_guides [dict values $named]
+}
+utl::info FLW 967 "eco: detailed routing ended with [drt::detailed_route_num_drvs] violations"
 
 # Rerouted nets can break the antenna rules again: diodes, then another
 # detailed route, up to three rounds
@@ -144,12 +266,14 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas -iterations 5
     check_placement
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    utl::info FLW 967 "eco: detailed routing ended with [drt::detailed_route_num_drvs] violations"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of the last extraction, which would order
+# its wires again
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract
 slack_summary after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
