@@ -64,7 +64,7 @@ records (runs/trial_placement.rst and runs/placement.rst).
    === ============================================================================
    #   Result
    === ============================================================================
-   1   ``event_cycles`` 836 and ``lane_cycles`` 10,032 at 12 lanes (goal 16,000);
+   1   ``event_cycles`` 837 and ``lane_cycles`` 10,044 at 12 lanes (goal 16,000);
        the model gives 430 to 490 busy cycles a port on layers 2 and 4
    2   ``test=sector`` passes: 128 hits of each layer in one sector and spread
        over all sectors, every hit number carried by a chain, exact results
@@ -86,7 +86,7 @@ records (runs/trial_placement.rst and runs/placement.rst).
        +0.76 ns (da78a52, runs/placement.rst); after routing, sign-off
        gives -0.154 ns from state_low[225] to state_high[113], four
        endpoints failing (runs/signoff.rst)
-   10  ``test=samelayer``: 1,028 cycles per event with each layer's words in
+   10  ``test=samelayer``: 1,029 cycles per event with each layer's words in
        one run; one event in eight is truncated by a deadline
    === ============================================================================
 

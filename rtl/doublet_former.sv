@@ -125,9 +125,43 @@ module doublet_former
   limit_t      window_34;
   limit_t      window_45;
 
-  assign event_ready = !busy && !event_out_valid && seg_slot_free[event_in.slot];
-  assign accept      = event_valid && event_ready;
-  assign table_slot  = slot;
+  // Intake register
+  // The loader's descriptor, its windows and the slot flags are registered
+  // here first.
+  // Acceptance reaches most of the unit's flops, and from the loader's
+  // registers across the block it missed the cycle by 0.47 ns at the clock
+  // tree. The slot flags may lag by a cycle, since only this unit claims a
+  // segment store slot and it accepts nothing while busy.
+  logic        intake_valid;
+  event_t      intake_event;
+  limit_t      intake_23;
+  limit_t      intake_34;
+  limit_t      intake_45;
+  logic [1:0]  slot_free;
+
+  assign event_ready = !intake_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+      slot_free    <= 2'b00;
+    end else begin
+      intake_valid <= event_ready ? event_valid : !accept;
+      slot_free    <= seg_slot_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_ready && event_valid) begin
+      intake_event <= event_in;
+      intake_23    <= event_in.config_set ? config_set1.window_23 : config_set0.window_23;
+      intake_34    <= event_in.config_set ? config_set1.window_34 : config_set0.window_34;
+      intake_45    <= event_in.config_set ? config_set1.window_45 : config_set0.window_45;
+    end
+  end
+
+  assign accept     = intake_valid && !busy && !event_out_valid && slot_free[intake_event.slot];
+  assign table_slot = slot;
   assign elapsed     = cycle - event_reg.stamp;
 
   always_comb begin
@@ -144,17 +178,17 @@ module doublet_former
       busy      <= busy_next;
       truncated <= truncated_next;
       if (accept) begin
-        slot <= event_in.slot;
+        slot <= intake_event.slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      event_reg <= event_in;
-      window_23 <= event_in.config_set ? config_set1.window_23 : config_set0.window_23;
-      window_34 <= event_in.config_set ? config_set1.window_34 : config_set0.window_34;
-      window_45 <= event_in.config_set ? config_set1.window_45 : config_set0.window_45;
+      event_reg <= intake_event;
+      window_23 <= intake_23;
+      window_34 <= intake_34;
+      window_45 <= intake_45;
     end
   end
 
@@ -1445,7 +1479,7 @@ module doublet_former
         event_out_valid <= 1'b0;
       end
       seg_claim        <= accept;
-      seg_claim_slot   <= accept && event_in.slot;
+      seg_claim_slot   <= accept && intake_event.slot;
       hit_release      <= finish;
       hit_release_slot <= finish && slot;
     end

@@ -39,8 +39,16 @@ three units had paths with too many logic levels or too much fanout for the
   the pick registers and window edges are copied (with different polarity or
   reset, since synthesis merges equal registers even with a keep attribute).
 
+* Doublet former intake: the loader's descriptor, its windows and the slot
+  flags are registered in the former before acceptance. At the clock tree of
+  the first run of the reworked RTL (section 5), acceptance from the
+  loader's ``event_out`` registers across the block into ``lanes_hold`` and
+  ``swap`` missed by 0.47 ns, with the loader clocked 0.84 ns after the
+  former.
+
 The hit loader and pixel filter keep their cycle behaviour apart from one
-cycle of pixel path; the doublet former drains each block one cycle later.
+cycle of pixel path; the doublet former drains each block one cycle later
+and starts each event one cycle after its handshake.
 
 3 Bench and mutants
 ===================
@@ -54,11 +62,11 @@ table.
    ============================= ============ ============
    Figure                        7688f89      Frozen RTL
    ============================= ============ ============
-   ``event_cycles``              830          836
-   ``lane_cycles``               9,960        10,032
+   ``event_cycles``              830          837
+   ``lane_cycles``               9,960        10,044
    ``window_latency`` workload   1,060        1,084
    ``window_latency`` worst      1,284        1,284
-   ``samelayer_event_cycles``    1,033        1,028
+   ``samelayer_event_cycles``    1,033        1,029
    ============================= ============ ============
 
 The mutant check left six survivors; the sector run now sends same-sector

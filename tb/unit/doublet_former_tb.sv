@@ -211,6 +211,7 @@ module doublet_former_tb;
   int          done_tick  [MAX_EVENTS];
   int          out_index = 0;
   int          accepted = 0;
+  int          handshakes = 0;
   int          claims = 0;
   int          releases = 0;
   int          last_read_tick = 0;
@@ -289,17 +290,22 @@ module doublet_former_tb;
         releases++;
       end
 
+      // An event is taken into the intake register at the handshake and
+      // started when the unit accepts it
       if (event_valid && event_ready) begin
+        handshakes <= handshakes + 1;
+      end
+      if (dut.accept) begin
         if (owned || event_out_valid) begin
           fault("event accepted while the previous one is open");
         end
         owned          <= 1'b1;
-        current        <= int'(event_in.number);
-        current_slot   <= int'(event_in.slot);
-        refuse_percent <= case_refuse[event_in.number];
-        accept_tick[event_in.number] <= tick;
-        accepted                     <= accepted + 1;
-        if (case_mode[event_in.number] == FROZEN) begin
+        current        <= int'(dut.intake_event.number);
+        current_slot   <= int'(dut.intake_event.slot);
+        refuse_percent <= case_refuse[dut.intake_event.number];
+        accept_tick[dut.intake_event.number] <= tick;
+        accepted                             <= accepted + 1;
+        if (case_mode[dut.intake_event.number] == FROZEN) begin
           frozen <= 1'b1;
         end
       end
@@ -478,8 +484,13 @@ module doublet_former_tb;
       offset = (case_mode[n] == DEADLINE) ? DEADLINE_FORMER - case_after[n]
              : (case_mode[n] == EXPIRED)  ? DEADLINE_FORMER + 200 : 0;
 
+      // Offered once the unit can start it, since a stamp would age in the
+      // intake register
+      while (owned || event_out_valid || !seg_slot_free[slot]) begin
+        @(negedge clk);
+      end
       event_valid = 1'b1;
-      while (accepted <= n) begin
+      while (handshakes <= n) begin
         next.stamp    = cycle - 16'(offset);
         event_in      = next;
         case_event[n] = next;
