@@ -49,11 +49,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7140
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core 4,543.2 x 907.2 um (9,465 sites by 240 rows), a 5:1 strip at 48%
-# utilisation of the floorplan's 1,311,500 um2 of cells and 669,653 um2 of
-# macros, with one row and ten sites of margin to the die
-export DIE_AREA  = 0 0 4552.8 914.76
-export CORE_AREA = 4.8 3.78 4548.0 910.98
+# Core 4,693.44 x 937.44 um (9,778 sites by 248 rows), a 5:1 strip at 48%
+# utilisation of the frozen RTL's 1,442,216 um2 of cells at the floorplan
+# (scan flops included) and 669,653 um2 of macros, with one row and ten
+# sites of margin to the die
+export DIE_AREA  = 0 0 4703.04 945.0
+export CORE_AREA = 4.8 3.78 4698.24 941.22
 
 export REMOVE_ABC_BUFFERS  = 1
 export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl

@@ -171,10 +171,20 @@ gain (-0.905 to -0.647 ns at the flow's estimate) is not in any database.
 scan shift simulation (nine chains, 13,523 flops) and the clock report pass.
 The routed-database rule check fails two of its rules:
 
-* 2,490 wires of clock trunk nets lie below Metal5 (on clk_reg, 494 of 759
-  wires and 55 of 56 trunk nets). Both routers were given Metal5 and
-  TopMetal1 for clock nets, so the cause is not known yet;
+* 2,490 clock trunk nets (2,435 on clk_core, 55 of 56 on clk_reg) have
+  wires below Metal5, 16,837 wires in all;
 * 17 antenna diodes stand against padded cells, as in section 6.
+
+The check then counted as trunk every clock net that drives a buffer, leaf
+nets with the tree builder's dummy loads included. The specification puts
+only the nets from the root to the leaf-level buffers on Metal5 and
+TopMetal1, and the check now counts only clock nets whose loads are all
+buffers or inverters (commit 851d827). On the same database it then finds
+1,679 of 1,699 trunk nets on clk_core and 32 of 33 on clk_reg with wires
+below Metal5. The global router gave those nets Metal5 and TopMetal1
+guides with pin stubs, and the detailed router laid Metal4 and lower wires
+inside the Metal5 guides, so the layer range is not enforced at detailed
+routing.
 
 The clock report gives 59.8% utilisation of the core at the end (48.8% at
 the floorplan), without filler cells.
