@@ -138,6 +138,7 @@ module doublet_former
   limit_t      intake_34;
   limit_t      intake_45;
   logic [1:0]  slot_free;
+  logic        out_free;
 
   assign event_ready = !intake_valid;
 
@@ -160,7 +161,7 @@ module doublet_former
     end
   end
 
-  assign accept     = intake_valid && !busy && !event_out_valid && slot_free[intake_event.slot];
+  assign accept     = intake_valid && !busy && out_free && slot_free[intake_event.slot];
   assign table_slot = slot;
   assign elapsed     = cycle - event_reg.stamp;
 
@@ -1482,6 +1483,19 @@ module doublet_former
       seg_claim_slot   <= accept && intake_event.slot;
       hit_release      <= finish;
       hit_release_slot <= finish && slot;
+    end
+  end
+
+  // Acceptance reads an inverted copy of the output valid flag of its own.
+  // The flag is placed towards the angle-cut array, and from there it missed
+  // the lanes' hold and swap flags by 0.5 ns at the clock tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_free <= 1'b1;
+    end else if (finish) begin
+      out_free <= 1'b0;
+    end else if (event_out_ready) begin
+      out_free <= 1'b1;
     end
   end
 

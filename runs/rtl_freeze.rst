@@ -46,6 +46,12 @@ three units had paths with too many logic levels or too much fanout for the
   ``swap`` missed by 0.47 ns, with the loader clocked 0.84 ns after the
   former.
 
+* Doublet former acceptance: an inverted copy of the output valid flag
+  (``out_free``) serves acceptance. At the clock tree of the second run
+  (section 5) the flag, placed towards the angle-cut array, reached
+  ``lanes_hold`` and twelve clock gate enables through a hold buffer and
+  long wires, -0.50 ns.
+
 The hit loader and pixel filter keep their cycle behaviour apart from one
 cycle of pixel path; the doublet former drains each block one cycle later
 and starts each event one cycle after its handshake.
@@ -99,7 +105,39 @@ Each cell gives the figure before, then after. Register-to-register paths
 alone improved more: below +1.8 ns, 289 to 8 in the pixel filter, 845 to 546
 in the hit loader and 1,178 to 801 in the doublet former.
 
-5 Flow changes with it
+5 Runs of the reworked RTL
+=========================
+
+Two runs of the reworked RTL went through placement and the clock tree with
+the flow changes of section 6, on the outline of 4,543.2 x 907.2 um.
+
+.. table:: Flow estimates at placement and after the clock tree, slow corner
+
+   ============================ ================ ================ ==========================
+   Run                          Placement WNS    Tree WNS         Worst after the tree
+   ============================ ================ ================ ==========================
+   f7b58da, 8 threads           -0.093 ns        -0.47 ns         ``lanes_hold`` from the
+                                                                  loader's ``event_out``
+   c16d541 (intake), 4 threads  -0.035 ns        -0.72 ns         ``u_hit_mem_1`` read
+                                                                  capture, 29 endpoints
+   ============================ ================ ================ ==========================
+
+In the second run the remaining misses after the tree were the read capture
+of ``u_hit_mem_1`` (-0.72 ns: the macro clocked at 4.19 ns against 2.93 to
+3.11 ns at the capture registers, which stand four wire buffers from the
+macro), ``lanes_hold`` and twelve clock gate enables (-0.50 ns, fixed in
+the RTL as in section 2), the address of ``u_hit_mem_1`` (-0.40 ns), the
+former's walker queues (-0.35 ns) and the angle-cut array's ``slope_z_3``
+(-0.33 ns). The CA loop had +0.158 ns at placement.
+
+Global routing of the first run reached no overflow after 136 extra
+iterations (41 on the first routed database), with 9.35 m of wire against
+8.62 m, and then stopped in the incremental routing after repair at global
+route with GRT-0232 (congestion too high). The floorplan was then set again
+for the frozen RTL at 48% (the old outline gave 51.2% at the floorplan), so
+the next run has 6.7% more core area.
+
+6 Flow changes with it
 ======================
 
 The flow changes that go with the freeze were tried on the old placement
@@ -122,8 +160,13 @@ After the tree and its repair, the flow's estimate gave setup WNS -0.40 ns
 against -0.54 and -0.18 ns for commit 6f26838; the repair inserted 7,109
 hold buffers.
 
-6 Open
+7 Open
 ======
+
+* The SRAM clock buffer is fed a fixed number of stages above the capture
+  leaf, whatever the length of the wire to it; the read capture registers
+  are placed towards their loads rather than at the macro.
+* Congestion after repair at global route (GRT-0232) on the old outline.
 
 In the unit estimates several paths stay below the +1.8 ns aimed at: the
 pixel filter's ``hit_checks`` inputs (each pixel bit drives 32 comparators),

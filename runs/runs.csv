@@ -12,3 +12,9 @@ detailed_route,5012118,detailed route,,,,,0,,0 violations after 99 min (45711 at
 clock_tree_leaf_sram,4cb6a4e,clock tree,-0.71,-7.7,-0.02,,,,SRAM clock pins on capture leaves; SRAM read path -0.712 ns; recovery -0.211 ns; record clock_tree.rst
 clock_tree_sram_buffers,6f26838,clock tree,-0.54,-2.3,-0.18,,,,own SRAM clock buffers three stages up; reset trees buf_4; 4 threads; clk_core slow 2.746-3.712 ns skew 0.966; 6853 hold buffers; record clock_tree.rst
 first_signoff,6f26838,signoff,-1.326,-47.78,met,0,drc not finished,,func slow 210 endpoints; lvs/routing/antenna pass; electrical and clock slew fail; no ECO; record signoff.rst
+flow_margins_cts,3dba25e,clock tree,-0.40,,0.09,,,,old placement of 4cb6a4e; SRAM clock two stages up; 253 leaf buffers split off; setup margin 0.4; 7109 hold buffers; 4 threads; record rtl_freeze.rst
+rework_place,f7b58da,placement,-0.093,-0.178,-0.506,,,,reworked RTL before the former intake; old outline; CA loop +0.023 ns; record rtl_freeze.rst
+rework_cts,f7b58da,clock tree,-0.47,-1.71,0.09,,,,worst lanes_hold from the loader's event_out; 269 leaf buffers; 7478 hold buffers; record rtl_freeze.rst
+rework_grt,f7b58da,global route,,,,0 (136 extra iterations),,,repair at global route then stopped with GRT-0232 in incremental routing; wire 9.35 m; record rtl_freeze.rst
+intake_place,c16d541,placement,-0.035,-0.132,-0.511,,,1558874,former intake registered; old outline; 51.3% at the floorplan; CA loop +0.158 ns; record rtl_freeze.rst
+intake_cts,c16d541,clock tree,-0.72,-14.96,0.09,,,,worst u_hit_mem_1 read capture (macro clocked 1.1 ns after its registers); 257 leaf buffers; 4 threads; record rtl_freeze.rst

@@ -18,18 +18,19 @@ along the south edge, the updater's fence at the east end of the corridor.*
 Layout figures come from the first full sign-off run (runs/signoff.rst), on
 the database routed with the flow of commit 6f26838 (placement and
 synthesis of commit 4cb6a4e, routing settings of commit fc767dc), without
-the ECO stage. Bench figures come from the same run and equal those of
-commit 7fa64ec. Each row names the run that gave it.
+the ECO stage, before the RTL timing rework. Bench, cell and utilisation
+figures come from the frozen RTL (runs/rtl_freeze.rst). Each row names the
+run that gave it.
 
 | Target                                   | Limit                  | Measured                         | Run |
 |------------------------------------------|------------------------|----------------------------------|-----|
 | Core clock, slow corner with OCV          | 7.14 ns                | setup WNS -1.326 ns, 210 endpoints failing (func mode); scan mode met | runs/signoff.rst |
 | Hold, both corners                        | met                    | met in both modes at every corner | runs/signoff.rst |
-| Cycles per full-occupancy event           | at most 1,400          | 830                              | bench `test=workload` |
-| Lane-cycles per event                     | at most 16,000         | 9,960 (12 lanes)                 | bench `test=workload` |
-| Window latency                            | at most 1,800 cycles   | 1,060 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
-| Cells                                     | about 32,000, synthesis at most 96,000 | 59,111 after synthesis (buffers and ties aside), 80,292 placed | signoff `size`, runs/placement.rst |
-| Utilisation                               | 48% at the start       | 48.8% at the floorplan, 59.8% routed (fillers aside) | `make report-clocks`, runs/signoff.rst |
+| Cycles per full-occupancy event           | at most 1,400          | 837                              | bench `test=workload` |
+| Lane-cycles per event                     | at most 16,000         | 10,044 (12 lanes)                | bench `test=workload` |
+| Window latency                            | at most 1,800 cycles   | 1,084 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
+| Cells                                     | about 32,000, synthesis at most 96,000 | 61,823 after synthesis (buffers and ties aside) | synthesis report, runs/rtl_freeze.rst |
+| Utilisation                               | 48% at the start       | 48.0% at the floorplan (frozen RTL); 59.8% routed on the first routed database (fillers aside) | `make check-floorplan`, runs/signoff.rst |
 | CA update loop, slow with OCV             | one cycle              | slack +0.76 ns at placement, -0.154 ns routed (4 endpoints) | runs/placement.rst, runs/signoff.rst |
 | Updater fence                             | 55% with padding       | 585.6 x 359.1 um at 55.0%        | runs/placement.rst |
 | Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical | port registers met; 11 clock pins over the slew limit (269 ps); clk_core slow 2.75 to 3.71 ns insertion | runs/signoff.rst, runs/clock_tree.rst |
@@ -42,65 +43,86 @@ commit 7fa64ec. Each row names the run that gave it.
 
 ## Status
 
-The design is not signed off. The first full pass has run: the full design
-went through scan, clock tree, global and detailed routing, fill and GDS,
-and the sign-off command ran on it in both modes. Its checks fail on setup
-in func mode, clock pin slew, electrical rules and the density rules of
-DRC, each listed in signoff/pending with its figure. Two of the DRC rule
-sets had not finished at this commit, so the run has no final verdict yet.
-The ECO stage has not yet run on the signed-off database. CI runs the flow
-through placement, and a clean run of it passed on commit 844ec4b.
+The design is not signed off. The RTL is frozen: the RTL timing rework of
+the pixel filter, hit loader and doublet former (runs/rtl_freeze.rst) is
+its last change, with the bench, coverage and mutant checks passing on it,
+and the outline is set from it at 48% utilisation (core 4,693.44 x
+937.44 um). The first full pass ran on the RTL before the rework: the full
+design went through scan, clock tree, global and detailed routing, fill and
+GDS, and the sign-off command ran on it in both modes. The figures in the
+table above come from that run. The frozen RTL has been placed and taken
+through the clock tree on the previous outline, but not yet routed on the
+new one. CI runs the flow through placement, and a clean run of it passed
+on commit 844ec4b and, with the frozen RTL and the new outline, on the
+commit named in runs/runs.csv (row ``ci``).
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
   design review table (doc/design_review.rst) and the integration notes.
-- Full RTL of every unit with all ten macros at `LANES` = 12, the reference
-  model, the testbench with 12 runs, the unit testbenches, and the test
-  cases with their generators. `signoff run --only
+- Full RTL of every unit with all ten macros at `LANES` = 12, frozen; the
+  reference model, the testbench with 12 runs, the unit testbenches, and
+  the test cases with their generators. `signoff run --only
   lock,design,bench,coverage,mutants` passes, coverage included, in CI.
+  Five mutants survive, each judged in runs/mutants.rst.
 - The flow through placement at both corners, with scan, clock gates, the
   floorplan, pins, keep-outs, padding, reserved tracks, the grid and the
   updater fence at 55%. The floorplan check and `signoff run --early` pass
   on the placed database in CI.
 - The flow from placement to GDS: clock tree with each SRAM clocked ahead
-  of its capture registers, reset trees sized for recovery, global and
-  detailed routing with antenna repair, fill and GDS (runs/clock_tree.rst,
-  runs/routing.rst).
-- On the final database, signoff's bench, gatesim, equiv, rtl, structure,
-  crossings, placement, macros, grid, routing, antenna, power, ir, lvs,
-  corners, parasitics, sdc, constrained and exceptions checks pass.
+  of its capture registers, clock leaves split to the fanout limit and
+  kept near their sinks, reset trees sized for recovery, 0.4 ns of setup
+  margin in every repair, global and detailed routing with antenna repair,
+  the ECO stage, fill and GDS (runs/clock_tree.rst, runs/routing.rst,
+  runs/rtl_freeze.rst section 6).
+- The ECO stage finishes on a routed database: extraction reorders the
+  routed wires, which the detailed router then misread (DRT-1010), so the
+  wires are now kept aside and put back before routing.
+- Density fill drawn into the GDS by flow/fill.py: Activ and Metal1 to
+  Metal4 and TopMetal1 meet the kit's density rules on the first routed
+  database's GDS (runs/fill.rst).
+- On the first routed database, signoff's bench, gatesim, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, antenna, power,
+  ir, lvs, corners, parasitics, sdc, constrained and exceptions checks pass.
 - The hand-off views (`make views`): LEF, Liberty at the slow and fast
   corners, GDS, netlist, SPEF and SDC.
 - The project's own checks, each seen to fail on a broken input
   (runs/own_checks.rst): the four-state reset simulation, the scan shift
-  simulation and the clock report pass on the final database.
+  simulation and the clock report pass on the first routed database.
 
 Open:
-- Setup in func mode at the slow corner: 210 endpoints, the worst -1.326 ns
-  in the pixel filter's window compare, where small cells drive long wires.
-  The hit loader (-0.60 ns), the doublet former's serve decision
-  (-0.58 ns), 19 clock gate enables (-0.73 ns) and 15 SRAM inputs
-  (-0.44 ns, now clocked too early) follow (runs/signoff.rst section 3).
-  Some of these need RTL changes, so RTL freeze has not been declared.
-- The ECO stage has run only as a trial on a copy of the routed database
-  (runs/signoff.rst section 6); `make signoff` from a clean checkout has not
-  been run.
+- Setup in func mode at the slow corner: -1.326 ns on 210 endpoints in the
+  first sign-off run. On the reworked RTL the flow's estimate after the
+  clock tree was -0.47 and -0.72 ns, the worst now an SRAM read capture
+  whose macro is clocked after its registers, the doublet former's lane
+  flags (fixed in the RTL since) and some clock gate enables
+  (runs/rtl_freeze.rst section 5).
+- The SRAM clock buffer is fed a fixed number of tree stages above the
+  capture leaf, whatever the wire to it, and the read capture registers
+  are placed towards their loads instead of at the macro.
+- Global routing of the reworked RTL on the old outline needed 136 extra
+  iterations and then stopped in the incremental routing after repair
+  (GRT-0232); the new outline has 6.7% more core area.
+- `make signoff` has not been run from a clean checkout, and the frozen
+  RTL has no routed database or sign-off run yet.
 - Clock pin slew (11 pins at 269 ps), SRAM pin slew and load, and the
-  fanout of 16 clock gate subtree roots (runs/signoff.rst).
-- The routed-database rule check fails: clock trunk wires below Metal5, and
-  17 antenna diodes against padded cells.
-- Fill density: the kit's density rules fail on Activ and Metal1 to Metal5
-  (63 markers). The flow's fill draws no Activ fill and too little on Metal1
-  to Metal4, and every fill shape on Metal5 reached a reserved track, so the prune step removed
-  all of them (57,369); fill must be drawn between the reserved tracks.
-  TopMetal2 is left to the chip's grid, so its density can only be met at
-  the chip level.
+  fanout of 16 clock gate subtree roots in the first sign-off run; the
+  leaf splitting of the clock tree addresses the slew and fanout, not yet
+  signed off.
+- The routed-database rule check fails: the detailed router lays trunk
+  wires below Metal5 inside the Metal5 guides (1,711 trunk nets on the
+  first routed database), and 17 antenna diodes stand against padded cells.
+- Metal5 density (M5.j, 22 M5Fil.h windows): no fill shape fits between
+  the reserved tracks (0.64 um left, 1.0 um needed), so it needs more drawn
+  Metal5 straps or the chip's lines. TopMetal2 is left to the chip's grid,
+  so its density can only be met at the chip level.
+- The ECO stage reroutes every net on a macro or port pin as well as the
+  changed ones (2,911 nets, 74 minutes of detailed routing on 4 threads).
 - The clock tree is the tree builder's H-tree with its buffers spaced for
   the Metal5 and TopMetal1 trunk, not yet the designed spine and ribs of the
   specification (section 9).
-- A few signal nets have global-route guides on TopMetal1.
-- The design holds about 1.8 times the planned 32,000 cells, so the outline
-  is 4.12 mm2 of core instead of the plan's 2.75 mm2.
+- The design holds about 1.9 times the planned 32,000 cells (61,823 after
+  synthesis, buffers and ties aside), so the core is 4.40 mm2 instead of
+  the plan's 2.75 mm2.
 
 ## Layout of the repository
 
@@ -129,7 +151,7 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 |-------------------------|---------------------------------------------------------------|
 | `make ci`               | The test command: the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make place`            | Synthesis, floorplan, grid, scan and placement                  |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The ECO has run only as a trial |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The ECO has run on the first routed database only |
 | `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views |
 | `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml` and the project's own checks (not yet run from a clean checkout) |
 | `make unit`             | The unit testbenches (scripts/unit_tests.sh)                    |
