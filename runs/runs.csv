@@ -18,3 +18,5 @@ rework_cts,f7b58da,clock tree,-0.47,-1.71,0.09,,,,worst lanes_hold from the load
 rework_grt,f7b58da,global route,,,,0 (136 extra iterations),,,repair at global route then stopped with GRT-0232 in incremental routing; wire 9.35 m; record rtl_freeze.rst
 intake_place,c16d541,placement,-0.035,-0.132,-0.511,,,1558874,former intake registered; old outline; 51.3% at the floorplan; CA loop +0.158 ns; record rtl_freeze.rst
 intake_cts,c16d541,clock tree,-0.72,-14.96,0.09,,,,worst u_hit_mem_1 read capture (macro clocked 1.1 ns after its registers); 257 leaf buffers; 4 threads; record rtl_freeze.rst
+rework_grt_norepair,f7b58da,global route,-1.21,,-0.08,0 (about 140 extra iterations),,,same tree database routed again without repair at global route; flow estimate; detailed routing stopped unstarted; record rtl_freeze.rst
+eco_first_routed,6f85d3f,ECO,-0.647,,,,0 (first reroute),,first routed database; sizing 41 cells and 25 pin swaps (resizer estimate); 2911 nets rerouted in 74 min on 4 threads; stopped in the reroute after antenna round 1; no database written

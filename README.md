@@ -72,11 +72,8 @@ Closed:
   of its capture registers, clock leaves split to the fanout limit and
   kept near their sinks, reset trees sized for recovery, 0.4 ns of setup
   margin in every repair, global and detailed routing with antenna repair,
-  the ECO stage, fill and GDS (runs/clock_tree.rst, runs/routing.rst,
+  fill and GDS (runs/clock_tree.rst, runs/routing.rst,
   runs/rtl_freeze.rst section 6).
-- The ECO stage finishes on a routed database: extraction reorders the
-  routed wires, which the detailed router then misread (DRT-1010), so the
-  wires are now kept aside and put back before routing.
 - Density fill drawn into the GDS by flow/fill.py: Activ and Metal1 to
   Metal4 and TopMetal1 meet the kit's density rules on the first routed
   database's GDS (runs/fill.rst).
@@ -115,8 +112,13 @@ Open:
   the reserved tracks (0.64 um left, 1.0 um needed), so it needs more drawn
   Metal5 straps or the chip's lines. TopMetal2 is left to the chip's grid,
   so its density can only be met at the chip level.
-- The ECO stage reroutes every net on a macro or port pin as well as the
-  changed ones (2,911 nets, 74 minutes of detailed routing on 4 threads).
+- The ECO stage: extraction reorders the routed wires, which the detailed
+  router then misread (DRT-1010), so the wires are now kept aside and put
+  back before routing. On the first routed database its detailed routing
+  then ended with no violation (2,911 nets, every net on a macro or port
+  pin included, 74 minutes on 4 threads), but the run stopped during the
+  reroute after the first antenna round, so no ECO database has been
+  written yet.
 - The clock tree is the tree builder's H-tree with its buffers spaced for
   the Metal5 and TopMetal1 trunk, not yet the designed spine and ribs of the
   specification (section 9).
@@ -151,7 +153,7 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 |-------------------------|---------------------------------------------------------------|
 | `make ci`               | The test command: the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make place`            | Synthesis, floorplan, grid, scan and placement                  |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The ECO has run on the first routed database only |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS. The ECO has not yet written a database |
 | `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views |
 | `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml` and the project's own checks (not yet run from a clean checkout) |
 | `make unit`             | The unit testbenches (scripts/unit_tests.sh)                    |
