@@ -133,7 +133,9 @@ former's walker queues (-0.35 ns) and the angle-cut array's ``slope_z_3``
 Global routing of the first run reached no overflow after 136 extra
 iterations (41 on the first routed database), with 9.35 m of wire against
 8.62 m, and then stopped in the incremental routing after repair at global
-route with GRT-0232 (congestion too high). The floorplan was then set again
+route with GRT-0232 (congestion too high). Routed again without that
+repair, it again reached no overflow, with setup WNS -1.21 ns and hold WNS
+-0.08 ns at the flow's estimate. The floorplan was then set again
 for the frozen RTL at 48% (the old outline gave 51.2% at the floorplan), so
 the next run has 6.7% more core area.
 
