@@ -139,6 +139,28 @@ repair, it again reached no overflow, with setup WNS -1.21 ns and hold WNS
 for the frozen RTL at 48% (the old outline gave 51.2% at the floorplan), so
 the next run has 6.7% more core area.
 
+The frozen RTL (commit 481fe5f) on the new outline gave the figures of the
+following table, on 4 threads; the placement gave the same figures on 8
+threads in the CI run.
+
+.. table:: Frozen RTL on the new outline, flow estimates at the slow corner
+
+   ============================= ============ ============ ======================
+   Stage                         Setup WNS    Setup TNS    Hold WNS
+   ============================= ============ ============ ======================
+   Placement (ideal clocks)      -0.120 ns    -0.217 ns    -0.516 ns (before
+                                                           the tree)
+   Clock tree and its repair     +0.23 ns     0            +0.09 ns
+   ============================= ============ ============ ======================
+
+At placement the utilisation was 48.1% without the flow's buffers (50.7%
+with them), and the CA loop had +0.109 ns. After the tree 29 endpoints stay
+inside the 0.4 ns repair margin, the worst the read capture of
+``u_hit_mem_1`` at +0.218 ns; the tree split 218 leaves behind 306 buffers,
+and hold repair inserted 6,761 buffers (4.5% of the area). The picture
+runs/cts_481fe5f.png shows this database. Global and detailed routing have
+not run on it yet.
+
 6 Flow changes with it
 ======================
 

@@ -20,3 +20,6 @@ intake_place,c16d541,placement,-0.035,-0.132,-0.511,,,1558874,former intake regi
 intake_cts,c16d541,clock tree,-0.72,-14.96,0.09,,,,worst u_hit_mem_1 read capture (macro clocked 1.1 ns after its registers); 257 leaf buffers; 4 threads; record rtl_freeze.rst
 rework_grt_norepair,f7b58da,global route,-1.21,,-0.08,0 (about 140 extra iterations),,,same tree database routed again without repair at global route; flow estimate; detailed routing stopped unstarted; record rtl_freeze.rst
 eco_first_routed,6f85d3f,ECO,-0.647,,,,0 (first reroute),,first routed database; sizing 41 cells and 25 pin swaps (resizer estimate); 2911 nets rerouted in 74 min on 4 threads; stopped in the reroute after antenna round 1; no database written
+ci,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,clean CI run (.ci/run from an empty HOME) passed in 61 min 41 s: unit benches; lock design bench coverage mutants; floorplan check 29 of 29 (48.1% at the start); signoff --early PASS
+freeze_place,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,frozen RTL on the new outline; 50.7% placed; CA loop +0.109 ns; same figures at 4 and 8 threads
+freeze_cts,481fe5f,clock tree,0.23,0,0.09,,,,frozen RTL on the new outline; 29 endpoints inside the 0.4 ns margin (worst u_hit_mem_1 read capture +0.218); 306 leaf buffers on 218 nets; 6761 hold buffers; 4 threads; record rtl_freeze.rst

@@ -50,11 +50,12 @@ and the outline is set from it at 48% utilisation (core 4,693.44 x
 937.44 um). The first full pass ran on the RTL before the rework: the full
 design went through scan, clock tree, global and detailed routing, fill and
 GDS, and the sign-off command ran on it in both modes. The figures in the
-table above come from that run. The frozen RTL has been placed and taken
-through the clock tree on the previous outline, but not yet routed on the
-new one. CI runs the flow through placement, and a clean run of it passed
-on commit 844ec4b and, with the frozen RTL and the new outline, on the
-commit named in runs/runs.csv (row ``ci``).
+table above come from that run. On the new outline the frozen RTL has
+been placed (48.1% at the start) and taken through the clock tree, where
+the flow's estimate meets setup (+0.23 ns) and hold (+0.09 ns) at the slow
+corner (runs/rtl_freeze.rst section 5); it has not yet been routed or
+signed off. CI runs the flow through placement, and a clean run of it
+passed on commit 481fe5f in 62 minutes (runs/runs.csv, row ``ci``).
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
@@ -88,11 +89,11 @@ Closed:
 
 Open:
 - Setup in func mode at the slow corner: -1.326 ns on 210 endpoints in the
-  first sign-off run. On the reworked RTL the flow's estimate after the
-  clock tree was -0.47 and -0.72 ns, the worst now an SRAM read capture
-  whose macro is clocked after its registers, the doublet former's lane
-  flags (fixed in the RTL since) and some clock gate enables
-  (runs/rtl_freeze.rst section 5).
+  first sign-off run. On the frozen RTL and the new outline the flow's
+  estimate after the clock tree is +0.23 ns, with 29 endpoints inside the
+  0.4 ns margin; global routing reads about 0.6 ns worse than the tree,
+  and sign-off's extraction was 0.4 ns worse than the flow's on the first
+  routed database, so the margin is not yet shown after routing.
 - The SRAM clock buffer is fed a fixed number of tree stages above the
   capture leaf, whatever the wire to it, and the read capture registers
   are placed towards their loads instead of at the macro.
