@@ -49,7 +49,7 @@ its last change, with the bench, coverage and mutant checks passing on it,
 and the outline is set from it at 48% utilisation (core 4,693.44 x
 937.44 um). The first full pass ran on the RTL before the rework: the full
 design went through scan, clock tree, global and detailed routing, fill and
-GDS, and the sign-off command ran on it in both modes. The figures in the
+GDS, and the sign-off command ran on it in both modes. The layout figures in the
 table above come from that run. On the new outline the frozen RTL has
 been placed (48.1% at the start) and taken through the clock tree, where
 the flow's estimate meets setup (+0.23 ns) and hold (+0.09 ns) at the slow
