@@ -160,7 +160,7 @@ inside the 0.4 ns repair margin, the worst the read capture of
 and hold repair inserted 6,761 buffers (4.5% of the area). The picture
 runs/cts_481fe5f.png shows this database. Its global route reached no
 overflow after 131 extra iterations (26 minutes; Metal2 at 48.2% and
-Metal3 at 52.0% of the derated capacity, wirelength: um of wire); the repair at
+Metal3 at 52.0% of the derated capacity, 8953934 um of wire); the repair at
 global route that follows and detailed routing have not finished yet.
 
 6 Flow changes with it

@@ -23,4 +23,4 @@ eco_first_routed,6f85d3f,ECO,-0.647,,,,0 (first reroute),,first routed database;
 ci,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,clean CI run (.ci/run from an empty HOME) passed in 61 min 41 s: unit benches; lock design bench coverage mutants; floorplan check 29 of 29 (48.1% at the start); signoff --early PASS
 freeze_place,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,frozen RTL on the new outline; 50.7% placed; CA loop +0.109 ns; same figures at 4 and 8 threads
 freeze_cts,481fe5f,clock tree,0.23,0,0.09,,,,frozen RTL on the new outline; 29 endpoints inside the 0.4 ns margin (worst u_hit_mem_1 read capture +0.218); 306 leaf buffers on 218 nets; 6761 hold buffers; 4 threads; record rtl_freeze.rst
-freeze_grt,481fe5f,global route,,,,0 (131 extra iterations),,,frozen RTL on the new outline; first route only (26 min); Metal2 48.2% Metal3 52.0% of derated capacity; wire wirelength: um; repair at global route not finished at the end of the session; record rtl_freeze.rst
+freeze_grt,481fe5f,global route,,,,0 (131 extra iterations),,,frozen RTL on the new outline; first route only (26 min); Metal2 48.2% Metal3 52.0% of derated capacity; wire 8953934 um; repair at global route not finished at the end of the session; record rtl_freeze.rst
