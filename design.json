@@ -64,7 +64,8 @@
       "+test=worst",
       "+test=samelayer",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=blocks"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1006,8 +1006,161 @@ def case_registers(lanes):
     return case
 
 
+# -----------------------------------------------------------------------------
+# Joins across former blocks
+# -----------------------------------------------------------------------------
+def block_plan(count3, count5, lanes):
+    """Former blocks from the sector counts, as (first sector, last sector, part)."""
+    plan = []
+    s = 0
+    while s < model.SECTORS:
+        if count3[s] == 0 and count5[s] == 0:
+            s += 1
+        elif s < model.SECTORS - 1 and count3[s] + count3[s + 1] <= lanes and count5[s] + count5[s + 1] <= lanes:
+            plan.append((s, s + 1, 0))
+            s += 2
+        else:
+            parts = -(-max(count3[s], count5[s]) // lanes)
+            plan += [(s, s, part) for part in range(parts)]
+            s += 1
+    return plan
+
+
+def hit_index(result, layer, hit):
+    """Arrival index of an outer hit, which must be the only one at its place."""
+    place = (model.hit_phi(hit), model.hit_z(hit))
+    found = [index for index, value in enumerate(result.outer[layer]) if value == place]
+    assert len(found) == 1, (layer, place)
+    return found[0]
+
+
+def lane_block(result, lanes, layer, index):
+    """Block that holds a layer-3 or layer-5 hit in its lanes, checked against the model."""
+    plan = block_plan([len(entries) for entries in result.lists[3]],
+                      [len(entries) for entries in result.lists[5]], lanes)
+    assert [(block.first, block.last) for block in result.blocks] == [(first, last) for first, last, _ in plan]
+    s = model.sector(result.outer[layer][index][0])
+    position = result.lists[layer][s].index(index)
+    for number, (first, last, part) in enumerate(plan):
+        if first <= s <= last and (first != last or position // lanes == part):
+            block = result.blocks[number]
+            assert index in (block.lane3 if layer == 3 else block.lane5)
+            return number
+    raise AssertionError("hit %d of layer %d in no block" % (index, layer))
+
+
+def find_segment(result, pair, inner, outer):
+    found = [s for s in result.segments[pair] if s.inner_index == inner and s.outer_index == outer]
+    assert len(found) == 1 and found[0].address is not None, (pair, inner, outer)
+    return found[0]
+
+
+def check_chain(result, config, hits):
+    """The track of hits (layers 0 to 5) gives a chain, its window and its pixels."""
+    index = {layer: hit_index(result, layer, hits[layer]) for layer in range(2, 6)}
+    first = find_segment(result, model.PAIR_23, index[2], index[3])
+    middle = find_segment(result, model.PAIR_34, index[3], index[4])
+    last = find_segment(result, model.PAIR_45, index[4], index[5])
+    assert last.address in result.neighbours[middle.address]
+    assert middle.address in result.neighbours[first.address]
+    assert result.states[middle.address] == 1 and result.states[first.address] == 2
+    assert model.project(first, config.tolerance) in result.windows
+    assert hits[0] in result.matches and hits[1] in result.matches
+    return index
+
+
+def check_crossing(result, config, lanes, hits):
+    """The track's layer-3 and layer-5 hits sit in the lanes of different blocks, and it still chains."""
+    index = check_chain(result, config, hits)
+    inner = lane_block(result, lanes, 3, index[3])
+    outer = lane_block(result, lanes, 5, index[5])
+    assert inner != outer
+    return inner, outer
+
+
+def boundary_event(rng, number):
+    """Tracks across the boundaries of the two-sector blocks {0,1}, {2,3} and {4,5}.
+
+    The first is the track of phi 510, 514 and 518 on layers 3 to 5. The
+    others cross the same boundaries in either direction, some with the
+    layer-4 hit on the other side.
+    """
+    phi_starts = ((498, 4), (526, -4), (499, 3), (1005, 5), (1045, -5), (1033, -3))
+    tracks = [line(0, phi, 700 + 500 * k, slope, (-1) ** k * (5 + 2 * k))
+              for k, (phi, slope) in enumerate(phi_starts)]
+    hits = [hit for track_hits in tracks for hit in track_hits]
+    for layer in (3, 5):
+        for s in range(6):
+            hits += [uniform_hit(rng, layer, (256 * s + 20, 256 * s + 235), (3600, 4095)) for _ in range(2 + s % 2)]
+    hits += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(20)]
+    rng.shuffle(hits)
+    return tracks, frame(number, pair(hits))
+
+
+def chunk_event(rng, number, sector, count, places):
+    """Tracks whose layer-3 and layer-5 hits are at given list places of one crowded sector.
+
+    Lists are newest first, so the hit at place p is the (count - 1 - p)-th
+    of its layer and sector to arrive.
+    """
+    last = count - 1
+    tracks = []
+    arrivals = {3: [None] * count, 5: [None] * count}
+    for k, (place_3, place_5) in enumerate(places):
+        hits = line(0, 256 * sector + 60 + 25 * k, 300 + 450 * k, (-1) ** k * 2, 4 + k)
+        arrivals[3][last - place_3] = hits[3]
+        arrivals[5][last - place_5] = hits[5]
+        tracks.append(hits)
+    for layer in (3, 5):
+        for position in range(count):
+            if arrivals[layer][position] is None:
+                arrivals[layer][position] = uniform_hit(rng, layer, (256 * sector, 256 * sector + 255), (3600, 4095))
+    ordered = [hit for position in range(count) for hit in (arrivals[3][position], arrivals[5][position])]
+    others = [hits[layer] for hits in tracks for layer in (0, 1, 2, 4)]
+    others += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(20)]
+    return tracks, frame(number, pair(merge(rng, ordered, others)))
+
+
+def case_blocks(lanes):
+    case = Case("blocks", lanes)
+    rng = random.Random(12012)
+    number = 0x0C00
+
+    # Two-sector blocks
+    tracks, words = boundary_event(rng, number)
+    result = case.event(words)
+    assert [(block.first, block.last) for block in result.blocks] == [(0, 1), (2, 3), (4, 5)]
+    crossings = [check_crossing(result, case.config, lanes, hits) for hits in tracks]
+    assert crossings == [(0, 1), (1, 0), (0, 1), (1, 2), (2, 1), (2, 1)], crossings
+    assert len(result.windows) == len(tracks) and not any(result.flags.values())
+    number += 1
+
+    # Parts of one crowded sector, three and then two
+    for sector, count in ((6, 2 * lanes + 6), (11, lanes + 8)):
+        last = count - 1
+        places = [(lanes - 1, lanes), (lanes, lanes - 1), (0, last), (last, 0), (5, 6)]
+        if count > 2 * lanes:
+            places.append((2 * lanes - 1, 2 * lanes))
+        tracks, words = chunk_event(rng, number, sector, count, places)
+        result = case.event(words)
+        for hits, (place_3, place_5) in zip(tracks, places):
+            index = check_chain(result, case.config, hits)
+            assert result.lists[3][sector].index(index[3]) == place_3
+            assert result.lists[5][sector].index(index[5]) == place_5
+            inner = lane_block(result, lanes, 3, index[3])
+            outer = lane_block(result, lanes, 5, index[5])
+            assert (inner == outer) == (place_3 // lanes == place_5 // lanes)
+        assert len(result.windows) == len(tracks) and not any(result.flags.values())
+        number += 1
+
+    case.drain()
+    case.check_counters(len(case.results), case.flag_counts(case.results))
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_core_reset, case_reg_reset, case_commit,
-         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers]
+         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers,
+         case_blocks]
 
 
 def generate(folder, lanes):
