@@ -65,7 +65,8 @@
       "+test=samelayer",
       "+test=framing",
       "+test=registers",
-      "+test=blocks"
+      "+test=blocks",
+      "+test=store"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1158,9 +1158,138 @@ def case_blocks(lanes):
     return case
 
 
+# -----------------------------------------------------------------------------
+# Segment store overflow under the next event's writes
+# -----------------------------------------------------------------------------
+def all_pairs(inner_layer, inner_count, outer_count, phi, z):
+    """Hits on two adjacent layers that pair all with all under the default windows."""
+    hits = [make_hit(inner_layer, phi + 2 * k, z + 3 * k, 3) for k in range(inner_count)]
+    hits += [make_hit(inner_layer + 1, phi + 1 + 2 * k, z + 2 + 3 * k, 3) for k in range(outer_count)]
+    return hits
+
+
+def overflow_23_45_event(rng, number):
+    """Regions 2-3 and 4-5 overflow, with the first lost segment of each on a chain.
+
+    Sector 1 gives 84 pair 2-3 segments and sector 3 gives 83 pair 4-5
+    segments. Three tracks share the block of sector 5, and their arrival
+    order puts them at places 84 to 86 of pair 2-3 and 83 to 85 of pair 4-5.
+    The track at 86 on pair 2-3 and the one at 85 on pair 4-5 each lose a
+    segment, so one more drop earlier in either region would give a window.
+    """
+    kept = line(0, 1290, 1500, 3, 6)
+    lost_45 = line(0, 1370, 2000, -2, 5)
+    lost_23 = line(0, 1450, 2500, 2, -4)
+    ordered = [lost_23[2], lost_45[4], lost_45[2], lost_23[4], kept[2], kept[4]]
+    others = [hits[layer] for hits in (kept, lost_45, lost_23) for layer in (0, 1, 3, 5)]
+    others += all_pairs(2, 12, 7, 256 * 1 + 40, 400)
+    others += all_pairs(4, 11, 7, 256 * 3 + 40, 900) + all_pairs(4, 6, 1, 256 * 3 + 140, 1400)
+    others += all_pairs(2, 6, 6, 256 * 7 + 40, 3000) + all_pairs(4, 6, 6, 256 * 9 + 40, 3300)
+    others += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(16)]
+    return (kept, lost_45, lost_23), frame(number, pair(merge(rng, ordered, others)))
+
+
+def overflow_34_event(rng, number):
+    """Region 3-4 overflows: 84 segments of sector 1, then a kept and a lost track in sector 5."""
+    kept = line(0, 1300, 1500, 3, 6)
+    lost = line(0, 1420, 2300, -2, 5)
+    ordered = [lost[4], kept[4]]
+    others = [hits[layer] for hits in (kept, lost) for layer in (0, 1, 2, 3, 5)]
+    others += all_pairs(3, 7, 12, 256 * 1 + 40, 400) + all_pairs(3, 6, 6, 256 * 9 + 40, 3300)
+    others += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(16)]
+    return (kept, lost), frame(number, pair(merge(rng, ordered, others)))
+
+
+BUSY_HITS = 126
+FORMER_DEADLINE = 800
+ANGLE_DEADLINE = 1100
+
+
+def busy_layer_event(rng, number, layer):
+    """Two hits of one outer layer in each of the first words, then a short event."""
+    hits = [uniform_hit(rng, layer) for _ in range(BUSY_HITS)]
+    rest = track(rng) + [uniform_hit(rng, rng.randint(0, 1)) for _ in range(10)]
+    rng.shuffle(rest)
+    return frame(number, pair(hits) + pair(rest))
+
+
+def store_place(result, pair, hits, layers):
+    """Place of a track's segment in its pair's segment order."""
+    inner = hit_index(result, layers[0], hits[layers[0]])
+    outer = hit_index(result, layers[1], hits[layers[1]])
+    found = [place for place, s in enumerate(result.segments[pair])
+             if s.inner_index == inner and s.outer_index == outer]
+    assert len(found) == 1
+    return found[0]
+
+
+def check_in_time(case, words, result):
+    """By the model's estimate, the former and the array end 100 cycles inside their deadlines.
+
+    Each write of the next event holds off one read of the former on its layer.
+    """
+    estimate = model.estimate_event(result, case.lanes, words)
+    assert estimate["former"] + BUSY_HITS < FORMER_DEADLINE - 100, estimate
+    assert estimate["former"] + BUSY_HITS + estimate["angle"] < ANGLE_DEADLINE - 100, estimate
+
+
+def case_store(lanes):
+    """The same overflowing event, followed at once by writes on layer 2 or on layer 4.
+
+    A store with every region full keeps the angle-cut array about 1,580
+    cycles, past its deadline, so the regions of the two streams overflow
+    in one event and pair 3-4 in another.
+    """
+    case = Case("store", lanes)
+    rng = random.Random(13013)
+    number = 0x0D00
+    pairs = (model.PAIR_23, model.PAIR_34, model.PAIR_45)
+
+    tracks, words = overflow_23_45_event(rng, number)
+    copies = []
+    for layer in (2, 4):
+        follower = busy_layer_event(rng, number + 1 + layer, layer)
+        result = case.event(words)
+        check_in_time(case, words, result)
+        case.event(follower)
+        case.drain()
+        copies.append(result)
+    result = copies[0]
+    assert copies[0].words == copies[1].words
+    assert result.flags["segment_overflow"]
+    assert [len(result.segments[p]) > model.REGION_SIZE[p] for p in pairs] == [True, False, True]
+    assert len(result.segments[model.PAIR_23]) >= 120 and len(result.segments[model.PAIR_45]) >= 120
+    assert [store_place(result, model.PAIR_23, hits, (2, 3)) for hits in tracks] == [84, 85, 86]
+    assert [store_place(result, model.PAIR_45, hits, (4, 5)) for hits in tracks] == [83, 85, 84]
+    check_chain(result, case.config, tracks[0])
+    assert len(result.windows) == 1
+    number += 8
+
+    tracks, words = overflow_34_event(rng, number)
+    copies = []
+    for layer in (2, 4):
+        follower = busy_layer_event(rng, number + 1 + layer, layer)
+        result = case.event(words)
+        check_in_time(case, words, result)
+        case.event(follower)
+        case.drain()
+        copies.append(result)
+    result = copies[0]
+    assert copies[0].words == copies[1].words
+    assert result.flags["segment_overflow"]
+    assert [len(result.segments[p]) > model.REGION_SIZE[p] for p in pairs] == [False, True, False]
+    assert len(result.segments[model.PAIR_34]) >= 120
+    assert [store_place(result, model.PAIR_34, hits, (3, 4)) for hits in tracks] == [84, 85]
+    check_chain(result, case.config, tracks[0])
+    assert len(result.windows) == 1
+
+    case.check_counters(len(case.results), case.flag_counts(case.results))
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_core_reset, case_reg_reset, case_commit,
          case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers,
-         case_blocks]
+         case_blocks, case_store]
 
 
 def generate(folder, lanes):
