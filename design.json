@@ -64,7 +64,9 @@
       "+test=worst",
       "+test=samelayer",
       "+test=framing",
-      "+test=registers"
+      "+test=registers",
+      "+test=blocks",
+      "+test=store"
     ],
     "timescale": "1ns/1ps"
   },
