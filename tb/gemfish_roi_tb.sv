@@ -28,6 +28,7 @@ module gemfish_roi_tb;
   localparam logic [7:0] OP_REG_RESET        = 8'h13;
   localparam logic [7:0] OP_REG_SYNC         = 8'h14;
   localparam logic [7:0] OP_REG_COUNTERS     = 8'h15;
+  localparam logic [7:0] OP_RES_STALL        = 8'h20;
 
   localparam logic [3:0] KIND_WORDS  = 4'h0;
   localparam logic [3:0] KIND_CHAINS = 4'h1;
@@ -153,6 +154,19 @@ module gemfish_roi_tb;
   int          last_epoch;
   int          worst_latency;
   int          trailer_cycles[$];
+
+  // Long result-port stall, armed by the script: res_ready is held low for
+  // long_stall_length cycles from the first cycle in which the event of entry
+  // long_stall_entry is at the result port with long_stall_after of its words
+  // taken and res_valid high
+  bit          long_stall_armed;
+  int          long_stall_entry;
+  int          long_stall_after;
+  int          long_stall_length;
+  int          long_stall_left;
+  int          long_stall_held;
+  int          long_stall_begin[$];
+  int          long_stall_end[$];
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -447,6 +461,18 @@ module gemfish_roi_tb;
         OP_REG_SYNC: begin
           wait_registers();
         end
+        // Cycles in the argument, the entry in bits 15:0 and the words of
+        // it taken before the stall in bits 31:16
+        OP_RES_STALL: begin
+          if (long_stall_armed || long_stall_left > 0) begin
+            fail($sformatf("stall at record %0d while another is armed or running", position));
+            finish_run();
+          end
+          long_stall_armed = 1'b1;
+          long_stall_length = argument;
+          long_stall_entry = int'(record[15:0]);
+          long_stall_after = int'(record[31:16]);
+        end
         default: begin
           fail($sformatf("script has operation %0h at record %0d", op, position));
           finish_run();
@@ -487,6 +513,9 @@ module gemfish_roi_tb;
     set_base = -1;
     last_epoch = 0;
     worst_latency = 0;
+    long_stall_armed = 1'b0;
+    long_stall_left = 0;
+    long_stall_held = 0;
 
     // Run selection
     if (!$value$plusargs("test=%s", test)) begin
@@ -510,6 +539,9 @@ module gemfish_roi_tb;
     repeat (200) @(negedge clk_core);
     if (pending_entry.size() != 0 || received_count != 0) begin
       fail("results outstanding at the end");
+    end
+    if (long_stall_armed) begin
+      fail($sformatf("the stall armed for entry %0d never began", long_stall_entry));
     end
     finish_run();
   end
@@ -854,10 +886,28 @@ module gemfish_roi_tb;
     events_truncated++;
   endtask
 
+  // Cycles of the long stalls between from and to
+  function automatic int long_stall_overlap(input int from, input int to);
+    int total;
+    int low;
+    int high;
+    total = 0;
+    for (int k = 0; k < long_stall_begin.size(); k++) begin
+      low = long_stall_begin[k] > from ? long_stall_begin[k] : from;
+      high = long_stall_end[k] < to ? long_stall_end[k] : to;
+      if (high > low) begin
+        total += high - low;
+      end
+    end
+    return total;
+  endfunction
+
   task automatic check_event();
     int entry;
     int last_outer;
     int matched;
+    int latency;
+    int stalled;
     if (pending_entry.size() == 0) begin
       fail($sformatf("unexpected event, header %016h", received[0]));
       return;
@@ -888,14 +938,22 @@ module gemfish_roi_tb;
       report_mismatch(entry);
     end
 
-    // Window latency, to the header when the event has no windows
+    // Window latency, to the header when the event has no windows. The
+    // limit holds with res_ready high, so the cycles of a long stall are
+    // left out.
     if (last_outer >= 0) begin
-      if (last_window_cycle - last_outer > worst_latency) begin
-        worst_latency = last_window_cycle - last_outer;
+      latency = last_window_cycle - last_outer;
+      stalled = long_stall_overlap(last_outer, last_window_cycle);
+      if (latency > worst_latency) begin
+        worst_latency = latency;
       end
-      if (!res_stalls && last_window_cycle - last_outer > LATENCY_LIMIT) begin
+      if (stalled > 0) begin
+        $display("event %0d (number %04h): window latency %0d cycles, %0d of them in a long stall, %0d without",
+                 events_checked, received[0][15:0], latency, stalled, latency - stalled);
+      end
+      if (!res_stalls && latency - stalled > LATENCY_LIMIT) begin
         fail($sformatf("event %0d (number %04h) window latency %0d cycles", events_checked, received[0][15:0],
-                       last_window_cycle - last_outer));
+                       latency - stalled));
       end
     end
     // Counters as the trailers report them
@@ -930,6 +988,32 @@ module gemfish_roi_tb;
     end
   endtask
 
+  task automatic begin_long_stall();
+    int entry;
+    long_stall_armed = 1'b0;
+    long_stall_left = long_stall_length;
+    long_stall_held = 0;
+    long_stall_begin.push_back(cycle);
+    long_stall_end.push_back(cycle + long_stall_length);
+    $display("STALL begins at core cycle %0d for %0d cycles: entry %0d (number %04h) at the result port, %0d words taken",
+             cycle, long_stall_length, long_stall_entry, expected[alternative_offset[long_stall_entry][0]][15:0],
+             received_count);
+    for (int k = 1; k < pending_entry.size(); k++) begin
+      entry = pending_entry[k];
+      if (pending_last_outer[k] >= 0) begin
+        $display("  in flight behind it: entry %0d (number %04h), last outer hit %0d cycles before the stall", entry,
+                 expected[alternative_offset[entry][0]][15:0], cycle - pending_last_outer[k]);
+      end else begin
+        $display("  in flight behind it: entry %0d (number %04h), no outer hit", entry,
+                 expected[alternative_offset[entry][0]][15:0]);
+      end
+    end
+    if (last_outer_cycle >= 0) begin
+      $display("  being sent: an event whose last outer hit so far came %0d cycles before the stall",
+               cycle - last_outer_cycle);
+    end
+  endtask
+
   // Decided and sampled just after the falling edge, so the transfer is on
   // the next rising edge.
   always @(negedge clk_core) begin
@@ -948,6 +1032,22 @@ module gemfish_roi_tb;
           res_ready = 1'b0;
         end else begin
           res_ready = $urandom_range(99) >= 30;
+        end
+      end
+      if (long_stall_armed && res_valid === 1'b1 && rst_core_n && core_reset_edges == 0
+          && pending_entry.size() != 0 && pending_entry[0] == long_stall_entry
+          && received_count >= long_stall_after) begin
+        begin_long_stall();
+      end
+      if (long_stall_left > 0) begin
+        res_ready = 1'b0;
+        long_stall_left--;
+        if (res_valid === 1'b1) begin
+          long_stall_held++;
+        end
+        if (long_stall_left == 0) begin
+          $display("STALL ends at core cycle %0d: res_valid was high in %0d of its %0d cycles", cycle,
+                   long_stall_held, long_stall_length);
         end
       end
       if (rst_core_n && core_reset_edges == 0 && res_valid === 1'b1 && res_ready) begin

@@ -33,6 +33,7 @@ OP_REG_WAIT = 0x12
 OP_REG_RESET = 0x13
 OP_REG_SYNC = 0x14
 OP_REG_COUNTERS = 0x15
+OP_RES_STALL = 0x20
 
 KIND_WORDS = 0x0
 KIND_CHAINS = 0x1
@@ -104,6 +105,11 @@ class Case:
 
     def core_reset_end(self):
         self.record(OP_CORE_RESET_END)
+
+    def res_stall(self, cycles, entry, after):
+        """Hold res_ready low for cycles, from when entry is at the result port with after words taken."""
+        assert 0 < cycles < (1 << 24) and 0 <= entry < self.entries and 0 <= after < (1 << 16)
+        self.record(OP_RES_STALL, cycles, (after << 16) | entry)
 
     # Register port
     def write(self, address, value):
@@ -1006,8 +1012,39 @@ def case_registers(lanes):
     return case
 
 
+# Long enough that the events behind a stalled one pass every deadline
+# before the stall ends, if the deadlines counted the stall
+STALL_CYCLES = 2000
+
+
+def case_stall(lanes):
+    """Long result-port stalls with full events back to back behind them.
+
+    Each stall holds res_ready low for 2,000 cycles while an event leaves
+    the filter, after its header, in its pixels or before its trailer. The
+    next event is in the tracker meanwhile; the stall must only delay it.
+    """
+    case = Case("stall", lanes)
+    rng = random.Random(12013)
+    number = 0x0C00
+    stalls = {2: "pixels", 5: "header", 8: "trailer"}
+    for k in range(12):
+        result = case.event(full_occupancy(rng, number))
+        assert result.windows and not any(result.flags.values())
+        if k in stalls:
+            after = {"header": 1,
+                     "pixels": 1 + len(result.windows) + (len(result.words) - 2 - len(result.windows)) // 2,
+                     "trailer": len(result.words) - 1}[stalls[k]]
+            case.res_stall(STALL_CYCLES, case.entries - 1, after)
+        number += 1
+    case.drain()
+    case.check_counters(len(case.results), case.flag_counts(case.results))
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_core_reset, case_reg_reset, case_commit,
-         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers]
+         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers,
+         case_stall]
 
 
 def generate(folder, lanes):
