@@ -64,9 +64,7 @@
       "+test=worst",
       "+test=samelayer",
       "+test=framing",
-      "+test=registers",
-      "+test=blocks",
-      "+test=store"
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,6 +33,7 @@ OP_REG_WAIT = 0x12
 OP_REG_RESET = 0x13
 OP_REG_SYNC = 0x14
 OP_REG_COUNTERS = 0x15
+OP_RES_STALL = 0x20
 
 KIND_WORDS = 0x0
 KIND_CHAINS = 0x1
@@ -104,6 +105,11 @@ class Case:
 
     def core_reset_end(self):
         self.record(OP_CORE_RESET_END)
+
+    def res_stall(self, cycles, entry, after):
+        """Hold res_ready low for cycles, from when entry is at the result port with after words taken."""
+        assert 0 < cycles < (1 << 24) and 0 <= entry < self.entries and 0 <= after < (1 << 16)
+        self.record(OP_RES_STALL, cycles, (after << 16) | entry)
 
     # Register port
     def write(self, address, value):
@@ -421,9 +427,11 @@ def case_backpressure(lanes):
             hits = track(rng)
             case.event(frame(number, pair(hits + [hits[0] + 1, hits[1] + 1, hits[0] + 2])))
         number += 1
+
+    add_stall(case)
     case.drain()
     case.counters()
-    case.wait(EVENTS, len(plan))
+    case.wait(EVENTS, len(case.results))
     return case
 
 
@@ -676,6 +684,7 @@ def case_overflow(lanes):
     number += 1
 
     case.drain()
+    add_store(case)
     case.check_counters(len(case.results), case.flag_counts(case.results))
     return case
 
@@ -798,6 +807,7 @@ def case_sector(lanes):
         assert all(result.states[a] == 0 for a in range(64, 80) if a != address)
         number += 1
 
+    add_blocks(case)
     case.drain()
     case.check_counters(len(case.results), case.flag_counts(case.results))
     return case
@@ -1121,8 +1131,9 @@ def chunk_event(rng, number, sector, count, places):
     return tracks, frame(number, pair(merge(rng, ordered, others)))
 
 
-def case_blocks(lanes):
-    case = Case("blocks", lanes)
+def add_blocks(case):
+    """Tracks whose layer-3 and layer-5 hits sit in the lanes of different former blocks."""
+    lanes = case.lanes
     rng = random.Random(12012)
     number = 0x0C00
 
@@ -1153,9 +1164,34 @@ def case_blocks(lanes):
         assert len(result.windows) == len(tracks) and not any(result.flags.values())
         number += 1
 
-    case.drain()
-    case.check_counters(len(case.results), case.flag_counts(case.results))
-    return case
+
+# -----------------------------------------------------------------------------
+# Long result-port stalls
+# -----------------------------------------------------------------------------
+# Long enough that the events behind a stalled one pass every deadline
+# before the stall ends, if the deadlines counted the stall
+STALL_CYCLES = 2000
+
+
+def add_stall(case):
+    """Long result-port stalls with full events back to back behind them.
+
+    Each stall holds res_ready low for 2,000 cycles while an event leaves
+    the filter, after its header, in its pixels or before its trailer. The
+    next event is in the tracker meanwhile, and the stall must only delay it.
+    """
+    rng = random.Random(12013)
+    number = 0x0C00
+    stalls = {2: "pixels", 5: "header", 8: "trailer"}
+    for k in range(12):
+        result = case.event(full_occupancy(rng, number))
+        assert result.windows and not any(result.flags.values())
+        if k in stalls:
+            after = {"header": 1,
+                     "pixels": 1 + len(result.windows) + (len(result.words) - 2 - len(result.windows)) // 2,
+                     "trailer": len(result.words) - 1}[stalls[k]]
+            case.res_stall(STALL_CYCLES, case.entries - 1, after)
+        number += 1
 
 
 # -----------------------------------------------------------------------------
@@ -1233,14 +1269,13 @@ def check_in_time(case, words, result):
     assert estimate["former"] + BUSY_HITS + estimate["angle"] < ANGLE_DEADLINE - 100, estimate
 
 
-def case_store(lanes):
+def add_store(case):
     """The same overflowing event, followed at once by writes on layer 2 or on layer 4.
 
     A store with every region full keeps the angle-cut array about 1,580
     cycles, past its deadline, so the regions of the two streams overflow
     in one event and pair 3-4 in another.
     """
-    case = Case("store", lanes)
     rng = random.Random(13013)
     number = 0x0D00
     pairs = (model.PAIR_23, model.PAIR_34, model.PAIR_45)
@@ -1283,13 +1318,9 @@ def case_store(lanes):
     check_chain(result, case.config, tracks[0])
     assert len(result.windows) == 1
 
-    case.check_counters(len(case.results), case.flag_counts(case.results))
-    return case
-
 
 CASES = [case_workload, case_backpressure, case_core_reset, case_reg_reset, case_commit,
-         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers,
-         case_blocks, case_store]
+         case_overflow, case_sector, case_worst, case_samelayer, case_framing, case_registers]
 
 
 def generate(folder, lanes):
