@@ -326,6 +326,12 @@ interface specification apply.
 The budgets below hold at 16 lanes for that event. Deadlines count from the
 loader's stamp and include any time an event waits for a stage.
 
+Back-pressure at the result port stops only the filter. A projector that has
+finished holds its windows and waits for the filter with no deadline
+running, and since the loader opens an event only on a free pixel buffer, at
+most one event can be behind the one at the result port. A stall of
+``res_ready`` of any length therefore delays events and never truncates them.
+
 .. table:: Stage budgets and deadlines
 
    ============================== ================ ==================================
