@@ -10,10 +10,11 @@ OWN_OPENROAD := timeout 3600 openroad -exit -no_init -no_splash -threads 3
 ROUTED_ODB   ?= $(RESULTS)/6_final.odb
 ROUTED_STAGE ?= route
 SCAN_ODB     ?= $(RESULTS)/6_final.odb
+GRID_ODB     ?= $(RESULTS)/2_floorplan.odb
 
-.PHONY: own-checks reset-sim scan-shift check-routed report-clocks
+.PHONY: own-checks reset-sim scan-shift check-routed report-clocks report-rails
 
-own-checks: reset-sim scan-shift check-routed report-clocks
+own-checks: reset-sim scan-shift check-routed report-clocks report-rails
 
 reset-sim:
 	scripts/reset_sim.sh
@@ -32,3 +33,8 @@ check-routed:
 report-clocks:
 	@mkdir -p $(OWN)
 	CLOCKS_RESULTS=$(RESULTS) $(OWN_OPENROAD) -log $(OWN)/report_clocks.log scripts/report_clocks.tcl
+
+# Rails under reserved Metal5 tracks and their Metal4 ties
+report-rails:
+	@mkdir -p $(OWN)
+	ODB=$(GRID_ODB) $(OWN_OPENROAD) -log $(OWN)/report_rails.log scripts/report_rails.tcl
