@@ -63,11 +63,14 @@ module reg_port_tb;
   logic [7:0][15:0] counters;
 
   // Clock ratio 3.5014, so the phase walks through every relation
-  always #12.5 clk_reg = !clk_reg;
+  localparam real REGISTER_PERIOD = 25.0;
+  localparam real CORE_PERIOD     = 7.14;
+
+  always #(REGISTER_PERIOD / 2.0) clk_reg = !clk_reg;
 
   initial begin
     #1.3;
-    forever #3.57 clk_core = !clk_core;
+    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
   end
 
   sync_reset u_register_reset (
@@ -202,6 +205,7 @@ module reg_port_tb;
   // the target set to be free.
   int      arrivals = 0;
   config_t last_arrival;
+  realtime last_arrival_time = 0.0;
 
   initial begin
     config_t old_set0;
@@ -223,6 +227,7 @@ module reg_port_tb;
         if (config_in_force != old_force) begin
           arrivals++;
           last_arrival = in_force_set();
+          last_arrival_time = $realtime - 0.2;
           check(!old_use[config_in_force], "set taken while in use");
           check(old_force ? config_set1 == old_set1 : config_set0 == old_set0, "set in force overwritten");
           check(recent_transfer(last_arrival), "arrived set was never a transfer set");
@@ -288,28 +293,23 @@ module reg_port_tb;
 
   // Data crossings: at every edge where the far side copies the transfer set
   // or the snapshot, the data must have held still for a clk_reg period.
+  // Every change counts, so that a reset of the data between clock edges is
+  // caught too. The waits sit in initial loops because Verilator does not
+  // wake an always block on a hierarchical vector.
   realtime last_transfer_change = 0.0;
   realtime last_snapshot_change = 0.0;
 
   initial begin
-    config_t old_transfer;
     forever begin
-      @(posedge clk_reg);
-      old_transfer = dut.transfer_set;
-      #0.2;
-      if (dut.transfer_set != old_transfer)
-        last_transfer_change = $realtime - 0.2;
+      @(dut.transfer_set);
+      last_transfer_change = $realtime;
     end
   end
 
   initial begin
-    logic [7:0][15:0] old_snapshot;
     forever begin
-      @(posedge clk_core);
-      old_snapshot = dut.snapshot;
-      #0.2;
-      if (dut.snapshot != old_snapshot)
-        last_snapshot_change = $realtime - 0.2;
+      @(dut.snapshot);
+      last_snapshot_change = $realtime;
     end
   end
 
@@ -1028,6 +1028,243 @@ module reg_port_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets at the crossing edges
+  // ---------------------------------------------------------------------------
+  function automatic string field_name(int index);
+    case (index)
+      0:       return "window_23";
+      1:       return "window_34";
+      2:       return "window_45";
+      3:       return "cut_234";
+      4:       return "cut_345";
+      default: return "tolerance";
+    endcase
+  endfunction
+
+  function automatic bit fields_apart(config_t first, config_t second);
+    for (int i = 0; i < 6; i++) begin
+      if (config_field(first, i) == config_field(second, i))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every field differs from both sets, so that a mix shows in any field
+  function automatic config_t distinct_config(config_t first, config_t second);
+    config_t set;
+    do
+      set = random_config();
+    while (!fields_apart(set, first) || !fields_apart(set, second));
+    return set;
+  endfunction
+
+  function automatic string field_origins(config_t set, config_t old_set, config_t new_set);
+    string text = "";
+    for (int i = 0; i < 6; i++) begin
+      string origin = "other";
+      if (config_field(set, i) == config_field(new_set, i))
+        origin = "committed";
+      else if (config_field(set, i) == config_field(old_set, i))
+        origin = "old";
+      else if (config_field(set, i) == config_field(CONFIG_DEFAULT, i))
+        origin = "default";
+      text = {text, " ", field_name(i), " ", origin};
+    end
+    return text;
+  endfunction
+
+  function automatic string snapshot_origins(logic [7:0][15:0] copy, logic [7:0][15:0] offered,
+                                             logic [7:0][15:0] previous);
+    string text = "";
+    for (int k = 0; k < 8; k++) begin
+      string origin = "other";
+      if (copy[k] == offered[k])
+        origin = "offered";
+      else if (copy[k] == previous[k])
+        origin = "previous";
+      else if (copy[k] == 16'h0)
+        origin = "cleared";
+      text = {text, $sformatf(" %0d %s", k, origin)};
+    end
+    return text;
+  endfunction
+
+  // Register-port reset just before the core copies the transfer set
+  task automatic test_register_reset_at_copy();
+    config_t     old_set;
+    config_t     committed;
+    logic [31:0] value;
+    realtime     copy_edge;
+    realtime     reset_time;
+    real         offset;
+    int          arrivals_at_start;
+    int          cycles;
+    int          landed = 0;
+    int          taken = 0;
+    int          offsets = 0;
+    $display("test register_reset_at_copy");
+    hold_request = 2'b00;
+    for (int step = 1; step <= 70; step++) begin
+      offset = 0.1 * step;
+      if (!fields_apart(in_force_set(), CONFIG_DEFAULT))
+        commit_and_arrive(distinct_config(in_force_set(), CONFIG_DEFAULT), "set in force apart from the defaults");
+      old_set = in_force_set();
+      committed = distinct_config(old_set, CONFIG_DEFAULT);
+      write_config(committed);
+      arrivals_at_start = arrivals;
+      note_transfer(committed);
+      write_register(ADDR_CONTROL, COMMIT);
+
+      // Copy edge, the one after take_transfer is first seen
+      cycles = 0;
+      do begin
+        @(posedge clk_core);
+        copy_edge = $realtime + CORE_PERIOD;
+        #0.05;
+        cycles++;
+      end while (!dut.take_transfer && cycles < 200);
+      check(dut.take_transfer && arrivals == arrivals_at_start, $sformatf("copy edge not found ahead of the copy, offset %.1f ns", offset));
+
+      #(copy_edge - $realtime - offset);
+      assert_register_reset();
+      reset_time = $realtime;
+      offsets++;
+      #30.0;
+      release_register_reset(1'b0, ADDR_STATUS, 32'h0, value);
+      check((value & ~CORE_IN_RESET) == CONFIG_DIFFERS, $sformatf("status after a register reset at the copy edge, 0x%08h", value));
+      wait_until_idle("register reset at the copy edge");
+      wait_register_cycles(20);
+
+      if (arrivals == arrivals_at_start || last_arrival_time > reset_time)
+        landed++;
+      if (in_force_set() == committed)
+        taken++;
+      check(arrivals <= arrivals_at_start + 1, $sformatf("register reset %.1f ns before the copy edge: %0d arrivals", offset, arrivals - arrivals_at_start));
+      check(in_force_set() == committed || in_force_set() == old_set,
+            $sformatf("register reset %.1f ns before the copy edge: core holds neither the old nor the committed set,%s", offset, field_origins(in_force_set(), old_set, committed)));
+    end
+    $display("  %0d of %0d register resets landed before the copy edge, the core took the committed set after %0d", landed, offsets, taken);
+    check(landed == offsets, "register resets landed before the copy edge");
+  endtask
+
+  // Core reset just before the register side copies the snapshot
+  realtime last_snapshot_copy = 0.0;
+
+  always @(posedge dut.snapshot_acknowledge)
+    last_snapshot_copy = $realtime;
+
+  task automatic test_core_reset_at_snapshot();
+    logic [7:0][15:0] offered;
+    logic [7:0][15:0] previous;
+    realtime          copy_edge;
+    realtime          reset_time;
+    real              offset;
+    int               cycles;
+    int               landed = 0;
+    int               offsets = 0;
+    $display("test core_reset_at_snapshot");
+    hold_request = 2'b00;
+    for (int step = 0; step < 36; step++) begin
+      offset = 0.1 + 0.2 * step;
+      wait_register_cycles(20);
+
+      // Copy edge, the one after snapshot_accept is first seen
+      cycles = 0;
+      do begin
+        @(posedge clk_reg);
+        copy_edge = $realtime + REGISTER_PERIOD;
+        #0.05;
+        cycles++;
+      end while (!dut.snapshot_accept && cycles < 100);
+      offered = dut.snapshot;
+      previous = dut.counter_copy;
+      check(dut.snapshot_accept, $sformatf("snapshot copy edge not found, offset %.1f ns", offset));
+      check(offered != previous, "snapshot differs from the copy before it");
+      for (int k = 0; k < 8; k++)
+        check(offered[k] != 16'h0, $sformatf("counter %0d of the snapshot differs from the cleared value", k));
+
+      #(copy_edge - $realtime - offset);
+      core_pin_n = 1'b0;
+      reset_time = $realtime;
+      offsets++;
+      @(posedge clk_reg);
+      #0.2;
+      if (last_snapshot_copy > reset_time)
+        landed++;
+      check(dut.counter_copy == offered || dut.counter_copy == previous,
+            $sformatf("core reset %.1f ns before the snapshot copy edge: copy is neither the offered snapshot nor the one before,%s", offset, snapshot_origins(dut.counter_copy, offered, previous)));
+
+      #10.0;
+      core_pin_n = 1'b1;
+      wait_until_idle("core reset at the snapshot copy edge");
+      check(in_force_set() == transfer_model, "set sent again after a core reset at the snapshot copy edge");
+    end
+    $display("  %0d of %0d core resets landed before the snapshot copy edge", landed, offsets);
+    check(landed == offsets, "core resets landed before the snapshot copy edge");
+  endtask
+
+  // Set in force whenever configured is high while short core resets run
+  config_t guarded_set;
+  bit      guard_configured = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      #0.2;
+      if (guard_configured && configured)
+        check(in_force_set() == guarded_set, "configured before the set arrived");
+    end
+  end
+
+  // Core resets of one clk_core cycle and less, released at phases across a
+  // clk_reg period. Those whose synchronised reset ends before the next
+  // clk_reg edge cannot be sampled on clk_reg.
+  task automatic test_short_core_resets();
+    config_t committed;
+    realtime register_edge;
+    realtime internal_end;
+    real     widths [5] = '{7.0, 5.0, 3.0, 1.0, 0.2};
+    real     release_phase;
+    int      arrivals_at_start;
+    int      resets = 0;
+    int      between = 0;
+    $display("test short_core_resets");
+    hold_request = 2'b00;
+    committed = distinct_config(in_force_set(), CONFIG_DEFAULT);
+    commit_and_arrive(committed, "set before short core resets");
+    guarded_set = committed;
+    guard_configured = 1'b1;
+    foreach (widths[w]) begin
+      for (int phase = 0; phase < 16; phase++) begin
+        release_phase = widths[w] + 0.3 + phase * (24.4 - widths[w]) / 15.0;
+        arrivals_at_start = arrivals;
+        @(posedge clk_reg);
+        register_edge = $realtime;
+        #(release_phase - widths[w]);
+        core_pin_n = 1'b0;
+        #(widths[w]);
+        core_pin_n = 1'b1;
+        check(!configured, $sformatf("configured low after a %.1f ns core reset", widths[w]));
+        @(posedge rst_core_n);
+        internal_end = $realtime;
+        resets++;
+        if (internal_end < register_edge + REGISTER_PERIOD)
+          between++;
+
+        wait_until_idle("short core reset");
+        wait_register_cycles(10);
+        check(configured && in_force_set() == committed,
+              $sformatf("%.1f ns core reset released %.1f ns after a clk_reg edge: set not sent again", widths[w], release_phase));
+        check(arrivals == arrivals_at_start + 1,
+              $sformatf("%.1f ns core reset released %.1f ns after a clk_reg edge: %0d arrivals", widths[w], release_phase, arrivals - arrivals_at_start));
+      end
+    end
+    guard_configured = 1'b0;
+    $display("  %0d of %0d short core resets ended between two clk_reg edges", between, resets);
+    check(between > 0, "short core resets ended between two clk_reg edges");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Mixed traffic with resets of either side
   // ---------------------------------------------------------------------------
   // The core must end with one of the sets listed in expected_sets once all
@@ -1162,6 +1399,9 @@ module reg_port_tb;
     test_register_reset_in_transfer();
     test_resets_together();
     test_counters();
+    test_register_reset_at_copy();
+    test_core_reset_at_snapshot();
+    test_short_core_resets();
     test_mixed();
 
     $display("reg_port_tb: abandoned requests %0d, resends %0d, refused commits %0d", abandoned_requests, resends, refused_commits);
