@@ -22,6 +22,7 @@ module gemfish_roi_tb;
   localparam logic [7:0] OP_DRAIN            = 8'h04;
   localparam logic [7:0] OP_CORE_RESET_BEGIN = 8'h05;
   localparam logic [7:0] OP_CORE_RESET_END   = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET_PULSE = 8'h07;
   localparam logic [7:0] OP_REG_WRITE        = 8'h10;
   localparam logic [7:0] OP_REG_READ         = 8'h11;
   localparam logic [7:0] OP_REG_WAIT         = 8'h12;
@@ -43,14 +44,16 @@ module gemfish_roi_tb;
   // ---------------------------------------------------------------------------
   // Limits
   // ---------------------------------------------------------------------------
-  localparam int  LATENCY_LIMIT = 1800;
-  localparam int  QUIET_LIMIT   = 10000;
-  localparam int  ACK_LIMIT     = 40;
-  localparam int  POLL_LIMIT    = 1000;
-  localparam int  ERROR_LIMIT   = 10;
-  localparam real WATCHDOG_NS   = 2.0e6;
-  localparam real REG_PERIOD_NS = 25.0;
-  localparam real REG_PHASE_NS  = 3.3;
+  localparam int  LATENCY_LIMIT   = 1800;
+  localparam int  QUIET_LIMIT     = 10000;
+  localparam int  ACK_LIMIT       = 40;
+  localparam int  POLL_LIMIT      = 1000;
+  localparam int  ERROR_LIMIT     = 10;
+  localparam real WATCHDOG_NS     = 2.0e6;
+  localparam real REG_PERIOD_NS   = 25.0;
+  localparam real REG_PHASE_NS    = 3.3;
+  localparam real PULSE_DELAY_NS  = 0.5;
+  localparam real PULSE_MARGIN_NS = 0.3;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -113,6 +116,8 @@ module gemfish_roi_tb;
   int          cycle;
   int          core_reset_edges;
   int          reg_released_edges;
+  int          pulse_width_ps;
+  realtime     last_reg_edge;
 
   logic [95:0] script [SCRIPT_SIZE];
   logic [63:0] expected [EXPECT_SIZE];
@@ -224,6 +229,10 @@ module gemfish_roi_tb;
       #(REG_PERIOD_NS / 2.0);
       clk_reg = ~clk_reg;
     end
+  end
+
+  always @(posedge clk_reg) begin
+    last_reg_edge = $realtime;
   end
 
   initial begin
@@ -342,6 +351,9 @@ module gemfish_roi_tb;
     if (hit_gaps && $urandom_range(99) < 25) begin
       idle($urandom_range(8, 1));
     end
+    if (pulse_width_ps > 0) begin
+      present_with_pulse(word);
+    end
     hit_data = word;
     hit_valid = 1'b1;
     waited = 0;
@@ -389,9 +401,7 @@ module gemfish_roi_tb;
     end
   endtask
 
-  task automatic core_reset_begin();
-    hit_valid = 1'b0;
-    rst_core_n = 1'b0;
+  task automatic note_core_reset();
     events_lost += pending_entry.size();
     pending_entry.delete();
     pending_last_outer.delete();
@@ -402,6 +412,56 @@ module gemfish_roi_tb;
     for (int k = 0; k < 7; k++) begin
       counted[k] = 0;
     end
+  endtask
+
+  task automatic core_reset_begin();
+    hit_valid = 1'b0;
+    rst_core_n = 1'b0;
+    note_core_reset();
+    @(negedge clk_core);
+  endtask
+
+  // Core reset pulse with a word waiting at the hit port. The word is put up
+  // at a falling edge of clk_core and the pin falls 0.5 ns later, before the
+  // word can be taken. That edge is chosen so that the synchronised reset,
+  // which ends at the second rising edge after the pin, ends before the next
+  // clk_reg edge, and so is never sampled on clk_reg.
+  task automatic present_with_pulse(input logic [63:0] word);
+    real     width;
+    realtime release_time;
+    realtime internal_end;
+    realtime register_edge;
+    realtime asserted;
+    int      tries;
+    width = pulse_width_ps / 1000.0;
+    pulse_width_ps = 0;
+    tries = 0;
+    do begin
+      @(negedge clk_core);
+      release_time = $realtime + PULSE_DELAY_NS + width;
+      internal_end = $realtime + core_period / 2.0;
+      while (internal_end <= release_time) begin
+        internal_end += core_period;
+      end
+      internal_end += core_period;
+      tries++;
+    end while (internal_end >= last_reg_edge + REG_PERIOD_NS - PULSE_MARGIN_NS && tries < 1000);
+    register_edge = last_reg_edge;
+
+    hit_data = word;
+    hit_valid = 1'b1;
+    #(PULSE_DELAY_NS);
+    rst_core_n = 1'b0;
+    asserted = $realtime;
+    note_core_reset();
+    #(width);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    if ($realtime >= register_edge + REG_PERIOD_NS) begin
+      fail($sformatf("core reset pulse of %.1f ns not placed between clk_reg edges", width));
+    end
+    $display("core reset pulse of %.1f ns with a word waiting: reset from %.2f ns to %.2f ns after a clk_reg edge",
+             width, asserted - register_edge, $realtime - register_edge);
     @(negedge clk_core);
   endtask
 
@@ -441,6 +501,9 @@ module gemfish_roi_tb;
         OP_CORE_RESET_END: begin
           rst_core_n = 1'b1;
         end
+        OP_CORE_RESET_PULSE: begin
+          pulse_width_ps = argument;
+        end
         OP_REG_WRITE, OP_REG_READ, OP_REG_WAIT, OP_REG_RESET, OP_REG_COUNTERS: begin
           register_queue.push_back(record);
         end
@@ -464,6 +527,8 @@ module gemfish_roi_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    pulse_width_ps = 0;
+    last_reg_edge = 0.0;
     monitor_on = 1'b0;
     finished = 1'b0;
     errors = 0;

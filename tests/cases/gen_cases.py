@@ -27,6 +27,7 @@ OP_GAP = 0x03
 OP_DRAIN = 0x04
 OP_CORE_RESET_BEGIN = 0x05
 OP_CORE_RESET_END = 0x06
+OP_CORE_RESET_PULSE = 0x07
 OP_REG_WRITE = 0x10
 OP_REG_READ = 0x11
 OP_REG_WAIT = 0x12
@@ -104,6 +105,10 @@ class Case:
 
     def core_reset_end(self):
         self.record(OP_CORE_RESET_END)
+
+    def core_reset_pulse(self, width_ps):
+        """Pulse the core reset while the next word waits at the hit port."""
+        self.record(OP_CORE_RESET_PULSE, width_ps)
 
     # Register port
     def write(self, address, value):
@@ -478,6 +483,26 @@ def case_core_reset(lanes):
     after.append(case.event(random_event(rng, 0x0331, 8, 40, 100)))
     case.drain()
     case.check_counters(len(after), case.flag_counts(after))
+    case.read(STATUS, 0, STATUS_KNOWN | CORE_IN_RESET)
+
+    # Pulses of one clk_core cycle and less while a header waits. Only the
+    # cuts differ from the defaults, and every event after a pulse gives
+    # another result under the defaults.
+    cuts = Config(cut_234=(3, 4), cut_345=(2, 5))
+    case.commit(cuts)
+    number = 0x0340
+    for width in (7000, 2000):
+        case.core_reset_pulse(width)
+        after = []
+        for _ in range(3):
+            words = random_event(rng, number, 8, 20, 40)
+            events, _ = model.frame_stream(words)
+            result = case.event(words)
+            assert result.words != model.process_event(events[0], Config(), lanes).words
+            after.append(result)
+            number += 1
+        case.drain()
+        case.check_counters(len(after), case.flag_counts(after))
     case.read(STATUS, 0, STATUS_KNOWN | CORE_IN_RESET)
     return case
 
