@@ -395,6 +395,10 @@ since with no traffic no event boundary may come.
 Status and counters cross back as a snapshot under the same kind of
 handshake, which the core repeats continuously.
 
+The transfer set and the snapshot have no reset. Each is loaded only while
+its request is low and is then held until the far side has acknowledged, so
+the far side always copies one whole set or snapshot, whatever the resets do.
+
 7 Resets
 ========
 
@@ -409,12 +413,19 @@ a commit.
 A core reset (``rst_core_n``) empties every store, drops ``hit_ready`` and
 ``res_valid`` and clears the event counters. The registers survive it. After
 its release the register port sends the transfer set again, and the core
-holds ``hit_ready`` low until that set has arrived.
+holds ``hit_ready`` low until that set has arrived. The core asks for the set
+with a level (``configured`` low from its reset until a set arrives), and the
+register port resends on that level, not on the reset. A reset too short to
+be sampled on ``clk_reg`` is therefore followed by a resend as well.
 
 A register-port reset (``rst_reg_n``) returns the staged and transfer sets to
-their defaults and holds ``reg_ack`` low. The core keeps its sets and goes on
-with traffic. The status bit CONFIG_DIFFERS is set until the next completed
-commit, to show that the registers may not match the set in force.
+their defaults and holds ``reg_ack`` low. The defaults are loaded into the
+transfer set two ``clk_reg`` cycles after the release. The core still sees a
+request for at most three ``clk_core`` cycles after the reset, so in that time
+it either takes the committed set whole or drops the transfer. The core keeps
+its sets and goes on with traffic. The status bit CONFIG_DIFFERS is set until
+the next completed commit, to show that the registers may not match the set in
+force.
 
 8 Clocks and modes
 ==================
