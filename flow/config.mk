@@ -134,6 +134,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
+# No repair at global route. Its design repair took over an hour on the
+# frozen RTL (about 1,000 nets a minute of 97,000), and the timing it would
+# fix is repaired by the ECO stage on extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The last-gasp pass of timing repair at global route sizes every cell on
 # the worst paths and takes longer than the rest of the repair
 export SKIP_LAST_GASP = 1
