@@ -11,6 +11,11 @@ was shown with a failing case, its severity, the change made to the plan, and
 the testbench run or flow run that covers it. The results follow in
 section 2.
 
+Findings 11 to 16 come from a second reading of the plan, made after the RTL
+was frozen. The design already carried a fix for each of them. Each was then
+given a directed test or check, which passed on the frozen RTL and failed on
+a mutation that reproduces the fault (runs/review_cases.rst).
+
 .. table:: Review findings
 
    === ====================================== ======== ======================================== ===================================
@@ -46,6 +51,28 @@ section 2.
                                                        the data path, own region
    10  Both hits of every word on one outer   Medium   Four-entry write queues; the rate of     Bench ``test=samelayer``, its
        layer doubles that layer's writes               that order is measured and stated        event rate
+   11  A track whose layer-3 and layer-5 hits High     Neighbours are found by hit number over  Bench ``test=sector``: tracks
+       sit in different former blocks: joined          the whole event; the angle-cut array     across two-sector blocks and across
+       only within a block, its chain and              streams every 4-5 segment past the 3-4   parts of crowded sectors
+       window were lost                                lanes
+   12  ``rst_reg_n`` falling just before the  High     Transfer set and snapshot have no reset  reg_port unit testbench: resets
+       core copies the transfer set: a reset           and load only while their request is low swept over 7 ns before each copy
+       set could be copied half changed                                                         edge
+   13  A 7 ns core reset with a header        High     ``hit_ready`` waits for the              Bench ``test=core_reset``: 7 ns and
+       waiting: events ran with the reset              ``configured`` level, the resend follows 2 ns pulses; unit testbench: 0.2 to
+       cuts, and a pulse unseen on                     that level, and the core waits until the 7 ns at 16 phases
+       ``clk_reg`` was never followed by a             register side has seen its reset
+       resend
+   14  ``res_ready`` low for 2,000 cycles:    Medium   Only the filter waits on ``res_ready``;  Bench ``test=backpressure``: three
+       deadlines that count waiting time               a finished projector waits with no       2,000-cycle stalls with full events
+       truncated the events behind the stall           deadline, and at most one event is       behind
+                                                       behind
+   15  360 segments for 256 entries: which    Medium   A fixed region per pair (86, 85, 85),    Bench ``test=overflow``: each
+       ones survived depended on the next              filled in segment order, excess dropped  overflowing event followed by
+       event's writes                                  and flagged                              layer-2 or by layer-4 writes
+   16  Metal1 rails and Metal5 straps both    High     Metal4 ties at a 50.4 um pitch join      scripts/report_rails.tcl on the
+       horizontal: one rail in four under a            every rail to the straps                 floorplan; sign-off grid check
+       reserved track, none under a strap
    === ====================================== ======== ======================================== ===================================
 
 2 Results
@@ -88,6 +115,26 @@ records (runs/trial_placement.rst and runs/placement.rst).
        endpoints failing (runs/signoff.rst)
    10  ``test=samelayer``: 1,029 cycles per event with each layer's words in
        one run; one event in eight is truncated by a deadline
+   11  ``test=sector`` passes: six tracks across the blocks {0,1}, {2,3} and {4,5},
+       one at phi 510, 514 and 518, and nine across the parts of two crowded
+       sectors all chain as the model gives; a join within one block loses every
+       crossing window
+   12  70 of 70 register-port resets landed before the core's copy edge and the
+       core took the whole committed set each time; 36 of 36 core resets before the
+       snapshot copy gave whole snapshots; an asynchronous reset of either set
+       fails the test
+   13  ``test=core_reset`` passes with the 7 ns and 2 ns pulses ending between two
+       ``clk_reg`` edges; the set is sent again exactly once after each of 80 short
+       pulses in the unit testbench; a resend that samples the reset fails both
+   14  ``test=backpressure`` passes in both seeds with no event truncated; events
+       behind a stall reach the filter up to 2,775 cycles after their last outer
+       hit; a projector deadline that runs while it waits truncates two events
+   15  ``test=overflow`` passes: each overflowing event gives the model's result
+       after layer-2 and after layer-4 writes; a drop tied to refused reads fails
+       it
+   16  163 of 315 VSS rail pieces lie under a reserved track and none under a
+       strap; every piece has a tie (frozen RTL floorplan); the sign-off grid check
+       found VDD and VSS wholly connected on the first routed database
    === ============================================================================
 
 3 Checked and found sound

@@ -506,9 +506,13 @@ halo, and soft blockages keep logic out of the channels between macros.
 
 The block owns Metal1 to Metal5 and TopMetal1; TopMetal2 belongs to the chip
 and carries no block shape. The grid has Metal1 followpins, Metal5 horizontal
-straps and TopMetal1 vertical straps. Over the macros the Metal5 straps cross
-the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The block's supply pins
-are its TopMetal1 straps. Static drop must stay within 2% on each rail.
+straps and TopMetal1 vertical straps. Since the rails and the straps are both
+horizontal and the 3.78 um row steps through the four Metal5 track positions,
+one rail in four lies under a reserved track and no rail lies under a strap.
+Metal4 ties at a 50.4 um pitch therefore join every rail to the straps. Over
+the macros the Metal5 straps cross the macros' Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!). The block's supply pins are its TopMetal1 straps. Static
+drop must stay within 2% on each rail.
 
 Every fourth Metal5 track (1.68 um pitch) is kept free over the whole block,
 macros included, for the chip's east-west lines. Metal5 straps are at most
