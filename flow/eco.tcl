@@ -21,13 +21,25 @@ proc slack_summary {title} {
     }
 }
 
-# Extraction of the routed wires, one RC corner for both delay corners
+# Extraction of the routed wires. The slow and fast corners take its
+# capacitance times 1.12 and 0.88, the maximum and minimum RC of sign-off.
 proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
     write_spef $spef
-    read_spef $spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set input [open $spef]
+        set text [read $input]
+        close $input
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
+            utl::error FLW 968 "eco: no capacitance unit line in $spef"
+        }
+        set output [open $::env(RESULTS_DIR)/5_4_eco_$corner.spef w]
+        puts -nonewline $output $text
+        close $output
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    }
 }
 
 # Extraction rewrites every wire as one ordered path per net, which the
@@ -115,8 +127,8 @@ if {$hold_wns < 0.0} {
 # Setup is repaired by sizing and pin swaps only: the routed database has
 # no global routes in memory, and rebuffering stopped on that (RSZ-0074)
 if {$setup_wns < 0.0} {
-    repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal -verbose
 }
 
 # Cells that kept their master and location are locked while the legaliser
@@ -162,30 +174,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets with a macro or port pin or an extended wire end are routed again as
-# well, since these are the wires that the router failed to read.
-set decoder [odb::dbWireDecoder]
-set pinned {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]]} {
-        continue
-    }
-    set reroute [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] isBlock]} {
-            set reroute 1
-        }
-    }
-    $decoder begin $wire
-    while {!$reroute && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        set reroute [expr {$opcode == $odb::dbWireDecoder_POINT_EXT}]
-    }
-    if {$reroute} {
-        dict set pinned [$net getName] $net
-    }
-}
-
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -194,10 +182,9 @@ proc destroy_wires {nets} {
         }
     }
 }
-restore_wires $block $routed_wires [dict merge $changed $pinned]
+restore_wires $block $routed_wires $changed
 destroy_wires [dict values $changed]
-destroy_wires [dict values $pinned]
-utl::info FLW 962 "eco: [dict size $changed] nets of changed cells and [dict size $pinned] nets on macro and port pins rerouted"
+utl::info FLW 962 "eco: [dict size $changed] nets of changed cells rerouted"
 global_route -end_incremental
 
 # The changed nets are in the incremental route. The others keep the guides
@@ -214,7 +201,7 @@ proc check_guides {nets} {
         utl::error FLW 965 "eco: no route guides on [llength $unguided] rerouted nets: [lrange $unguided 0 9]"
     }
 }
-check_guides [concat [dict values $changed] [dict values $pinned]]
+check_guides [dict values $changed]
 
 # -----------------------------------------------------------------------------
 # Detailed routing, fill and result
