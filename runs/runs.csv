@@ -23,4 +23,7 @@ eco_first_routed,6f85d3f,ECO,-0.647,,,,0 (first reroute),,first routed database;
 ci,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,clean CI run (.ci/run from an empty HOME) passed in 61 min 41 s: unit benches; lock design bench coverage mutants; floorplan check 29 of 29 (48.1% at the start); signoff --early PASS
 freeze_place,481fe5f,placement,-0.120,-0.217,-0.516,,,1558965,frozen RTL on the new outline; 50.7% placed; CA loop +0.109 ns; same figures at 4 and 8 threads
 freeze_cts,481fe5f,clock tree,0.23,0,0.09,,,,frozen RTL on the new outline; 29 endpoints inside the 0.4 ns margin (worst u_hit_mem_1 read capture +0.218); 306 leaf buffers on 218 nets; 6761 hold buffers; 4 threads; record rtl_freeze.rst
-freeze_grt,481fe5f,global route,,,,0 (131 extra iterations),,,frozen RTL on the new outline; first route only (26 min); Metal2 48.2% Metal3 52.0% of derated capacity; wire 8953934 um; repair at global route not finished at the end of the session; record rtl_freeze.rst
+freeze_grt,0eed2eb,global route,-0.83,,-0.10,0 (131 extra iterations),,,frozen RTL on the new outline; no repair at global route (its design repair ran at about 1000 nets a minute); 27.5 min at 8 threads; Metal2 48.2% Metal3 52.0% of derated capacity; wire 8953934 um; record route_freeze.rst
+freeze_route,0eed2eb,detailed route,,,,,0 (router),,frozen RTL; 6 iterations to 0 violations in 1 h 54 min then two antenna rounds (106 diodes) for 3 h 2 min in all at 8 threads; wire 6893951 um; 711184 vias; record route_freeze.rst
+freeze_signoff_route,0100fd6,sign-off (timing and layout groups),-0.675,-4.212,-0.205,,,,sign-off on the routed database before the ECO stage: 33 setup endpoints (func slow); hold -0.205 fast (145 endpoints) and -0.046 slow; clocks placement antenna grid corners parasitics pass; electrical: 11 SRAM DOUT pins over 64 fF and 20 cloned gate SCE pins over slew; record route_freeze.rst
+ci,d6139f7,placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 54 min: unit benches; lock design bench coverage mutants; floorplan check; signoff --early
