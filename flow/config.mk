@@ -9,8 +9,9 @@ export PLATFORM        = ihp-sg13g2
 export WORK_HOME    ?= build/flow
 export PLATFORM_DIR  = $(WORK_HOME)/platform/ihp-sg13g2
 
-# Eight threads in every tool, so that runs repeat
-export NUM_CORES = 8
+# Twelve threads in every tool, so that runs repeat; three cores stay free
+# for the checks that run beside the flow
+export NUM_CORES = 12
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_256X32 = RM_IHPSG13_1P_256x32_c2_bm_bist
