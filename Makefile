@@ -247,7 +247,7 @@ unit:
 function: model-test cases-check unit
 	signoff run signoff/gemfish_roi.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: function check-floorplan early
+ci: function reset-sim check-floorplan early
 
 clean:
 	rm -rf $(BUILD)

@@ -457,6 +457,8 @@ module doublet_former
 
   logic [3:0] here;
   logic [3:0] after;
+  logic [3:0][6:0] here_first;
+  logic [3:0][6:0] here_second;
   logic [3:0] low;
   logic [8:0] pair_3;
   logic [8:0] pair_5;
@@ -531,6 +533,12 @@ module doublet_former
         end
       end
     end
+  end
+
+  // Table entries of the planned sector, by layer
+  for (genvar g = 0; g < 4; g++) begin : g_here
+    assign here_first[g]  = sector_first[g][here];
+    assign here_second[g] = sector_second[g][here];
   end
 
   // Counts are registered ahead of the decision, one table read a cycle, the
@@ -624,8 +632,8 @@ module doublet_former
         start_fresh[l]  = !plan_chunk;
         start_sector[l] = here;
         start_end[l]    = two_sectors ? after : here;
-        start_first[l]  = sector_first[l][here];
-        start_second[l] = sector_second[l][here];
+        start_first[l]  = here_first[l];
+        start_second[l] = here_second[l];
       end
       start_take[L3]     = two_sectors ? count_3 : take_3;
       start_take[L5]     = two_sectors ? count_5 : take_5;

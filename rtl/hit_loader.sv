@@ -138,6 +138,8 @@ module hit_loader
   logic             event_framing_error;
   logic [9:0]       pixel_count;
   logic [3:0][7:0]  layer_hits;
+  logic [7:0]       upper_layer_hits;
+  logic [3:0]       layer_full;
 
   // Descriptor
   logic             descriptor_pending;
@@ -201,6 +203,7 @@ module hit_loader
   logic [3:0][1:0]  queue_read;
   logic [3:0][1:0]  queue_read_next;
   logic [3:0][3:0]  queue_head;
+  logic [15:0]      queue_head_bits;
   logic [3:0][1:0]  queue_write;
   logic [7:0]       queue_address [4][4];
   logic [31:0]      queue_data    [4][4];
@@ -273,7 +276,8 @@ module hit_loader
   assign lower_layer  = {lower.layer[2], lower.layer[0]};
   assign upper_layer  = {upper.layer[2], upper.layer[0]};
   assign lower_number = layer_hits[lower_layer];
-  assign upper_number = layer_hits[upper_layer][6:0] + 7'(upper_after_lower);
+  assign upper_layer_hits = layer_hits[upper_layer];
+  assign upper_number     = upper_layer_hits[6:0] + 7'(upper_after_lower);
   assign lower_kept   = lower_outer & ~lower_number[7];
 
   // The limit of the upper hit is found without the adder's carry
@@ -284,7 +288,7 @@ module hit_loader
   end
 
   assign upper_after_lower = lower_outer & (lower_layer == upper_layer);
-  assign upper_kept        = upper_outer & ~layer_hits[upper_layer][7]
+  assign upper_kept        = upper_outer & ~upper_layer_hits[7]
                            & ~(upper_after_lower & layer_last[upper_layer]);
 
   // Both halves in one sector of one layer. The kept bits are not needed,
@@ -293,10 +297,14 @@ module hit_loader
 
   // The same decisions for each layer, from the one-hot layer flags, for
   // the table and queue strobes
+  for (genvar g = 0; g < 4; g++) begin : g_layer_full
+    assign layer_full[g] = layer_hits[g][7];
+  end
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lower_layer_kept[l] = hit_word & head_lower_layer[l] & ~layer_hits[l][7];
-      upper_layer_kept[l] = hit_word & head_upper_layer[l] & ~layer_hits[l][7]
+      lower_layer_kept[l] = hit_word & head_lower_layer[l] & ~layer_full[l];
+      upper_layer_kept[l] = hit_word & head_upper_layer[l] & ~layer_full[l]
                           & ~(head_pair[l] & layer_last[l]);
     end
   end
@@ -711,18 +719,15 @@ module hit_loader
     end
   end
 
-  // Memory entries, skip cleared where no link exists
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      push_lower_entry[l].phi  = push_lower_position[23:12];
-      push_lower_entry[l].z    = push_lower_position[11:0];
-      push_lower_entry[l].skip = push_lower_last[l] ? 7'd0 : push_lower_link[l];
-      push_lower_entry[l].last = push_lower_last[l];
-      push_upper_entry[l].phi  = push_upper_position[23:12];
-      push_upper_entry[l].z    = push_upper_position[11:0];
-      push_upper_entry[l].skip = push_upper_last[l] ? 7'd0 : push_upper_link[l];
-      push_upper_entry[l].last = push_upper_last[l];
-    end
+  // Memory entries, skip cleared where no link exists: phi and z from the
+  // position, then skip and last
+  for (genvar g = 0; g < 4; g++) begin : g_push_entry
+    assign push_lower_entry[g] = {push_lower_position,
+                                  push_lower_last[g] ? 7'd0 : push_lower_link[g],
+                                  push_lower_last[g]};
+    assign push_upper_entry[g] = {push_upper_position,
+                                  push_upper_last[g] ? 7'd0 : push_upper_link[g],
+                                  push_upper_last[g]};
   end
 
   // ---------------------------------------------------------------------------
@@ -828,6 +833,9 @@ module hit_loader
   // Hit memory ports
   // ---------------------------------------------------------------------------
 
+  // The read positions as one vector, bit 4 * queue + entry
+  assign queue_head_bits = queue_head;
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       read_grant[l]         = ~queue_busy[l];
@@ -836,8 +844,8 @@ module hit_loader
       hit_mem_address[l]    = {8{~queue_busy[l] & read_request[l]}} & read_address[l];
       hit_mem_write_data[l] = '0;
       for (int e = 0; e < 4; e++) begin
-        hit_mem_address[l]    = hit_mem_address[l] | ({8{queue_head[l][e]}} & queue_address[l][e]);
-        hit_mem_write_data[l] = hit_mem_write_data[l] | ({32{queue_head[l][e]}} & queue_data[l][e]);
+        hit_mem_address[l]    = hit_mem_address[l] | ({8{queue_head_bits[4 * l + e]}} & queue_address[l][e]);
+        hit_mem_write_data[l] = hit_mem_write_data[l] | ({32{queue_head_bits[4 * l + e]}} & queue_data[l][e]);
       end
     end
   end
