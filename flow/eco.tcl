@@ -84,7 +84,10 @@ slack_summary before
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                     + [sta::max_fanout_violation_count]}]
+utl::info FLW 970 "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $drv_count == 0} {
     utl::info FLW 961 "eco: no violation, database unchanged"
     restore_wires $block $routed_wires {}
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -138,6 +141,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
 global_route -start_incremental
 source $::env(GEMFISH_UNCHAIN)
 remove_buffer_chains 4
+# Slew and capacitance on the extracted wires: on the frozen RTL, SRAM read
+# data pins whose capture registers stand towards their loads, and the scan
+# enable of clock gates cloned after placement (runs/route_freeze.rst
+# section 5). The buffers go in ahead of the timing repair.
+if {$drv_count > 0} {
+    repair_design -verbose
+}
 # Hold is repaired with 0.05 ns of margin: sign-off extracts the wires
 # again, and 0.03 ns has been seen to leave nothing there
 if {$hold_wns < 0.0} {

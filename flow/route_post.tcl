@@ -1,6 +1,6 @@
 # =============================================================================
-# route_post.tcl : buffer chains out after repair at global route, and
-# antenna diodes with a margin ahead of detailed routing
+# route_post.tcl : buffer chains out, timing repair on the global routes,
+# and antenna diodes with a margin ahead of detailed routing
 # =============================================================================
 
 # The repair at global route can leave long buffer chains as the clock tree
@@ -10,6 +10,21 @@ global_route -start_incremental
 if {[remove_buffer_chains 4] > 0} {
     detailed_placement
 }
+global_route -end_incremental
+
+# Timing repair on the global routes. The flow's own repair at global route
+# is skipped (SKIP_INCREMENTAL_REPAIR), since its design repair works
+# through every net at about 1,000 a minute; timing repair touches only the
+# failing paths. The global routes' detours cost the frozen RTL about 1 ns
+# against the tree's estimate (+0.23 ns after the tree, -0.83 ns here, with
+# -0.675 ns at sign-off after detailed routing: runs/route_freeze.rst), and
+# sizing alone on the routed database cannot win that back. The margins are
+# those of the ECO stage.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 
 # The flow's antenna repair at global route works to the bare ratio, and the
