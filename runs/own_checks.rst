@@ -21,6 +21,8 @@ results.
    ``make check-routed``  final database (runs/signoff.rst) with one  FAIL, 2 rules broken (runs/signoff.rst FAIL, 3 rules broken, 1 shape on
                           TopMetal2 stripe added on VDD               section 7), none on TopMetal2          TopMetal2
    ``make report-clocks`` build folder without the final database     PASS with the final database           FAIL, no end database
+   ``rtl_equiv.sh``       hit loader copy with the read positions of  PASS, 8,566 and 5,584 equivalence      FAIL, 80 of 8,566 cells unproven
+                          queues 2 and 3 swapped                      cells proven (loader, former)
    ====================== =========================================== ====================================== ======================================
 
 2 Scan shift bench
@@ -38,3 +40,28 @@ only one value. With that change the check passes the placed database and
 fails the broken one, as the table gives. The earlier scan shift result on the clock-tree database rests on the old
 bench and shows only that the chains are connected, as traced from the
 database.
+
+3 Reset simulation after the RTL timing rework
+===============================================
+
+The timing rework of the hit loader and the doublet former (runs/rtl_freeze.rst)
+selected parts of packed arrays through a variable index, such as
+``layer_hits[upper_layer][6:0]``. Verilator and Yosys accept this, but Icarus
+Verilog 13 stops on it in elaboration (28 errors), so ``make reset-sim``
+failed to compile on the frozen RTL. CI did not run the reset simulation, so
+the failure showed only in the own checks of the routed database.
+
+Commit fe49a22 writes these selects through named wires (the layer's count,
+the full flags, the queues' read positions as one vector, the planned
+sector's table entries) and builds the memory entries by concatenation. The
+new ``scripts/rtl_equiv.sh`` proves both modules equal to those of commit
+1ba4e40, register by register:
+
+.. code-block:: text
+
+   rtl_equiv: hit_loader: 8566 equivalence cells proven against 1ba4e40
+   rtl_equiv: doublet_former: 5584 equivalence cells proven against 1ba4e40
+   rtl_equiv: PASS
+
+The reset simulation then passes again (``reset_x: PASS 4707 samples, none
+unknown``), and CI now runs it (``make ci``).

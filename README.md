@@ -148,7 +148,7 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 
 | Command                 | What it does                                                  |
 |-------------------------|---------------------------------------------------------------|
-| `make ci`               | The test command: the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
+| `make ci`               | The test command: the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks, the four-state reset simulation, the flow through placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make place`            | Synthesis, floorplan, grid, scan and placement                  |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS |
 | `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views |
@@ -159,3 +159,4 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 | `make model-test`       | Checks of the reference model                                   |
 | `make cases-check`      | Regenerates the test cases into a scratch folder and fails if the committed ones differ |
 | `make own-checks`       | The project's own checks (reset and scan simulations, routed rules, clock report, rails under reserved tracks) |
+| `scripts/rtl_equiv.sh REV MODULE...` | Proves RTL modules of the working tree equal to those of git revision REV, for rewrites that keep the function |
