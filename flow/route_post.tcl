@@ -20,9 +20,21 @@ global_route -end_incremental
 # -0.675 ns at sign-off after detailed routing: runs/route_freeze.rst), and
 # sizing alone on the routed database cannot win that back. The margins are
 # those of the ECO stage.
+#
+# Edits after the flow's last estimate (its antenna diodes) leave nets marked
+# invalid, which an estimate from global routes does not clear, and the
+# repair then stops at once (EST-0104, inconsistent parasitics state). An
+# estimate from placement clears the marks, and the estimate from the global
+# routes replaces its values. Should the repair still stop, the run goes on
+# to detailed routing with a warning, and the ECO stage repairs instead.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+if {[catch {
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+} message]} {
+    utl::warn FLW 971 "route_post: timing repair on the global routes stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -27,3 +27,4 @@ freeze_grt,0eed2eb,global route,-0.83,,-0.10,0 (131 extra iterations),,,frozen R
 freeze_route,0eed2eb,detailed route,,,,,0 (router),,frozen RTL; 6 iterations to 0 violations in 1 h 54 min then two antenna rounds (106 diodes) for 3 h 2 min in all at 8 threads; wire 6893951 um; 711184 vias; record route_freeze.rst
 freeze_signoff_route,0100fd6,sign-off (timing and layout groups),-0.675,-4.212,-0.205,,,,sign-off on the routed database before the ECO stage: 33 setup endpoints (func slow); hold -0.205 fast (145 endpoints) and -0.046 slow; clocks placement antenna grid corners parasitics pass; electrical: 11 SRAM DOUT pins over 64 fF and 20 cloned gate SCE pins over slew; record route_freeze.rst
 ci,d6139f7,placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 54 min: unit benches; lock design bench coverage mutants; floorplan check; signoff --early
+ci,fe49a22,placement,-0.145,-0.168,-0.512,,,1561335,clean CI run (.ci/run from an empty HOME) passed in 39 min 24 s at 12 threads: unit benches; lock design bench coverage mutants; four-state reset simulation; floorplan check (48.1% at the start); signoff --early
