@@ -28,3 +28,8 @@ freeze_route,0eed2eb,detailed route,,,,,0 (router),,frozen RTL; 6 iterations to 
 freeze_signoff_route,0100fd6,sign-off (timing and layout groups),-0.675,-4.212,-0.205,,,,sign-off on the routed database before the ECO stage: 33 setup endpoints (func slow); hold -0.205 fast (145 endpoints) and -0.046 slow; clocks placement antenna grid corners parasitics pass; electrical: 11 SRAM DOUT pins over 64 fF and 20 cloned gate SCE pins over slew; record route_freeze.rst
 ci,d6139f7,placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 54 min: unit benches; lock design bench coverage mutants; floorplan check; signoff --early
 ci,fe49a22,placement,-0.145,-0.168,-0.512,,,1561335,clean CI run (.ci/run from an empty HOME) passed in 39 min 24 s at 12 threads: unit benches; lock design bench coverage mutants; four-state reset simulation; floorplan check (48.1% at the start); signoff --early
+repair_place,fe49a22,placement,-0.145,-0.168,-0.512,,,1561335,whole flow from an empty build at 12 threads; RTL written for Icarus (equal to the frozen RTL); CA loop +0.104 ns; record route_repair.rst
+repair_cts,fe49a22,clock tree,0.16,,0.09,,,,658 setup endpoints repaired at the 0.4 ns margin; 6331 hold buffers; 12 threads; record route_repair.rst
+repair_grt,f10b373,global route,-0.17,,0.01,0 (186 extra iterations),,,timing repair on the global routes (124 setup endpoints to +0.052 then 143 hold buffers); 9 antenna diodes at a 30% margin; wire 9310716 um; 36 min 47 s; record route_repair.rst
+repair_route,f10b373,detailed route,,,,,0 (router),,6 iterations to 0 violations in 50 min then two antenna rounds (49 nets then 1); 1 h 22 min at 12 threads; record route_repair.rst
+repair_eco,671b51f,ECO,-0.256,-7.619,-0.020,,0 (router),,extraction before: setup -0.160 (TNS -2.443) and hold -0.079 fast; 200 resized and 89 buffers for slew and capacitance; 87 hold buffers; 2094 nets rerouted; three antenna rounds (30 then 1 then 0); 52 min; record route_repair.rst
