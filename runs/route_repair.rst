@@ -132,9 +132,14 @@ The results:
    fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_seg_mem_0.u_macro/A_DOUT[54] 76.31 fF (at most 64)
    fail slew/func/typ_1p20V_25C (clocks): 218.24 ps (at most 150), u_hit_loader.g_layer[2].g_sector[1].second[4]$_DFFE_PN0P_/CLK; 1 of 14953 pins over
 
-The clocks check failed because its one miss had no pending row when the
-run started (the earlier routing passed every clock item); the row was
-added after it. The scan-enable slew of the cloned clock gates, open on the
+The run ended ``SIGNOFF FAIL gemfish_roi (not signed off): 24 passed;
+failed: clocks; open: slack, electrical``. The clocks check failed because
+its one miss had no pending row when the run started (the earlier routing
+passed every clock item); the row was added after it. The run wrote its
+figures to runs/signoff.csv (power 79.1 mW, wire 7,103,130 um, cell area
+1,912,760 um2, 124,433 cells after synthesis with buffers). IR drop was
+0.12% on VDD and 0.14% on VSS. LVS passed its 11 items in a run of its own,
+with the SRAMs as the kit's black boxes. The scan-enable slew of the cloned clock gates, open on the
 previous routing, passes. The slack equals the ECO stage's own estimate of
 section 5 to the picosecond.
 

@@ -38,8 +38,8 @@ frozen RTL (runs/rtl_freeze.rst). Each row names the run that gave it.
 | Global routing                            | no overflow            | none after 186 extra iterations (Metal2 51.1%, Metal3 54.8% of derated capacity) | runs/route_repair.rst |
 | Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/route_repair.rst |
 | Electrical rules                          | Liberty limits, fanout 8 | fanout met; 10 SRAM read data pins over 64 fF (76.3 fF worst); 2 SRAM data input pins over the slew limit | runs/route_repair.rst |
-| DRC, LVS                                  | clean                  | LVS: see runs/route_repair.rst; DRC not run on this GDS (the deck takes over two hours); density fails on Metal5 and TopMetal2 on the first routed database (runs/signoff.rst) | runs/route_repair.rst, runs/signoff.rst |
-| Static IR drop                            | 2% a rail              | sign-off ir check passes                | runs/route_repair.rst |
+| DRC, LVS                                  | clean                  | LVS passes (11 items, the SRAMs as the kit's black boxes); DRC not run on this GDS (the deck takes over two hours); density fails on Metal5 and TopMetal2 on the first routed database (runs/signoff.rst) | runs/route_repair.rst, runs/signoff.rst |
+| Static IR drop                            | 2% a rail              | 0.12% on VDD, 0.14% on VSS, fed over the TopMetal1 pins | runs/route_repair.rst |
 
 ## Status
 
@@ -57,7 +57,11 @@ by 0.256 ns on 65 endpoints (against 0.675 ns on 33 on the previous
 routing), hold by 0.020 ns on one endpoint, ten SRAM read data pins carry up
 to 76.3 fF, two SRAM data inputs and one register clock pin exceed their
 slew limits; the function, logic, placement, routing, antenna, grid,
-power, IR, corners, parasitics and constraint checks pass.
+power, IR, corners, parasitics, constraint and LVS checks pass. The
+verdict of that run was SIGNOFF FAIL, on the clock pin, which had no pending
+row when it started; with the row, the clocks check alone reads OPEN
+(runs/route_repair.rst section 6). runs/signoff.csv holds the run's
+figures (`--record`).
 
 A second review of the plan gave six cases (doc/design_review.rst,
 findings 11 to 16). The frozen RTL already handles every one of them, as
