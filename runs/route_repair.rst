@@ -135,7 +135,9 @@ The results:
 The run ended ``SIGNOFF FAIL gemfish_roi (not signed off): 24 passed;
 failed: clocks; open: slack, electrical``. The clocks check failed because
 its one miss had no pending row when the run started (the earlier routing
-passed every clock item); the row was added after it. The run wrote its
+passed every clock item); the row was added after it, and the check run
+alone then read ``OPEN  clocks  14 of 16 items passed`` (``signoff run
+signoff/gemfish_roi.toml -j 6 --only clocks --out build/so_clocks``). The run wrote its
 figures to runs/signoff.csv (power 79.1 mW, wire 7,103,130 um, cell area
 1,912,760 um2, 124,433 cells after synthesis with buffers). IR drop was
 0.12% on VDD and 0.14% on VSS. LVS passed its 11 items in a run of its own,
