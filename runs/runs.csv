@@ -34,3 +34,4 @@ repair_grt,f10b373,global route,-0.17,,0.01,0 (186 extra iterations),,,timing re
 repair_route,f10b373,detailed route,,,,,0 (router),,6 iterations to 0 violations in 50 min then two antenna rounds (49 nets then 1); 1 h 22 min at 12 threads; record route_repair.rst
 repair_eco,671b51f,ECO,-0.256,-7.619,-0.020,,0 (router),,extraction before: setup -0.160 (TNS -2.443) and hold -0.079 fast; 200 resized and 89 buffers for slew and capacitance; 87 hold buffers; 2094 nets rerouted; three antenna rounds (30 then 1 then 0); 52 min; record route_repair.rst
 repair_signoff,671b51f,sign-off (every check but drc),-0.256,-7.619,-0.020,,,1912757,SIGNOFF FAIL on one clock pin slew (218 ps typ) not yet pending; OPEN slack and electrical (10 SRAM DOUT pins up to 76.3 fF; 2 SRAM DIN slew); LVS pass in own run; IR 0.12/0.14%; clocks alone OPEN with the new row; record route_repair.rst
+ci,6344195,placement,-0.145,-0.168,-0.512,,,1561335,clean CI run (.ci/run from an empty HOME) passed in 36 min 36 s at 12 threads: unit benches; lock design bench coverage mutants; four-state reset simulation; floorplan check; signoff --early

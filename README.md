@@ -69,8 +69,7 @@ directed tests show (runs/review_cases.rst), so the RTL stayed as it was.
 
 The figures in this file come from commit 671b51f and its parent commits.
 CI runs the flow through placement, and a clean run of it passed on commit
-fe49a22 in 39 minutes (runs/runs.csv, row ``ci``); the later commits change
-only the routing and ECO hooks and the records.
+6344195 in 37 minutes (runs/runs.csv, last row ``ci``).
 
 Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the
