@@ -60,7 +60,7 @@ $(STAMPS)/floorplan.hash: FORCE
 	$(call write_hash,$@,flow/scan_replace.tcl flow/floorplan.tcl flow/pin_order.txt flow/pdn.tcl flow/reserve_tracks.tcl,$(call config_sections,Floorplan),)
 
 $(STAMPS)/place.hash: FORCE
-	$(call write_hash,$@,flow/scan_stitch.tcl flow/repair_place.tcl flow/legalise.tcl flow/report_place.tcl,$(call config_sections,Placement),)
+	$(call write_hash,$@,flow/scan_stitch.tcl flow/capture_place.tcl flow/repair_place.tcl flow/legalise.tcl flow/report_place.tcl,$(call config_sections,Placement),)
 
 $(STAMPS)/cts.hash: FORCE
 	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)

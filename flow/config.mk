@@ -82,6 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # copy now carries.
 export SETUP_SLACK_MARGIN = 0.4
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export GEMFISH_CAPTURE_PLACE  = flow/capture_place.tcl
 export POST_RESIZE_TCL        = flow/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/legalise.tcl
 export POST_DETAIL_PLACE_TCL  = flow/repair_place.tcl

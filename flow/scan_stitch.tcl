@@ -2,6 +2,10 @@
 # scan_stitch.tcl : scan chains stitched by placement
 # =============================================================================
 
+# Capture registers go to their macros' pin edges first, so that the
+# chains are stitched through their final places
+source $::env(GEMFISH_CAPTURE_PLACE)
+
 set block [ord::get_db_block]
 
 # Clock port behind a clock pin, through gates and buffers

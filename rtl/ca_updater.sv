@@ -30,8 +30,12 @@ module ca_updater
   localparam int SEGMENTS   = 256;
   localparam int MAX_SWEEPS = 3;
 
-  // Address 0 is the empty mark and never selects a state
-  localparam logic [SEGMENTS-1:0] NOT_EMPTY = ~SEGMENTS'(1);
+  // A neighbour entry names a segment of the next pair out or holds the
+  // empty mark 0 (specification, section 2.4): pair 2-3 entries name pair 3-4
+  // segments, pair 3-4 entries name pair 4-5 segments. Only addresses from
+  // the first pair 3-4 segment up are decoded into the neighbour select, and
+  // only their states are reduced; 0 and the pair 2-3 addresses select none.
+  localparam int NBR_FIRST = SEG_BASE_34;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -88,7 +92,8 @@ module ca_updater
   logic [7:0]                            read_address_2;
 
   // Update stage
-  logic [SEGMENTS-1:0]                   neighbour_select;
+  logic [SEGMENTS-1:NBR_FIRST]           neighbour_select;
+  logic [SEGMENTS-1:0]                   entry_select;
   logic [SEGMENTS-1:0]                   write_select;
   logic                                  update_valid;
   logic                                  has_neighbour;
@@ -260,12 +265,14 @@ module ca_updater
   // into one registered select. The largest state is the OR of the four
   // reads, so one AND-OR over the array gives it and the update cycle starts
   // from flops.
+  assign entry_select = decode_address(nbr_data[7:0])
+                      | decode_address(nbr_data[15:8])
+                      | decode_address(nbr_data[23:16])
+                      | decode_address(nbr_data[31:24]);
+
   always_ff @(posedge clk) begin
     if (read_valid_2) begin
-      neighbour_select <= (decode_address(nbr_data[7:0])
-                         | decode_address(nbr_data[15:8])
-                         | decode_address(nbr_data[23:16])
-                         | decode_address(nbr_data[31:24])) & NOT_EMPTY;
+      neighbour_select <= entry_select[SEGMENTS-1:NBR_FIRST];
     end
   end
 
@@ -293,7 +300,7 @@ module ca_updater
   // the array flops directly and the update closes in one cycle. Only the
   // low plane is read, since the new code is {m[0], 1}.
   always_comb begin
-    neighbour_max_low = |(state_low & neighbour_select);
+    neighbour_max_low = |(state_low[SEGMENTS-1:NBR_FIRST] & neighbour_select);
     new_code          = {neighbour_max_low & has_neighbour, has_neighbour};
   end
 

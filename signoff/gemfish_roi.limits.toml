@@ -77,9 +77,6 @@ load_ff = 20
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
-
 [[goal]]
 figure = "bench_event_cycles"
 max = 1400
@@ -92,3 +89,7 @@ max = 16000
 [[goal]]
 figure = "bench_window_latency"
 max = 1800
+
+[[goal]]
+figure = "die_area_um2"
+max = 4444400

@@ -16,6 +16,14 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# Every run judges the rule set that a release judges, so that a run of the
+# block never passes on fewer rules than its release.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]
