@@ -66,7 +66,7 @@ $(STAMPS)/cts.hash: FORCE
 	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)
 
 $(STAMPS)/route.hash: FORCE
-	$(call write_hash,$@,flow/route_pre.tcl flow/route_post.tcl flow/detail_route_pre.tcl,$(call config_sections,Routing),)
+	$(call write_hash,$@,flow/route_pre.tcl flow/route_post.tcl flow/detail_route_pre.tcl flow/detail_route_post.tcl flow/legalise.tcl,$(call config_sections,Routing),)
 
 $(STAMPS)/eco.hash: FORCE
 	$(call write_hash,$@,flow/eco.tcl flow/legalise.tcl flow/unchain.tcl,true,)

@@ -134,6 +134,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 export PRE_GLOBAL_ROUTE_TCL  = flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # No repair at global route. Its design repair took over an hour on the

@@ -75,33 +75,11 @@ proc restore_wires {block copies rerouted} {
     }
 }
 
-# -----------------------------------------------------------------------------
-# Timing on the routed database
-# -----------------------------------------------------------------------------
-set routed_wires [keep_wires $block]
-extract
-slack_summary before
-
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-# Fanout is not counted: the count crashes OpenSTA here (signal 11 in
-# CheckFanouts::check), and fanout depends on the netlist, not the wires,
-# so the repairs ahead of routing already hold it
-set slew_count [sta::max_slew_violation_count]
-set cap_count  [sta::max_capacitance_violation_count]
-set drv_count  [expr {$slew_count + $cap_count}]
-utl::info FLW 970 "eco: $slew_count slew and $cap_count capacitance violations"
-if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $drv_count == 0} {
-    utl::info FLW 961 "eco: no violation, database unchanged"
-    restore_wires $block $routed_wires {}
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    exit
-}
-
 # The router's antenna repair places its diodes without the padding, so a
-# diode can stand against a padded cell. The placement check then fails on
-# padding alone (DPL-0011), which is let pass. Any other failure stops the
-# run.
+# diode can stand against a padded cell. Each round legalises its diodes
+# with the padding in force, and the placement check then fails on padding
+# alone (DPL-0011) only where an earlier stage left such a diode, which is
+# let pass with a warning. Any other failure stops the run.
 proc check_legal {} {
     utl::teeStringBegin
     set failed [catch {check_placement -verbose} message]
@@ -117,9 +95,6 @@ proc check_legal {} {
     utl::warn FLW 969 "eco: placement check failed on padding only: [lindex $warnings 0]"
 }
 
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
 # Every placed cell is recorded with its master, location and pin nets, so
 # that the nets of new, resized, moved and pin-swapped cells can be found
 # after legalisation.
@@ -131,80 +106,13 @@ proc cell_state {inst} {
     }
     return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
 
-remove_fillers
-
-# The database keeps the detailed router's signal range up to TopMetal1, so
-# the incremental global route of the changed nets gets the main route's
-# layers back
-set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
-global_route -start_incremental
-source $::env(GEMFISH_UNCHAIN)
-remove_buffer_chains 4
-# Slew and capacitance on the extracted wires: on the frozen RTL, SRAM read
-# data pins whose capture registers stand towards their loads, and the scan
-# enable of clock gates cloned after placement (runs/route_freeze.rst
-# section 5). The buffers go in ahead of the timing repair.
-if {$drv_count > 0} {
-    repair_design -verbose
-}
-# Hold is repaired with 0.05 ns of margin: sign-off extracts the wires
-# again, and 0.03 ns has been seen to leave nothing there
-if {$hold_wns < 0.0} {
-    repair_timing -hold -hold_margin 0.05 -verbose
-}
-# Setup is repaired by sizing and pin swaps only: the routed database has
-# no global routes in memory, and rebuffering stopped on that (RSZ-0074)
-if {$setup_wns < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering \
-        -skip_gate_cloning -skip_buffer_removal -verbose
-}
-
-# Cells that kept their master and location are locked while the legaliser
-# runs, so that only new and resized cells move. Antenna diodes stay free:
-# the router's antenna repair places them without the padding, and the
-# legaliser moves them clear of their padded neighbours.
 proc unchanged {inst before} {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         return 0
     }
     return [expr {[dict get $before $name] eq [cell_state $inst]}]
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]
-        && ![string match ANTENNA_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-utl::info FLW 963 "eco: [llength $locked] unchanged cells locked for legalisation"
-source $::env(GEMFISH_LEGALISE)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_legal
-
-# -----------------------------------------------------------------------------
-# Nets routed again
-# -----------------------------------------------------------------------------
-set changed {}
-foreach inst [$block getInsts] {
-    if {[unchanged $inst $before]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
 }
 
 proc destroy_wires {nets} {
@@ -215,10 +123,6 @@ proc destroy_wires {nets} {
         }
     }
 }
-restore_wires $block $routed_wires $changed
-destroy_wires [dict values $changed]
-utl::info FLW 962 "eco: [dict size $changed] nets of changed cells rerouted"
-global_route -end_incremental
 
 # The changed nets are in the incremental route. The others keep the guides
 # of the main global route, since none of their pins has moved.
@@ -234,66 +138,203 @@ proc check_guides {nets} {
         utl::error FLW 965 "eco: no route guides on [llength $unguided] rerouted nets: [lrange $unguided 0 9]"
     }
 }
-check_guides [dict values $changed]
-
-# -----------------------------------------------------------------------------
-# Detailed routing, fill and result
-# -----------------------------------------------------------------------------
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 
 # When the router stops on nets that it cannot read back or reach (DRT-1010,
 # DRT-1231), their wires are destroyed as well and it runs again, at most
 # twice
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set named {}
-    foreach line [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $output] {
-        foreach {- name} [regexp -all -inline {[Nn]et ([^ ,]+)} $line] {
-            set net [$block findNet [string trimright $name .]]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set named [$net getName] $net
+proc route_changed {block} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set named {}
+        foreach line [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $output] {
+            foreach {- name} [regexp -all -inline {[Nn]et ([^ ,]+)} $line] {
+                set net [$block findNet [string trimright $name .]]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set named [$net getName] $net
+                }
+            }
+            foreach pin [regexp -all -inline {[^ ]+/[^ ,]+} $line] {
+                set iterm [$block findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set named [[$iterm getNet] getName] [$iterm getNet]
+                }
             }
         }
-        foreach pin [regexp -all -inline {[^ ]+/[^ ,]+} $line] {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                dict set named [[$iterm getNet] getName] [$iterm getNet]
-            }
+        if {$attempt == 3 || [dict size $named] == 0} {
+            error $message
         }
+        utl::warn FLW 966 "eco: detailed routing stopped ($message), [dict size $named] named nets are routed again"
+        destroy_wires [dict values $named]
+        check_guides [dict values $named]
     }
-    if {$attempt == 3 || [dict size $named] == 0} {
-        error $message
-    }
-    utl::warn FLW 966 "eco: detailed routing stopped ($message), [dict size $named] named nets are routed again"
-    destroy_wires [dict values $named]
-    check_guides [dict values $named]
-}
-utl::info FLW 967 "eco: detailed routing ended with [drt::detailed_route_num_drvs] violations"
-
-# Rerouted nets can break the antenna rules again: diodes, then another
-# detailed route, up to three rounds
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    utl::info FLW 964 "eco: antenna round $round, $violations violating nets"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas -iterations 5
-    check_legal
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     utl::info FLW 967 "eco: detailed routing ended with [drt::detailed_route_num_drvs] violations"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_legal
 
-# The database is written ahead of the last extraction, which would order
-# its wires again
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Worst setup and hold slack over both corners, and the slew and
+# capacitance misses. Fanout is not counted: the count crashes OpenSTA here
+# (signal 11 in CheckFanouts::check), and fanout depends on the netlist, not
+# the wires, so the repairs ahead of routing already hold it.
+proc misses {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+                 [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                 [sta::max_slew_violation_count] \
+                 [sta::max_capacitance_violation_count]]
+}
+
+# -----------------------------------------------------------------------------
+# Rounds of repair and incremental routing
+# -----------------------------------------------------------------------------
+# Each round repairs on the extracted wires, routes the changed nets again,
+# and extracts and times both corners once more. The reroute can spoil the
+# paths that it touches (0.34 ns on the frozen RTL's first ECO), and the next
+# round repairs what it spoiled. The rounds stop when nothing fails, or when
+# a round leaves the sum of the worst setup and hold misses no better by
+# 5 ps, and the best round's database is kept.
+set max_rounds 3
+set routed_wires [keep_wires $block]
 extract
-slack_summary after
+slack_summary "round 0"
+lassign [misses] setup_wns hold_wns slew_count cap_count
+set scores [list [expr {min($setup_wns, 0.0) + min($hold_wns, 0.0)}]]
+set databases [list $::env(RESULTS_DIR)/5_3_fillcell.odb]
+utl::info FLW 970 "eco: round 0, $slew_count slew and $cap_count capacitance violations"
+
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_count + $cap_count == 0} {
+        utl::info FLW 961 "eco: no violation after round [expr {$round - 1}]"
+        break
+    }
+
+    # Repair
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    remove_fillers
+
+    # The database keeps the detailed router's signal range up to TopMetal1,
+    # so the incremental global route of the changed nets gets the main
+    # route's layers back
+    set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+    global_route -start_incremental
+    source $::env(GEMFISH_UNCHAIN)
+    remove_buffer_chains 4
+
+    # Slew and capacitance first, since their buffers change the paths that
+    # timing repair then works on
+    if {$slew_count + $cap_count > 0} {
+        repair_design -verbose
+    }
+
+    # Hold is repaired with 0.05 ns of margin: sign-off extracts the wires
+    # again, and 0.03 ns has been seen to leave nothing there
+    if {$hold_wns < 0.0} {
+        repair_timing -hold -hold_margin 0.05 -verbose
+    }
+
+    # Setup is repaired by sizing and pin swaps only: the routed database
+    # has no global routes in memory, and rebuffering stopped on that
+    # (RSZ-0074)
+    if {$setup_wns < 0.0} {
+        repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering \
+            -skip_gate_cloning -skip_buffer_removal -verbose
+    }
+
+    # Cells that kept their master and location are locked while the
+    # legaliser runs, so that only new and resized cells move. Antenna
+    # diodes stay free, so that the legaliser moves any that an earlier
+    # stage left against a padded neighbour.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $before]
+            && ![string match ANTENNA_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    utl::info FLW 963 "eco: round $round, [llength $locked] unchanged cells locked for legalisation"
+    source $::env(GEMFISH_LEGALISE)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_legal
+
+    # Nets of changed cells are routed again
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst $before]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    restore_wires $block $routed_wires $changed
+    destroy_wires [dict values $changed]
+    utl::info FLW 962 "eco: round $round, [dict size $changed] nets of changed cells rerouted"
+    global_route -end_incremental
+    check_guides [dict values $changed]
+
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+    route_changed $block
+
+    # Rerouted nets can break the antenna rules again: diodes, legalised
+    # with the padding, then another detailed route, up to three times
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set violations [check_antennas]
+        utl::info FLW 964 "eco: round $round, antenna pass $pass, $violations violating nets"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas -iterations 5
+        source $::env(GEMFISH_LEGALISE)
+        detailed_placement
+        check_legal
+        route_changed $block
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_legal
+
+    # The database is written ahead of the extraction, which would order its
+    # wires again, and the copies of the wires are taken after it, so that
+    # the database holds none
+    set database $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+    write_db $database
+    set routed_wires [keep_wires $block]
+    extract
+    slack_summary "round $round"
+    lassign [misses] setup_wns hold_wns slew_count cap_count
+    utl::info FLW 970 "eco: round $round, $slew_count slew and $cap_count capacitance violations"
+    set score [expr {min($setup_wns, 0.0) + min($hold_wns, 0.0)}]
+    set previous [lindex $scores end]
+    lappend scores $score
+    lappend databases $database
+    if {$score < $previous + 0.005} {
+        utl::info FLW 972 [format "eco: round %d gained %.3f ns, no further round" $round [expr {$score - $previous}]]
+        break
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+# Highest score first, the earliest round among equals
+set best 0
+for {set index 1} {$index < [llength $scores]} {incr index} {
+    if {[lindex $scores $index] > [lindex $scores $best]} {
+        set best $index
+    }
+}
+utl::info FLW 973 [format "eco: scores by round %s, round %d kept" \
+    [join [lmap score $scores {format %.3f $score}] " "] $best]
+file copy -force [lindex $databases $best] $::env(RESULTS_DIR)/5_route.odb

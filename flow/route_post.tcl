@@ -45,6 +45,14 @@ global_route -end_incremental
 # routing costing a reroute of about half an hour. A margin of 30% on the
 # global routes places most of those diodes before the router starts.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# The repair places its diodes without the cells' padding, so a diode can
+# stand against a padded cell. The legaliser moves those clear with the
+# padding in force, and the moved diodes' nets are routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -389,6 +389,27 @@ def stored(result, pair):
     return [result.store[a] for a in range(base, base + REGION_SIZE[pair]) if a in result.store]
 
 
+def region_pair(address):
+    for pair in (PAIR_23, PAIR_34, PAIR_45):
+        if REGION_BASE[pair] <= address < REGION_BASE[pair] + REGION_SIZE[pair]:
+            return pair
+    raise ValueError("address %d lies outside the segment store" % address)
+
+
+# An entry names only segments of the next pair out or holds the empty mark
+# 0, so it holds 86 to 170 at a pair 2-3 address, 171 to 255 at a pair 3-4
+# address and nothing at a pair 4-5 address. The updater decodes no address
+# below 86, and a break of the rule would pass unseen there.
+def check_entry(address, addresses):
+    pair = region_pair(address)
+    for neighbour in addresses:
+        if neighbour == 0:
+            continue
+        if pair == PAIR_45 or region_pair(neighbour) != pair + 1:
+            raise ValueError("neighbour %d in the entry of segment %d is not a segment of the next pair"
+                             % (neighbour, address))
+
+
 def find_neighbours(result, config):
     neighbours = {}
     for pair, cut in ((PAIR_34, config.cut_345), (PAIR_23, config.cut_234)):
@@ -404,6 +425,7 @@ def find_neighbours(result, config):
                     kept.append(y.address)
             if len(kept) > NEIGHBOURS:
                 result.flags["neighbour_overflow"] = True
+            check_entry(x.address, kept[:NEIGHBOURS])
             neighbours[x.address] = kept[:NEIGHBOURS]
     result.neighbours = neighbours
 

@@ -261,6 +261,41 @@ results, _ = run(event(1, chain((100, 110, 900, 900), (100, 110, 900, 900))))
 check("no neighbour sweeps", results[0].sweeps, 1)
 
 # -----------------------------------------------------------------------------
+# Neighbour entry rule
+# -----------------------------------------------------------------------------
+def refused(address, addresses):
+    try:
+        model.check_entry(address, addresses)
+    except ValueError:
+        return True
+    return False
+
+
+def refused_write(result):
+    try:
+        model.find_neighbours(result, model.Config())
+    except ValueError:
+        return True
+    return False
+
+
+check("entry 23 at bounds", refused(85, [86, 170, 0, 86]), False)
+check("entry 34 at bounds", refused(86, [0, 255, 171, 255]), False)
+check("entry empty", [refused(a, [0, 0, 0, 0]) for a in (0, 170, 255)], [False, False, False])
+check("entry 23 names 23", refused(0, [86, 85]), True)
+check("entry 23 names 45", refused(85, [171]), True)
+check("entry 34 names 34", refused(170, [171, 170]), True)
+check("entry 34 names 23", refused(86, [0, 0, 25]), True)
+check("entry 45 not empty", refused(171, [172]), True)
+check("entry beyond store", refused(0, [256]), True)
+
+# A pair 4-5 segment given a pair 2-3 address is refused where the entry of
+# its pair 3-4 neighbour is written
+results, _ = run(event(7, track[2:] + track[:2]))
+results[0].store[171].address = 25
+check("entry refused when written", refused_write(results[0]), True)
+
+# -----------------------------------------------------------------------------
 # Every segment found exactly once
 # -----------------------------------------------------------------------------
 generator = random.Random(5)

@@ -107,6 +107,71 @@ module ca_updater_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Neighbour entry rule
+  // ---------------------------------------------------------------------------
+
+  // Names allowed by the pair of the address read, 0 in any place
+  function automatic bit entry_allowed(input logic [7:0] address, input logic [31:0] entry);
+    int first;
+    int last;
+    if ($isunknown({address, entry})) return 1'b0;
+    if (int'(address) < SEG_BASE_34) begin
+      first = SEG_BASE_34;
+      last  = SEG_BASE_45 - 1;
+    end else if (int'(address) < SEG_BASE_45) begin
+      first = SEG_BASE_45;
+      last  = SEG_BASE_45 + SEG_SIZE_45 - 1;
+    end else begin
+      return entry == '0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      int name;
+      name = int'(entry[8*n +: 8]);
+      if (name != 0 && (name < first || name > last)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Request fields two cycles back, cleared by reset as the updater's are
+  logic [1:0] rule_read;
+  logic [1:0] rule_slot;
+  logic [7:0] rule_address [2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_read <= '0;
+    end else begin
+      rule_read <= {rule_read[0], nbr_read};
+    end
+  end
+
+  always @(posedge clk) begin
+    rule_slot       <= {rule_slot[0], nbr_slot};
+    rule_address[0] <= nbr_address;
+    rule_address[1] <= rule_address[0];
+  end
+
+  // Only the entry of the directed break may fail, and it is counted
+  bit   break_armed   = 1'b0;
+  logic break_slot    = 1'b0;
+  int   break_address = 0;
+  int   break_firings = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && rule_read[1]) begin
+      entry_rule : assert (entry_allowed(rule_address[1], nbr_data)) else begin
+        if (break_armed && rule_slot[1] == break_slot && int'(rule_address[1]) == break_address) begin
+          break_firings++;
+        end else begin
+          $display("MISMATCH entry rule: slot %0d address %0d holds %h", rule_slot[1],
+                   rule_address[1], nbr_data);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Neighbour table contents
   // ---------------------------------------------------------------------------
 
@@ -140,18 +205,36 @@ module ca_updater_tb;
     end
   endtask
 
-  // Any address in any place, empty places anywhere, so that states can
-  // still change in the second and third sweeps
-  task automatic fill_arbitrary(input int slot, input int segments_23, input int segments_34);
+  // Any name of the next pair's region in any place, with repeats, region
+  // bounds, names past the event's segments and empty places anywhere
+  task automatic fill_arbitrary(input int slot, input int segments_34, input int segments_45);
     for (int a = 0; a < 256; a++) begin
       logic [31:0] entry;
-      for (int n = 0; n < 4; n++) begin
-        case ($urandom_range(3))
-          0:       entry[8*n +: 8] = 8'd0;
-          1:       entry[8*n +: 8] = 8'($urandom_range(segments_23 > 0 ? segments_23 - 1 : 0));
-          2:       entry[8*n +: 8] = 8'(SEG_BASE_34 + $urandom_range(segments_34 > 0 ? segments_34 - 1 : 0));
-          default: entry[8*n +: 8] = 8'($urandom_range(255));
-        endcase
+      int          first;
+      int          last;
+      int          count;
+      entry = '0;
+      if (a < SEG_BASE_34) begin
+        first = SEG_BASE_34;
+        last  = SEG_BASE_45 - 1;
+        count = segments_34;
+      end else begin
+        first = SEG_BASE_45;
+        last  = SEG_BASE_45 + SEG_SIZE_45 - 1;
+        count = segments_45;
+      end
+
+      // Pair 4-5 entries and one in eight others stay empty
+      if (a < SEG_BASE_45 && $urandom_range(7) != 0) begin
+        for (int n = 0; n < 4; n++) begin
+          case ($urandom_range(4))
+            0:       entry[8*n +: 8] = 8'd0;
+            1:       entry[8*n +: 8] = 8'(first + $urandom_range(count > 0 ? count - 1 : 0));
+            2:       entry[8*n +: 8] = 8'($urandom_range(last, first));
+            3:       entry[8*n +: 8] = ($urandom_range(1) != 0) ? 8'(first) : 8'(last);
+            default: entry[8*n +: 8] = (n > 0) ? entry[8*$urandom_range(n - 1) +: 8] : 8'(last);
+          endcase
+        end
       end
       nbr_table[slot][a] = entry;
     end
@@ -164,10 +247,11 @@ module ca_updater_tb;
   int last_cycles;
 
   // Runs one event and checks it; late marks an event already past its
-  // deadline, and hold_cycles delays event_out_ready
+  // deadline, hold_cycles delays event_out_ready, and rule_break leaves the
+  // states of a table that breaks the entry rule unjudged
   task automatic run_event(input string label, input int slot, input int segments_23,
                            input int segments_34, input int segments_45, input bit late,
-                           input int hold_cycles);
+                           input int hold_cycles, input bit rule_break = 1'b0);
     bit [SEG_SIZE_23-1:0] expected_survivors;
     int                   expected_sweeps;
     event_t               sent;
@@ -223,7 +307,7 @@ module ca_updater_tb;
                  event_out.flags, survivors, reads);
         errors++;
       end
-    end else begin
+    end else if (!rule_break) begin
       if (survivors !== expected_survivors || event_out.sweeps !== 2'(expected_sweeps) ||
           event_out.flags.truncated !== sent.flags.truncated) begin
         $display("MISMATCH %s: survivors %h/%h sweeps %0d/%0d truncated %b", label, survivors,
@@ -292,6 +376,32 @@ module ca_updater_tb;
     nbr_table[1][2]               = {8'd0, 8'd0, 8'd0, 8'd0};
     run_event("empty places", 1, 3, 2, 1, 1'b0, 0);
 
+    // Entry that breaks the rule among entries at the region bounds. Address
+    // 170 is allowed at a pair 2-3 address but not at a pair 3-4 address, and
+    // the check must fail at each read of segment 87 alone.
+    for (int a = 0; a < 256; a++) begin
+      nbr_table[0][a] = '0;
+    end
+    nbr_table[0][SEG_BASE_34]     = {8'd171, 8'd171, 8'd0, 8'd255};
+    nbr_table[0][SEG_BASE_34 + 1] = {8'd0, 8'd0, 8'd170, 8'd172};
+    nbr_table[0][SEG_BASE_34 + 2] = {8'd0, 8'd0, 8'd0, 8'd0};
+    nbr_table[0][0]               = {8'd0, 8'd87, 8'd86, 8'd170};
+    nbr_table[0][1]               = {8'd87, 8'd86, 8'd88, 8'd87};
+    break_slot    = 1'b0;
+    break_address = SEG_BASE_34 + 1;
+    break_firings = 0;
+    break_armed   = 1'b1;
+    run_event("rule break", 0, 2, 3, 2, 1'b0, 0, 1'b1);
+    break_armed = 1'b0;
+    if (break_firings == 0 || break_firings != int'(event_out.sweeps)) begin
+      $display("MISMATCH rule break: check failed %0d times in %0d sweeps", break_firings,
+               event_out.sweeps);
+      errors++;
+    end else begin
+      $display("INFO rule break: check failed at each of %0d reads of segment %0d", break_firings,
+               break_address);
+    end
+
     // Full regions
     fill_outward(1, SEG_SIZE_23, SEG_SIZE_34, SEG_SIZE_45, 5);
     run_event("full regions", 1, SEG_SIZE_23, SEG_SIZE_34, SEG_SIZE_45, 1'b0, 0);
@@ -311,25 +421,23 @@ module ca_updater_tb;
       run_event($sformatf("outward %0d", i), slot, s23, s34, s45, 1'b0, $urandom_range(3));
     end
 
-    // Arbitrary tables, which may need all three sweeps
+    // Arbitrary tables within the entry rule
     sweep_histogram = '{0, 0, 0, 0};
     for (int i = 0; i < 150; i++) begin
       int slot;
       int s23;
       int s34;
+      int s45;
       slot = i % 2;
       s23  = $urandom_range(1, 30);
       s34  = $urandom_range(1, 30);
-      fill_arbitrary(slot, s23, s34);
-      run_event($sformatf("arbitrary %0d", i), slot, s23, s34, 10, 1'b0, $urandom_range(3));
+      s45  = $urandom_range(1, 30);
+      fill_arbitrary(slot, s34, s45);
+      run_event($sformatf("arbitrary %0d", i), slot, s23, s34, s45, 1'b0, $urandom_range(3));
       sweep_histogram[event_out.sweeps]++;
     end
     $display("INFO arbitrary tables: sweeps 1/2/3 = %0d/%0d/%0d", sweep_histogram[1],
              sweep_histogram[2], sweep_histogram[3]);
-    if (sweep_histogram[3] == 0) begin
-      $display("MISMATCH no arbitrary table needed three sweeps");
-      errors++;
-    end
 
     // Past the deadline at arrival
     fill_outward(0, 40, 40, 40, 30);
