@@ -24,7 +24,7 @@ ORFS = flock $(BUILD)/flow.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 RTL := rtl/gemfish_pkg.sv $(filter-out rtl/gemfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all platform synth floorplan place cts grt route eco finish views check-floorplan early clean FORCE
+.PHONY: all platform synth floorplan gplace place cts grt route eco finish views check-floorplan early clean FORCE
 all: finish
 
 # -----------------------------------------------------------------------------
@@ -117,11 +117,19 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/constraints.done
 # -----------------------------------------------------------------------------
 # Placement and its reports
 # -----------------------------------------------------------------------------
+# Global placement is a stage of its own, where continuous integration
+# stops
+gplace: $(STAMPS)/gplace.done
 place: $(STAMPS)/place.done
 
-$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+$(STAMPS)/gplace.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	rm -f $(RESULTS)/3_*
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/gplace.done
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
 	touch $@
 
@@ -229,10 +237,22 @@ check-floorplan: $(if $(CHECK_ODB),,$(STAMPS)/place.done)
 early: $(STAMPS)/place.done
 	signoff run signoff/gemfish_roi.toml -j 8 --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+# The same two checks on the global placement, for continuous integration.
+# Its cells still overlap, so the floorplan check leaves out the halo and
+# padding checks there and says so.
+check-floorplan-global: $(STAMPS)/gplace.done
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_8_check_floorplan_global \
+	    CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_STAGE=global
+
+early-global: $(STAMPS)/gplace.done
+	signoff run signoff/gemfish_roi.toml -j 8 --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early_global
+
 # -----------------------------------------------------------------------------
 # Function and continuous integration
 # -----------------------------------------------------------------------------
-.PHONY: function model-test cases-check unit ci
+FUNCTION_JOBS ?= 8
+
+.PHONY: function model-test cases-check unit ci check-floorplan-global early-global
 include scripts/own_checks.mk
 
 model-test:
@@ -245,9 +265,11 @@ unit:
 	scripts/unit_tests.sh
 
 function: model-test cases-check unit
-	signoff run signoff/gemfish_roi.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run signoff/gemfish_roi.toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-ci: function reset-sim check-floorplan early
+# Continuous integration runs alone, so the mutants get every core but one
+ci: FUNCTION_JOBS := 14
+ci: function reset-sim check-floorplan-global early-global
 
 clean:
 	rm -rf $(BUILD)

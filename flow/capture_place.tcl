@@ -80,8 +80,22 @@ if {$macro_count != 10} {
 # -----------------------------------------------------------------------------
 # The cells fill the rows next to the macro's halo in pin order, each as
 # close under its pin as the cells before it allow, with one free site on
-# each side for the padding. They stay fixed and unsized for the rest of the
-# flow, since a resized cell would overlap its fixed neighbours.
+# each side for the padding. They stay fixed for the rest of the flow. Each
+# takes the width of the widest size of its cell, so that a resized cell
+# overlaps no fixed neighbour.
+proc widest_size {master} {
+    set family [regsub {_[0-9]+$} [$master getName] ""]
+    set widest [$master getWidth]
+    foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+            if {[regsub {_[0-9]+$} [$other getName] ""] eq $family} {
+                set widest [expr {max($widest, [$other getWidth])}]
+            }
+        }
+    }
+    return $widest
+}
+
 set gap [expr {2 * $site_w}]
 set region_box ""
 set group [$block findGroup ca_updater]
@@ -114,6 +128,7 @@ dict for {macro cells} $edge_cells {
     foreach cell [lsort -integer -index 1 $cells] {
         lassign $cell inst pin_x
         set width [[$inst getMaster] getWidth]
+        set room [widest_size [$inst getMaster]]
         set target [expr {[$core xMin] + round(($pin_x - $width / 2 - [$core xMin]) / double($site_w)) * $site_w}]
         set best -1
         for {set index 0} {$index < [llength $rows]} {incr index} {
@@ -126,15 +141,14 @@ dict for {macro cells} $edge_cells {
                 break
             }
         }
-        if {$best_x + $width > [$core xMax]} {
+        if {$best_x + $room > [$core xMax]} {
             utl::error FLW 992 "capture_place: no room for [$inst getName] beside [$macro getName]"
         }
         lassign [lindex $rows $best] row y
         $inst setOrient [$row getOrient]
         $inst setLocation $best_x $y
         $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
-        lset right $best [expr {$best_x + $width}]
+        lset right $best [expr {$best_x + $room}]
         set worst [expr {max($worst, abs($best_x + $width / 2 - $pin_x) + abs($y + $row_h / 2 - $pin_y))}]
         incr placed
 

@@ -3,11 +3,19 @@
 # =============================================================================
 #
 # Run by openroad through the flow's environment (make check-floorplan);
-# CHECK_ODB names another database to check.
+# CHECK_ODB names another database to check, and CHECK_STAGE=global marks
+# it as a global placement.
 
 set database $::env(RESULTS_DIR)/3_place.odb
 if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
     set database $::env(CHECK_ODB)
+}
+set legal 1
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    if {$::env(CHECK_STAGE) ne "global"} {
+        error "check_floorplan: unknown CHECK_STAGE $::env(CHECK_STAGE)"
+    }
+    set legal 0
 }
 read_db $database
 
@@ -29,6 +37,11 @@ proc verdict {name ok detail} {
         incr failed
         puts "FAIL $name: $detail"
     }
+}
+
+# Checks that need a legal placement are named as skipped on a global one
+proc skipped {name} {
+    puts "SKIP $name: not judged on a global placement, whose cells overlap; make check-floorplan judges it on the legal placement"
 }
 
 proc um {value} {
@@ -159,7 +172,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict halo_clear [expr {$intruders == 0}] "$intruders cells inside a macro halo"
+if {$legal} {
+    verdict halo_clear [expr {$intruders == 0}] "$intruders cells inside a macro halo"
+} else {
+    skipped halo_clear
+}
 
 # A soft blockage over every channel narrower than 80 um between row neighbours
 set missing {}
@@ -269,7 +286,11 @@ dict for {y cells} $rows {
         }
     }
 }
-verdict padding [expr {$encroached == 0}] "$encroached neighbour pairs closer than their padding"
+if {$legal} {
+    verdict padding [expr {$encroached == 0}] "$encroached neighbour pairs closer than their padding"
+} else {
+    skipped padding
+}
 
 # -----------------------------------------------------------------------------
 # Pins
