@@ -128,6 +128,12 @@ segment order are written to the neighbour table at the address of ``x``; a
 fifth or later kept neighbour is dropped and flags the event (neighbour
 overflow).
 
+An entry therefore names only segments of the next pair out, or holds the
+empty mark 0, in each of its four places. The entry of a pair 2-3 segment
+holds only 86 to 170 or 0, and the entry of a pair 3-4 segment holds only
+171 to 255 or 0. The CA updater relies on this rule and decodes no other
+address.
+
 2.5 Cellular automaton
 ----------------------
 
@@ -273,9 +279,11 @@ ends, while the next group of lanes is loaded.
 
 The 256 states are flops. Each cycle the updater takes one neighbour entry
 and updates one segment. The four neighbour addresses of the entry are
-decoded and merged into one 256-bit select, registered a cycle ahead. The
-largest neighbour state is the OR of the four reads, so a single AND-OR of the
-select with the array gives it, and the four read ports cost one. The new
+decoded and merged into one select over the addresses that an entry can
+name (86 to 255, section 2.4), registered a cycle ahead; 0 and the pair 2-3
+addresses select nothing. The largest neighbour state is the OR of the four
+reads, so a single AND-OR of the select with those 170 states gives it, and
+the four read ports cost one. The new
 state is written back through a write select that is also decoded a cycle
 ahead, outside the data path. The loop from the state array through the
 AND-OR and the increment back to the array is one cycle, since the next
@@ -461,35 +469,130 @@ clock-to-output is about 5.15 ns of the 7.14 ns period, which leaves about
 1.8 ns for the wire to the capture register, its setup, the 0.21 ns
 uncertainty and 5% OCV. The capture register is therefore placed at the
 macro's pin edge, and the macro's clock pin is not clocked later than the
-capture register.
+capture register. The capture registers are placed after global placement
+in the rows next to the macro's halo, in pin order, and stay fixed. The write
+data of both neighbour tables come from one gate per bit, so each neighbour
+table data input has its own buffer beside it in the same rows.
 
 9 Floorplan
 ===========
 
 The die is a 5:1 east-west strip between the uplink receivers to the north
 and the DAQ packet builder to the south. Hits enter on the north edge and
-results leave on the south edge; the register port, the clocks, the resets
-and the test ports are on the west edge. The outline is set at RTL freeze from
-the synthesised area at 48% utilisation, counting cells and macros. With about
-650,000 um2 of cells and 669,653 um2 of macros, the core is about 2.75 mm2, or
-3,710 x 742 um.
+results leave on the south edge. The register port, the clocks, the resets
+and the test ports are on the west edge. The outline is set in the flow
+settings (flow/config.mk) and the macros, the updater region and the pins by
+the floorplan script (flow/floorplan.tcl). Positions and sizes in this
+section are read from the routed database of commit 671b51f unless another
+run is named.
 
-The macros form two rows along the long edges, with a corridor of about
-500 um between them, pins facing the corridor: the north row is placed R0 and
-the south row MX. The rows follow the data flow from west to east as in the
-following table.
+9.1 Size
+--------
 
-.. table:: Macro rows
+The plan estimated about 32,000 cells at 16 lanes (section 3). The first
+synthesis gave 1.8 to 1.9 times as many at 16 lanes and at 12, because the
+sector tables, the double-buffered former lanes and the window stores hold
+more state than the plan counted (runs/first_synthesis.rst). ``LANES`` is
+therefore 12, the smallest accepted value. The timing rework
+before the freeze added registers (runs/rtl_freeze.rst), and the frozen RTL
+holds about 62,000 cells.
 
-   ====== ====================================================================
-   Row    West to east (approximate x in um)
-   ====== ====================================================================
-   North  hit layer 2 (150), hit layer 3 (590), hit pin gap (1,010 to 1,120),
-          hit layer 4 (1,120), hit layer 5 (1,560), open (1,980 to 2,850),
-          neighbour 0 (2,850), neighbour 1 (3,290)
-   South  pixel 0 (60), result pin gap (845 to 965), pixel 1 (965),
-          open (1,750 to 2,110), segment 0 (2,110), segment 1 (2,920)
-   ====== ====================================================================
+The following table gives the cell counts with and without the buffers that
+synthesis inserts and the floorplan removes. Cell areas are taken at the
+floorplan with scan flip-flops, and the plan's figures are its estimates.
+
+.. table:: Planned and synthesised size
+
+   ======================= =================== ================ ================= ===================
+   Figure                  Plan                Commit 2aef572   Commit 1bf0b8e    Frozen RTL
+   ======================= =================== ================ ================= ===================
+   LANES                   16                  16               12                12
+   Cells without buffers   about 32,000        61,748           57,929            about 62,000
+   Cells with buffers                          126,819          114,474           124,433
+   Cell area (um2)         about 650,000                        1,311,500         1,442,216
+   Core (um)               about 3,710 x 742                    4,543.2 x 907.2   4,693.44 x 937.44
+   ======================= =================== ================ ================= ===================
+
+The counts of commits 2aef572 and 1bf0b8e are from their synthesis statistics
+(runs/first_synthesis.rst), and the area and core of commit 1bf0b8e from its
+trial placement (runs/trial_placement.rst). The frozen RTL's counts are from
+the synthesised netlist of commit 671b51f, whose total is recorded in
+runs/signoff.csv, and its cell area is that of commit 481fe5f at the
+floorplan (flow/config.mk).
+
+9.2 Outline
+-----------
+
+The outline is set at RTL freeze from the cell area at 48% utilisation,
+counting cells and macros. The ten macros take 669,653 um2 (six of
+416.64 x 118.78 um and four of 784.48 x 118.78 um), so the core must hold::
+
+   (1,442,216 + 669,653) um2 / 0.48 = 4,399,727 um2
+
+A 5:1 strip of that area is 938.0 um tall. The height is rounded down to
+248 rows of 3.78 um, and the width of 4,693.3 um is rounded up to 9,778 sites
+of 0.48 um, which gives 48.0% utilisation. The die adds one row (3.78 um) to
+the north and south of the core and ten sites (4.80 um) to the east and west.
+
+The outline is given in the following table.
+
+.. table:: Outline
+
+   ====== ===================== ================== ==================== ============
+   Area   x (um)                y (um)             Size (um)            Area (um2)
+   ====== ===================== ================== ==================== ============
+   Die    0 to 4,703.04         0 to 945.00        4,703.04 x 945.00    4,444,373
+   Core   4.80 to 4,698.24      3.78 to 941.22     4,693.44 x 937.44    4,399,818
+   ====== ===================== ================== ==================== ============
+
+The die area must not exceed 4,444,400 um2.
+
+9.3 Macros
+----------
+
+The macros form two rows along the long edges with their pins facing the
+corridor. Every macro has its pins on its bottom edge, so the north row is
+placed R0 against the north edge of the core and the south row MX against
+its south edge. The rows follow the data flow from west to east. Each
+macro's x offset is the plan's offset for its core of 3,710.4 um, scaled by
+the width ratio 4,693.44 / 3,710.4 = 1.2649 and rounded to whole sites, so
+the open stretches and the pin gaps keep their share of the strip.
+
+The macros are placed as in the following table. The offset is the plan's,
+in um from the west edge of the core, and x and y give the lower-left corner
+of the macro's bounding box on the die.
+
+.. table:: Macro placement
+
+   ==================== ================================ ============= ======= ========= ======= ===========
+   Instance             Master                           Contents      Offset  x (um)    y (um)  Orientation
+   ==================== ================================ ============= ======= ========= ======= ===========
+   u_hit_mem_0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Hit layer 2   150     194.40    822.44  R0
+   u_hit_mem_1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Hit layer 3   590     751.20    822.44  R0
+   u_hit_mem_2.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Hit layer 4   1,120   1,421.76  822.44  R0
+   u_hit_mem_3.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Hit layer 5   1,560   1,978.08  822.44  R0
+   u_nbr_mem_0.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Neighbours 0  2,850   3,610.08  822.44  R0
+   u_nbr_mem_1.u_macro  RM_IHPSG13_1P_256x32_c2_bm_bist  Neighbours 1  3,290   4,166.40  822.44  R0
+   u_pix_mem_0.u_macro  RM_IHPSG13_1P_256x64_c2_bm_bist  Pixels 0      60      80.64     3.78    MX
+   u_pix_mem_1.u_macro  RM_IHPSG13_1P_256x64_c2_bm_bist  Pixels 1      965     1,225.44  3.78    MX
+   u_seg_mem_0.u_macro  RM_IHPSG13_1P_256x64_c2_bm_bist  Segments 0    2,110   2,673.60  3.78    MX
+   u_seg_mem_1.u_macro  RM_IHPSG13_1P_256x64_c2_bm_bist  Segments 1    2,920   3,698.40  3.78    MX
+   ==================== ================================ ============= ======= ========= ======= ===========
+
+Every macro has a 20 um halo on all four sides. A soft blockage keeps cells
+out of any channel between two macros of one row that is narrower than four
+halos (80 um), where global routing would overflow. The narrowest channel at
+this outline is 139.68 um, so no blockage is placed.
+
+9.4 Corridor
+------------
+
+The corridor between the macro rows spans the core from west to east,
+between y = 122.56 um and y = 822.44 um. Its height follows from the die
+height::
+
+   945.00 - 2 x 3.78 (margins) - 2 x 118.78 (macros) = 699.88 um
+   699.88 - 2 x 20 (halos)                            = 659.88 um free for cells
 
 The loader sits under the hit pin gap, the filter between the pixel buffers
 and the result pins so that its six-cycle path stays within about 300 um, the
@@ -497,9 +600,41 @@ former in the corridor between the hit memories and the segment stores, and
 the angle-cut array, updater and projector in the east corridor between the
 segment stores and the neighbour tables. Windows travel west to the filter
 through two pipeline registers. The register port, the synchronisers and the
-clock roots are at the west end. The CA state array has its own placement
-region of about 400 x 360 um under the neighbour tables. Macros have a 20 um
-halo, and soft blockages keep logic out of the channels between macros.
+clock roots are at the west end.
+
+The CA updater's 4,652 cells are held in a fence, the exclusive region
+``ca_updater``, under the neighbour tables, which feed it. Its height is
+360 um rounded to 95 rows. Its width is chosen so that the updater's cells,
+each with the padding of section 10, fill 55% of it. The floorplan of the run
+reports 115,554 um2 of padded cells, which gives the width::
+
+   115,554 um2 / (0.55 x 359.10 um) = 585.07 um
+   rounded up to 1,219 sites         = 585.12 um
+
+The fence is centred between the west edge of ``u_nbr_mem_0`` and the east
+edge of ``u_nbr_mem_1`` (x = 4,096.56 um), and its top is the last row
+boundary below their halo.
+
+Pins are spread evenly over their span on the routing grid of their layer,
+in the order of the pin list (flow/pin_order.txt). The hit stream uses the
+gap between hit layers 3 and 4 on the north edge (x = 1,167.84 to
+1,421.76 um), and the result stream the gap between the pixel buffers on the
+south edge (x = 865.12 to 1,225.44 um). The west pins run along the
+corridor's height, from south to north.
+
+The fence and the pin spans are given in the following table. Pin positions
+are those of the pin centres.
+
+.. table:: Updater region and pins
+
+   ======================== ========== ===================== =================== =========
+   Object                   Layer      x (um)                y (um)              Count
+   ======================== ========== ===================== =================== =========
+   Region ``ca_updater``               3,804.00 to 4,389.12  442.26 to 801.36    4,652
+   North pins, hit stream   Metal4     1,169.76 to 1,419.84  945.00              66
+   South pins, results      Metal4     867.84 to 1,222.56    0                   66
+   West pins                Metal3     0                     126.00 to 819.00    99
+   ======================== ========== ===================== =================== =========
 
 10 Power grid and routing
 =========================
