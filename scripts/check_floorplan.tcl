@@ -247,7 +247,9 @@ if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
     set width  [expr {[$box getDX] / double($dbu)}]
     set height [expr {[$box getDY] / double($dbu)}]
     set density [expr {100.0 * $padded_area / (double([$box getDX]) * [$box getDY])}]
-    set ok [expr {$members > 0 && $outside == 0 && $strays == 0
+    # Other cells inside the fence are judged on the legal placement only,
+    # since the global placement lets cells overlap its edge
+    set ok [expr {$members > 0 && $outside == 0 && (!$legal || $strays == 0)
                   && abs($height - 360) <= 10 && $density <= 60.0
                   && [$region getRegionType] eq "EXCLUSIVE"}]
     verdict ca_region $ok [format "%.0f x %.0f um %s, %d updater cells at %.1f %% with padding, %d outside, %d others inside" \
