@@ -72,7 +72,7 @@ $(STAMPS)/eco.hash: FORCE
 	$(call write_hash,$@,flow/eco.tcl flow/legalise.tcl flow/unchain.tcl,true,)
 
 $(STAMPS)/views.hash: FORCE
-	$(call write_hash,$@,flow/views.tcl,true,)
+	$(call write_hash,$@,flow/views.tcl flow/abstract.tcl,true,)
 
 $(STAMPS)/finish.hash: FORCE
 	$(call write_hash,$@,flow/fill.py,true,)
@@ -196,7 +196,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 # -----------------------------------------------------------------------------
 # One session a corner, since with both corners loaded the fast view would
 # carry the slow clock-to-output times. The views are written from a copy of
-# the SDC without driving cells (flow/views.tcl).
+# the SDC without driving cells (flow/views.tcl). Each mode's constraints are
+# the block's SDC with its mode set ahead of it.
 VIEWS := build/views
 
 views: $(STAMPS)/views.done
@@ -212,6 +213,9 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	done
 	cp $(RESULTS)/gemfish_roi.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
 	   $(RESULTS)/6_final.spef flow/gemfish_roi.sdc $(VIEWS)/
+	for mode in func scan; do \
+	    { echo "set ::SIGNOFF_MODE $$mode"; cat flow/gemfish_roi.sdc; } > $(VIEWS)/gemfish_roi_$$mode.sdc || exit 1; \
+	done
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -222,7 +226,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 .PHONY: signoff
 signoff: $(STAMPS)/views.done
 	status=0; \
-	signoff run signoff/gemfish_roi.toml -j 8 || status=1; \
+	signoff run signoff/gemfish_roi.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

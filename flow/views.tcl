@@ -17,5 +17,6 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/gemfish_roi_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/gemfish_roi.lef
+    set abstract_lef $::env(RESULTS_DIR)/gemfish_roi.lef
+    source [file join [file dirname [info script]] abstract.tcl]
 }

@@ -14,7 +14,7 @@ GRID_ODB     ?= $(RESULTS)/2_floorplan.odb
 
 .PHONY: own-checks reset-sim scan-shift check-routed report-clocks report-rails
 
-own-checks: reset-sim scan-shift check-routed report-clocks report-rails
+own-checks: reset-sim scan-shift check-routed report-clocks report-rails abstract-check
 
 reset-sim:
 	scripts/reset_sim.sh
@@ -38,3 +38,11 @@ report-clocks:
 report-rails:
 	@mkdir -p $(OWN)
 	ODB=$(GRID_ODB) $(OWN_OPENROAD) -log $(OWN)/report_rails.log scripts/report_rails.tcl
+
+# Abstract against the routed design's Metal5 tracks and pins
+ABSTRACT_DEF  ?= $(RESULTS)/6_final.def
+ABSTRACT_TECH ?= $(PLATFORM)/lef/sg13g2_tech.lef
+
+.PHONY: abstract-check
+abstract-check:
+	python3 scripts/check_abstract.py $(VIEWS)/gemfish_roi.lef $(ABSTRACT_DEF) $(ABSTRACT_TECH)
