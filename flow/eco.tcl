@@ -186,6 +186,65 @@ proc misses {} {
                  [sta::max_capacitance_violation_count]]
 }
 
+# Register clock pins whose slew at the slow corner exceeds the limit. The
+# clock slew limit of 150 ps holds at the typical corner; on the frozen RTL's
+# routed database the slow corner read 1.24 times the typical slew at the
+# worst pin (269 against 218 ps), so 170 ps at slow leaves a margin.
+set clock_slew_limit 0.170
+proc slow_clock_pins {limit} {
+    set found {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $limit} {
+            lappend found [sta::sta_to_db_pin $pin]
+        }
+    }
+    return $found
+}
+
+# A register clock pin with too slow a slew sits at the far end of a long
+# leaf route. It moves to the nearest other leaf of the same clock buffer or
+# gate that has room under the fanout limit, within 150 um; both leaves are
+# routed again. Without such a leaf only its own leaf is routed again.
+proc move_clock_pin {block iterm} {
+    set leaf [$iterm getNet]
+    set nets [list $leaf]
+    set driver ""
+    foreach candidate [$leaf getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        return $nets
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance [expr {150 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach sibling [[[$driver findITerm A] getNet] getITerms] {
+        set buffer [$sibling getInst]
+        if {$buffer eq $driver || [[$sibling getMTerm] getName] ne "A" || [$buffer findITerm X] eq "NULL"} {
+            continue
+        }
+        set output [[$buffer findITerm X] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+            continue
+        }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $output
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        lappend nets $best
+    }
+    utl::info FLW 974 "eco: clock pin [[$iterm getInst] getName] on [$leaf getName][expr {$best ne "" ? " moved to [$best getName]" : " routed again"}]"
+    return $nets
+}
+
 # -----------------------------------------------------------------------------
 # Rounds of repair and incremental routing
 # -----------------------------------------------------------------------------
@@ -205,7 +264,9 @@ set databases [list $::env(RESULTS_DIR)/5_3_fillcell.odb]
 utl::info FLW 970 "eco: round 0, $slew_count slew and $cap_count capacitance violations"
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_count + $cap_count == 0} {
+    set clock_pins [slow_clock_pins $clock_slew_limit]
+    if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_count + $cap_count == 0
+        && [llength $clock_pins] == 0} {
         utl::info FLW 961 "eco: no violation after round [expr {$round - 1}]"
         break
     }
@@ -224,6 +285,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     global_route -start_incremental
     source $::env(GEMFISH_UNCHAIN)
     remove_buffer_chains 4
+
+    # Slow clock pins move to another leaf first, since the repairs time
+    # their registers on the new clock arrival
+    set clock_nets {}
+    foreach iterm $clock_pins {
+        foreach net [move_clock_pin $block $iterm] {
+            dict set clock_nets [$net getName] $net
+        }
+    }
 
     # Slew and capacitance first, since their buffers change the paths that
     # timing repair then works on
@@ -266,7 +336,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     check_legal
 
     # Nets of changed cells are routed again
-    set changed {}
+    set changed $clock_nets
     foreach inst [$block getInsts] {
         if {[unchanged $inst $before]} {
             continue
