@@ -131,3 +131,21 @@ The verdicts on mutants 29, 106, 14 and 94 rest on reading the RTL, and no
 formal proof backs them. Each of them, and mutant 104, was simulated on the
 workload run, which passed with the same figures as the unmutated RTL
 except for the one cycle of mutant 104.
+
+6 Run after the neighbour decode change
+======================================
+
+At commit ffd9672 the CA updater decodes only the addresses that a neighbour
+entry can name (86 to 255, specification section 2.4), so the decode rows of
+addresses 0 to 85, which mutant 29 altered, no longer feed the neighbour
+select. In the clean CI run of that commit, mutant 29 is not among the
+survivors; which mutation the draw now gives that number was not looked
+into. Four survivors remain, each with the verdict above:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 198 s
+   note: survivor 14 (all): rtl/hit_loader.sv:690: u_hit_loader.push_lower_write is never reset
+   note: survivor 94 (control): rtl/hit_loader.sv:351: u_hit_loader.hits_taken stuck at 1 in 'hits_taken & pixel_pair_done', ...
+   note: survivor 104 (control): rtl/pixel_filter.sv:445: '(header_next | windows_next) & windows_in_next' stuck at 0, ...
+   note: survivor 106 (control): rtl/gemfish_roi.sv:433: angle_nbr_write stuck at 1 in 'angle_nbr_write & (angle_nbr_slot == 1'(m))', ...

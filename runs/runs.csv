@@ -35,3 +35,8 @@ repair_route,f10b373,detailed route,,,,,0 (router),,6 iterations to 0 violations
 repair_eco,671b51f,ECO,-0.256,-7.619,-0.020,,0 (router),,extraction before: setup -0.160 (TNS -2.443) and hold -0.079 fast; 200 resized and 89 buffers for slew and capacitance; 87 hold buffers; 2094 nets rerouted; three antenna rounds (30 then 1 then 0); 52 min; record route_repair.rst
 repair_signoff,671b51f,sign-off (every check but drc),-0.256,-7.619,-0.020,,,1912757,SIGNOFF FAIL on one clock pin slew (218 ps typ) not yet pending; OPEN slack and electrical (10 SRAM DOUT pins up to 76.3 fF; 2 SRAM DIN slew); LVS pass in own run; IR 0.12/0.14%; clocks alone OPEN with the new row; record route_repair.rst
 ci,6344195,placement,-0.145,-0.168,-0.512,,,1561335,clean CI run (.ci/run from an empty HOME) passed in 36 min 36 s at 12 threads: unit benches; lock design bench coverage mutants; four-state reset simulation; floorplan check; signoff --early
+drc_671b51f,671b51f,sign-off drc,,,,,0 (3 of 3 items),,kit deck on the filled GDS of the 671b51f database in 21 min (extra rules left out as at a release; density no longer among the block's limits); PASS; record closure.rst
+ci,ffd9672,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 14 min 25 s beside a 12-thread flow: unit benches; lock design bench coverage mutants (-j 14; 4 survivors); four-state reset simulation; floorplan check on the global placement; signoff --early on it
+closure_place,ffe28a9,placement,-0.207,-0.430,-0.501,,,2216279,neighbour decode over 86 to 255 only; 444 capture registers and 64 neighbour-table input buffers fixed at the macro pin edges; CA loop +0.046 ns; 34 min (timing repair 26 of them); record closure.rst
+closure_cts,ffd9672,clock tree,0.12,,-0.53,,,2435202,1165 hold buffers (6331 before) and hold repair stopped at -0.544 on clk_reg scan inputs of the register port (RSZ-0064); 12 threads; record closure.rst
+closure_grt,ffd9672,global route,-0.06,,-0.25,0 (62 extra iterations),,,global route 7 min 17 s; repair on the global routes: setup 182 endpoints to -0.047 then 68 hold buffers to +0.050; 4 antenna diodes, legalised with the padding; hold -0.25 at the stage's last estimate; wire 9197532 um; record closure.rst

@@ -1,0 +1,228 @@
+=========================================
+Run record: closure of the frozen design
+=========================================
+
+This record follows the routed database of commit 671b51f
+(runs/route_repair.rst) through the changes made to close it, class by
+class, and the run of the changed design. Figures of sign-off are from the
+``signoff`` command; figures of the flow are its own estimates and are
+named so.
+
+1 Paths of the routed database of 671b51f
+=========================================
+
+Each worst path was split on the routed database of commit 671b51f with
+sign-off's extraction, in function mode, before a fix was chosen. The
+analysis reproduced sign-off's figures exactly (setup WNS -0.256179 ns with
+the same 65 endpoints, hold -0.019714 ns, clock pin slew 218.24 ps). The
+following table gives the split of the worst setup path of each class at
+the slow corner. Launch and capture are the clock arrivals at the two
+registers, cell and wire the sums of the cell arcs and the net delays, and
+derate the share of the 5% derates in the slack. Times are in ns.
+
+.. table:: Worst setup paths by class, func mode, slow corner, 671b51f
+
+   ========================================= ====== ======= ====== ===== ===== ===== ====== ======
+   Path                                      Launch Capture Skew   Cell  Wire  Setup Derate Slack
+   ========================================= ====== ======= ====== ===== ===== ===== ====== ======
+   CA loop, state_low[45] to state_high[53]  3.052  2.566   -0.487 6.298 0.095 0.447 0.444  -0.256
+   CA loop, state_low[111] to state_high[53] 2.950  2.566   -0.384 6.263 0.096 0.447 0.437  -0.119
+   SRAM read, u_hit_mem_1 to read_data[29]   2.602  2.571   -0.031 6.510 0.054 0.353 0.371  +0.183
+   Hit loader, link_upper_read[39] to count  2.714  2.572   -0.142 6.499 0.067 0.362 0.480  -0.041
+   Doublet former, plan_done to low[2]       2.964  2.539   -0.425 6.040 0.044 0.386 0.520  +0.080
+   Angle-cut array, nbr_address[7]           2.899  2.489   -0.410 2.700 0.013 0.361 0.353  +3.490
+   Pixel filter, into hit_checks[18]         2.905  2.564   -0.341 6.211 0.178 0.360 0.378  +0.039
+   ========================================= ====== ======= ====== ===== ===== ===== ====== ======
+
+Every class is set by cell delay, not by wire delay. The CA loop has 13
+levels (8 gates and 5 buffers). The launching state flop drives 349 um of
+wire (79 fF), and the computed state fans out to all 256 state registers
+through four small repair buffers (buf_1 and buf_2, 142, 42, 15 and 8 pins
+below them), which take 1.915 ns of the path. Its clock arrives 0.487 ns
+later than the capture register's, because its branch has two more buf_16
+stages. 64 of the 65 failing endpoints are state_high registers launched
+by state_low[45], a pair 2-3 state that no neighbour entry can name
+(section 2).
+
+The failing hold endpoint (-0.020 ns, fast corner) is a 15 um scan
+connection from ``u_angle_cut_array.nbr_data[31]`` to a ``lane_kept``
+register behind a clock gate, whose clock arrives 0.214 ns after the
+launching register's.
+
+The register clock pin at 218 ps (typical corner) is
+``u_hit_loader.g_layer[2].g_sector[1].second[4]`` on a leaf of seven sinks
+driven by a buf_16 161 um away. The leaf's route reaches it last, after an
+excursion of about 890 um, which leaves the pin behind 1,204 ohm and
+136 fF. The driver's own output slew is 47.9 ps, so a larger driver would
+not help. The other leaf of the same clock gate, 98 um away, has room.
+The same pin reads 269 ps at the slow corner, 1.24 times its typical slew.
+
+2 Neighbour decode
+==================
+
+The specification now states the rule that the angle-cut array always kept
+(section 2.4): an entry of a pair 2-3 segment names only pair 3-4 segments
+(86 to 170) or 0, and an entry of a pair 3-4 segment names only pair 4-5
+segments (171 to 255) or 0. The CA updater decodes and reduces only the
+addresses 86 to 255, so the AND-OR of the loop spans 170 states instead of
+255, and the pair 2-3 states leave the loop's fan-in. Every segment keeps
+its two-bit state.
+
+The reference model refuses an entry that breaks the rule where it writes
+the neighbour table, and a model test sees the check raise on a bad entry.
+The updater's unit testbench asserts the rule on every entry read, with the
+read pipeline's own copy of the requested address. Its random neighbour
+tables now follow the rule, and a directed table whose entry at address 87
+names 170 makes the assertion fire at both of its reads and nowhere else;
+the bench fails if it does not. The top-level testbench carries no such
+assertion, since a sign-off testbench does not reach inside the design.
+With valid tables the fixed point comes in one sweep, so the unit bench no
+longer reaches the three-sweep limit.
+
+The following table compares the unit alone before and after, synthesised,
+placed at 50% and repaired to 0.3 ns by scripts/unit_timing.sh. These are
+estimates for comparing RTL versions only.
+
+.. table:: CA updater alone, slow corner (estimate)
+
+   ========================== ============= =============
+   Figure                     75e58db       ffe28a9
+   ========================== ============= =============
+   Worst register path (ns)   +0.359        +0.540
+   Area (um2)                 102,256       90,689
+   ========================== ============= =============
+
+At commit ffd9672 the top-level testbench passed all 16 bench items, and the
+clean CI run passed lock, design, bench, coverage and mutants. Four mutants
+survive, each with its verdict in runs/mutants.rst; mutant 29, which altered
+the decode of addresses 16 to 31, is no longer among them.
+
+3 Capture registers and neighbour-table inputs
+==============================================
+
+flow/capture_place.tcl runs after global placement. It finds each SRAM's
+capture registers by query, as the single register on each read data net
+in use, and places them in the four rows beyond the macro's halo, in pin
+order, each as close under its pin as the cells before it allow, with the
+room of its widest size and one free site on each side for the padding.
+They stay fixed. Each neighbour-table data input gets its own buffer in the
+same rows, since the write data of both tables come from one gate a bit.
+A first try set the cells dont-touch as well, which stopped global
+placement: a dont-touch cell takes neither its supply connection nor its
+scan connection (ODB-0369).
+
+.. code-block:: text
+
+   [INFO FLW-0993] capture_place: 508 cells fixed at the pin edges of 10 macros, 43.1 um from their pins at most
+
+4 Padding where diodes go
+=========================
+
+The antenna repair places its diodes without the cells' padding. At global
+route the diodes are now legalised with the padding in force, and their
+nets routed again, before the placement check. After detailed routing, the
+stock antenna rounds are replaced by rounds in flow/detail_route_post.tcl
+that do the same before each detailed route, and the ECO stage legalises its
+diodes the same way.
+
+5 ECO in rounds
+===============
+
+The ECO stage (flow/eco.tcl) now repeats repair and incremental routing in
+up to three rounds. Each round repairs slew and capacitance, then hold, then
+setup on the extracted wires, legalises the changed cells with the others
+locked, routes the changed nets again with antenna passes, writes its
+database, extracts and times both corners again. The rounds stop when
+nothing fails, or when a round gains less than 5 ps in the sum of the worst
+setup and hold misses, and the best round's database is kept. Register
+clock pins over 170 ps at the slow corner, a margin on the 150 ps typical
+limit at the ratio of section 1, move to a sibling leaf of their clock
+buffer with room under the fanout limit within 150 um, and both leaves are
+routed again. On the 671b51f database this finds two pins and moves the
+worse one to the other leaf of its clock gate.
+
+6 DRC of the 671b51f GDS
+========================
+
+The kit's deck ran to completion on the filled GDS of the 671b51f database,
+in a sign-off run of its own, with the rule set that a release judges
+(``extra_rules = false``); the kit's density rules are no longer among the
+block's limits.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1254 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+
+7 Run of the changed design
+===========================
+
+The design of commits ffe28a9 to ffd9672 ran from synthesis on 12 threads,
+stage by stage in one build folder. The following table gives the flow's
+own estimates by stage.
+
+.. table:: Flow estimates by stage, both corners
+
+   ================ ============== ============ ========================================
+   Stage            Setup WNS (ns) Hold WNS (ns) Notes
+   ================ ============== ============ ========================================
+   Placement        -0.207         -0.501       CA loop +0.046 ns; 34 min
+   Clock tree       +0.12          -0.53        1,165 hold buffers (6,331 before)
+   Global route     -0.06          -0.25        no overflow after 62 extra iterations
+   Detailed route                                0 violations; antenna rounds of 46, 2, 0 nets
+   ================ ============== ============ ========================================
+
+The clock tree took 8 min, global routing with its repair 24 min (37 min
+before) and detailed routing with its antenna rounds 1 h 11 min (1 h 22 min
+before). The diodes of every antenna round were legalised with the padding
+in force, and every placement check passed.
+
+At the clock tree, hold repair stopped at -0.544 ns on scan inputs of the
+register port's ``clk_reg`` registers (RSZ-0064), whose clock arrives up to
+0.76 ns after their scan predecessors' and whose hold uncertainty is
+0.75 ns. The repair on the global routes then reached +0.050 ns with 68
+more hold buffers; the stage's last estimate, after the diodes were
+legalised, read -0.25 ns.
+
+8 Designed clock trunk, first attempt
+=====================================
+
+A script drew the ``clk_core`` and ``clk_reg`` trunks on a copy of the
+placed database of 671b51f: a balanced binary spine of buf_16 along the
+corridor centre with repeaters above 800 um, TopMetal1 ribs to 32 buf_8 taps
+(three for ``clk_reg``), every buffer fixed with its via stacks on free
+Metal5 tracks, and the tree builder given the tap nets and the gated clock
+nets. The drawn trunk met the routed-database rule check (31 trunk nets, no
+wire off Metal5 and TopMetal1, none on a reserved track) and the router's
+own rule check, and global routing left it untouched while its nets were
+held as special nets. Sign-off's extraction reads only ordinary wiring: the
+same trunk left as special wiring in a routed database failed the
+parasitics check (1,903 nets without parasitics), so the trunk must be
+ordinary wiring that the routers are kept off.
+
+The trunk reached its taps within 0.18 ns, but the clock as a whole was
+worse than the tree builder's, as the following table gives (tree stage,
+placement parasitics, slow corner unless named).
+
+.. table:: Tree builder against the drawn trunk, clock tree stage (estimate)
+
+   ============================== ========================== ==========================
+   Figure                         Tree builder, 671b51f      Drawn trunk
+   ============================== ========================== ==========================
+   clk_core arrival, min to max   3.041 to 3.966 ns          2.478 to 4.452 ns
+   clk_core skew, slow and fast   0.924, 0.702 ns            1.974, 1.161 ns
+   clk_reg skew, slow and fast    0.602, 0.445 ns            1.057, 0.564 ns
+   Hold buffers                   6,331                      9,873
+   ============================== ========================== ==========================
+
+The builder builds each gated clock net apart and does not balance it
+against the ungated registers of the same tap, so registers behind clock
+gates arrive 0.4 to 1.2 ns after the others. The 1,846 clock nets below the
+taps that drive only buffers would still route below Metal5. The attempt
+was therefore not taken into the flow. A second attempt needs the leaf
+level drawn as well, from each tap to its leaf buffers and gates, and the
+trunk's extracted resistance in the stage's timing, since the clock wire
+model charges the drawn Metal5 wires at 2.49 ohm/um against their 0.68.
+
