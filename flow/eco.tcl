@@ -251,10 +251,10 @@ proc move_clock_pin {block iterm} {
 # Each round repairs on the extracted wires, routes the changed nets again,
 # and extracts and times both corners once more. The reroute can spoil the
 # paths that it touches (0.34 ns on the frozen RTL's first ECO), and the next
-# round repairs what it spoiled. The rounds stop when nothing fails, or when
-# a round leaves the sum of the worst setup and hold misses no better by
-# 5 ps, and the best round's database is kept.
-set max_rounds 3
+# round repairs what it spoiled. The rounds stop when nothing fails, after
+# two rounds, or when a round leaves the sum of the worst setup and hold
+# misses no better by 5 ps, and the best round's database is kept.
+set max_rounds 2
 set routed_wires [keep_wires $block]
 extract
 slack_summary "round 0"
@@ -358,17 +358,42 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     route_changed $block
 
     # Rerouted nets can break the antenna rules again: diodes, legalised
-    # with the padding, then another detailed route, up to three times
+    # with the padding, then another detailed route, up to three times. The
+    # legaliser can also move a routed cell that stood against a padded
+    # neighbour, and the nets of every cell that moved are routed again.
     for {set pass 1} {$pass <= 3} {incr pass} {
         set violations [check_antennas]
         utl::info FLW 964 "eco: round $round, antenna pass $pass, $violations violating nets"
         if {$violations == 0} {
             break
         }
-        repair_antennas -iterations 5
+        repair_antennas -iterations 1
+        set places {}
+        foreach inst [$block getInsts] {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+        set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+        global_route -start_incremental
         source $::env(GEMFISH_LEGALISE)
         detailed_placement
+        set moved {}
+        foreach inst [$block getInsts] {
+            if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set moved [$net getName] $net
+                }
+            }
+        }
+        destroy_wires [dict values $moved]
+        utl::info FLW 975 "eco: round $round, antenna pass $pass, [dict size $moved] nets of moved cells rerouted"
+        global_route -end_incremental
+        check_guides [dict values $moved]
         check_legal
+        set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
         route_changed $block
     }
     filler_placement $::env(FILL_CELLS)

@@ -129,7 +129,7 @@ diodes the same way.
 ===============
 
 The ECO stage (flow/eco.tcl) now repeats repair and incremental routing in
-up to three rounds. Each round repairs slew and capacitance, then hold, then
+up to two rounds. Each round repairs slew and capacitance, then hold, then
 setup on the extracted wires, legalises the changed cells with the others
 locked, routes the changed nets again with antenna passes, writes its
 database, extracts and times both corners again. The rounds stop when
