@@ -389,7 +389,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
         destroy_wires [dict values $moved]
-        utl::info FLW 975 "eco: round $round, antenna pass $pass, [dict size $moved] nets of moved cells rerouted"
+        utl::info FLW 959 "eco: round $round, antenna pass $pass, [dict size $moved] nets of moved cells rerouted"
         global_route -end_incremental
         check_guides [dict values $moved]
         check_legal

@@ -165,14 +165,14 @@ own estimates by stage.
 
 .. table:: Flow estimates by stage, both corners
 
-   ================ ============== ============ ========================================
+   ================ ============== ============= ========================================
    Stage            Setup WNS (ns) Hold WNS (ns) Notes
-   ================ ============== ============ ========================================
-   Placement        -0.207         -0.501       CA loop +0.046 ns; 34 min
-   Clock tree       +0.12          -0.53        1,165 hold buffers (6,331 before)
-   Global route     -0.06          -0.25        no overflow after 62 extra iterations
+   ================ ============== ============= ========================================
+   Placement        -0.207         -0.501        CA loop +0.046 ns; 34 min
+   Clock tree       +0.12          -0.53         1,165 hold buffers (6,331 before)
+   Global route     -0.06          -0.25         no overflow after 62 extra iterations
    Detailed route                                0 violations; antenna rounds of 46, 2, 0 nets
-   ================ ============== ============ ========================================
+   ================ ============== ============= ========================================
 
 The clock tree took 8 min, global routing with its repair 24 min (37 min
 before) and detailed routing with its antenna rounds 1 h 11 min (1 h 22 min
@@ -186,8 +186,93 @@ register port's ``clk_reg`` registers (RSZ-0064), whose clock arrives up to
 more hold buffers; the stage's last estimate, after the diodes were
 legalised, read -0.25 ns.
 
-8 Designed clock trunk, first attempt
-=====================================
+8 ECO stage of the run
+======================
+
+The ECO stage ran two rounds in 46 min, and the following table gives its
+timing on the extracted wires at the start and after each round.
+
+.. table:: ECO rounds, flow's extraction, worst of both corners
+
+   ===== ============== ============ ============ =============== ============
+   Round Setup WNS (ns) TNS (ns)     Hold WNS     Slew misses     Rerouted nets
+   ===== ============== ============ ============ =============== ============
+   0     -0.212         -3.629       -0.231       967             
+   1     -0.431         -6.940       +0.036       158             1,652
+   2     -0.234         -0.779       +0.036       57              184
+   ===== ============== ============ ============ =============== ============
+
+Round 1 repaired slew and capacitance (156 cells resized, 91 buffers), then
+hold (105 buffers), then setup, to +0.060 ns at its estimate; its reroute
+of 1,652 nets and 42 antenna diodes lost 0.49 ns of setup on long rerouted
+nets whose slew rose again. Round 2 repaired the 43 slew misses it found (18
+resized, 18 buffers), rerouted 184 nets and recovered to -0.234 ns. The
+scores (the sum of the worst setup and hold misses) ran -0.442, -0.431 and
+-0.234, so the stage kept round 2. No register clock pin read over 170 ps
+at the slow corner, so no pin was moved.
+
+A first run of the rounds stopped in round 1 with DRT-0206: legalising the
+antenna diodes with the padding also moved a routed updater cell that had
+stood against a padded neighbour, and its wires stayed behind. The antenna
+passes now route the nets of every moved cell again.
+
+9 Sign-off of the run
+=====================
+
+The sign-off command ran every check on the final database in 18 min on
+12 cores (``signoff run signoff/gemfish_roi.toml -j 12 --record --out
+build/signoff_closure``). It read SIGNOFF FAIL, but only because four
+pending rows no longer matched a miss: electrical slew and capacitance,
+clock pin slew and hold now pass. With the rows brought up to date, a run
+of the slack, electrical and clocks checks on the same database read
+electrical PASS and slack OPEN. The worst paths are in
+runs/paths_972b3fc.txt.
+
+.. code-block:: text
+
+   FAIL  slack        38 of 40 items passed, 473 s
+           fail setup/func/slow_1p08V_125C: -0.23355 ns (at least 0), u_doublet_former.low[0]$_DFFE_PN0P_/Q
+           to u_doublet_former.stream_count[4]$_DFFE_PP_/D; 4 of 30959 endpoints miss, by 0.7792 ns in all
+   PASS  lvs          11 of 11 items passed, 982 s
+   PASS  drc          3 of 3 items passed, 1066 s
+   SIGNOFF FAIL gemfish_roi (not signed off): 26 passed; failed: slack, clocks, electrical
+
+The remaining miss lies in the doublet former. ``low[0]`` fans out through
+a tree of thirteen repair buffers, eight of them buf_1 or buf_2 at 0.41 to
+0.73 ns a stage, which take 5.43 ns of the path. The cause is the sizing of
+that tree, not its wire, so a sizing round on the routed database is the
+next step.
+
+The following table gives each class before and after, from the sign-off
+runs on the database of 671b51f (build/signoff_main) and of 972b3fc
+(build/signoff_closure).
+
+.. table:: Closure classes, sign-off figures
+
+   ================================= ==================================== ====================================
+   Class                             671b51f                              972b3fc
+   ================================= ==================================== ====================================
+   Setup, func, slow                 -0.256 ns, 65 endpoints, CA loop     -0.234 ns, 4 endpoints, former
+   Hold, fast                        -0.020 ns, one endpoint              +0.024 ns, met
+   SRAM read data capacitance        10 pins over 64 fF, 76.3 fF worst    met
+   Neighbour-table input slew        2 pins at 0.702 ns (0.595 limit)     met
+   Register clock pin slew, typical  218 ps on one pin (150 limit)        met
+   DRC                               not run, then PASS on its GDS        PASS
+   LVS                               PASS                                 PASS
+   check_routed, padding             diodes against padded cells          met
+   check_routed, trunk layers        1,896 nets below Metal5              1,911 nets below Metal5
+   ================================= ==================================== ====================================
+
+The project's own checks ran on the final database (``make -k
+own-checks``): the four-state reset simulation, the scan shift through all
+nine chains, the clock report (47.8% utilisation at the start and 58.6% at
+the end; insertion delay from the tree stage's database with placement
+parasitics, 3.066 to 4.085 ns for ``clk_core`` at the slow corner), the rail
+report and the abstract check pass; ``check_routed`` fails on the trunk
+layers alone.
+
+10 Designed clock trunk, first attempt
+======================================
 
 A script drew the ``clk_core`` and ``clk_reg`` trunks on a copy of the
 placed database of 671b51f: a balanced binary spine of buf_16 along the

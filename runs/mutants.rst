@@ -133,7 +133,7 @@ workload run, which passed with the same figures as the unmutated RTL
 except for the one cycle of mutant 104.
 
 6 Run after the neighbour decode change
-======================================
+=======================================
 
 At commit ffd9672 the CA updater decodes only the addresses that a neighbour
 entry can name (86 to 255, specification section 2.4), so the decode rows of
