@@ -224,8 +224,9 @@ The sign-off command ran every check on the final database in 18 min on
 build/signoff_closure``). It read SIGNOFF FAIL, but only because four
 pending rows no longer matched a miss: electrical slew and capacitance,
 clock pin slew and hold now pass. With the rows brought up to date, a run
-of the slack, electrical and clocks checks on the same database read
-electrical PASS and slack OPEN. The worst paths are in
+of the slack, electrical and clocks checks on the same database
+(build/so_closure_open) read electrical PASS, clocks PASS (16 of 16 items)
+and slack OPEN. The worst paths are in
 runs/paths_972b3fc.txt.
 
 .. code-block:: text

@@ -65,3 +65,34 @@ new ``scripts/rtl_equiv.sh`` proves both modules equal to those of commit
 
 The reset simulation then passes again (``reset_x: PASS 4707 samples, none
 unknown``), and CI now runs it (``make ci``).
+
+4 Checks added for the hand-off and the closure
+===============================================
+
+Each new script was run on a good input and on a broken one, as the
+following table gives. The good inputs are the routed databases of commits
+671b51f and 972b3fc and their views.
+
+.. table:: New checks on good and broken inputs
+
+   ================================ ============================================ ======================================== ==========================================
+   Check                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   ``make abstract-check``          the abstract of 671b51f, one Metal5 sheet    PASS, 0 of 563 tracks obstructed         FAIL, 563 of 563 tracks obstructed
+                                    over the whole block                         (972b3fc)
+   ``scripts/pin_table.tcl``        pin order copy with hit_valid and hit_ready  PASS, 231 signal pins in order           FAIL, 3 faults, no table written
+                                    swapped and reg_ack moved south
+   ``scripts/unit_picture.py``      the final DEF cut after 20,000 lines         picture of 97,190 cells in 5 s           FAIL, ends inside COMPONENTS
+   ``scripts/density.py``           a missing GDS                                densities of the filled GDS (972b3fc)    FAIL, GDS not found
+   ``scripts/liberty_compare.tcl``  a port that the block does not have          arcs of both views (972b3fc)             FAIL, no such port
+   ``check_floorplan`` on a         the same database judged as legal            26 of 27 pass, halo and padding named    padding and fence strays fail, since the
+   global placement                                                              as not judged                            cells overlap
+   ================================ ============================================ ======================================== ==========================================
+
+The abstract check also failed, each with its own message, on copies of the
+new abstract with a Metal5 strip moved 1 nm into a track's keep-out band, a
+TopMetal2 obstruction, a pin without a shape, a pin 1 um off its edge, a west
+pin on Metal4, a pin removed, the supply on Metal5, an unknown statement and
+a file cut short. The floorplan check's routing-layer rule reads the flow's
+settings and fails when run outside the flow, so the figures above for the
+global placement come from a run outside it with that one rule failing.
