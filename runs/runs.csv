@@ -43,3 +43,4 @@ closure_grt,ffd9672,global route,-0.06,,-0.25,0 (62 extra iterations),,,global r
 closure_eco,972b3fc,ECO,-0.234,-0.779,0.036,,0 (router),,two rounds; round 0 (extracted routed database) setup -0.212 hold -0.231 fast with 967 slew 2 cap; round 1: 156 resized and 91 buffers for slew, 105 hold buffers, 1652 nets rerouted, setup -0.431 hold +0.036, 158 slew; round 2: 18 resized 18 buffers, 184 nets rerouted, setup -0.234 hold +0.036, 57 slew; round 2 kept; 46 min; record closure.rst
 closure_signoff,972b3fc,sign-off (every check),-0.234,-0.779,0.024,,0 (drc 3 of 3),1906533,SIGNOFF FAIL on stale pending rows only (electrical, clocks, hold now pass); setup OPEN -0.234 ns on 4 doublet-former endpoints; drc and lvs pass; IR 0.14/0.15%; 77.6 mW; 18 min at -j 12; --record; record closure.rst
 closure_signoff_open,972b3fc,sign-off slack electrical clocks,-0.234,-0.779,0.024,,,,same database with the pending rows brought up to date: electrical PASS (19 of 19); slack OPEN; clocks PASS (16 of 16); record closure.rst
+ci,cd4802d,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 11 min 49 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
