@@ -66,7 +66,7 @@ the electrical check PASS on the same database. DRC and LVS pass.
 The figures in this file come from commit 972b3fc and its parent commits.
 Later commits change documents, records and one message number of the ECO
 script. CI runs the flow through global placement, and a clean run of it
-passed on commit ffd9672 in 14 minutes (runs/runs.csv, row ``ci``).
+passed on commit cd4802d in 12 minutes (runs/runs.csv, last row ``ci``).
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
