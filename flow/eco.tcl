@@ -252,9 +252,11 @@ proc move_clock_pin {block iterm} {
 # and extracts and times both corners once more. The reroute can spoil the
 # paths that it touches (0.34 ns on the frozen RTL's first ECO), and the next
 # round repairs what it spoiled. The rounds stop when nothing fails, after
-# two rounds, or when a round leaves the sum of the worst setup and hold
-# misses no better by 5 ps, and the best round's database is kept.
-set max_rounds 2
+# three rounds, or when a round leaves the sum of the worst setup and hold
+# misses no better by 5 ps, and the best round's database is kept. On the
+# design of 972b3fc the third round took sign-off setup from -0.234 ns to
+# +0.052 ns.
+set max_rounds 3
 set routed_wires [keep_wires $block]
 extract
 slack_summary "round 0"

@@ -129,7 +129,8 @@ diodes the same way.
 ===============
 
 The ECO stage (flow/eco.tcl) now repeats repair and incremental routing in
-up to two rounds. Each round repairs slew and capacitance, then hold, then
+up to three rounds (two in the run of section 8; section 11 gives the
+third). Each round repairs slew and capacitance, then hold, then
 setup on the extracted wires, legalises the changed cells with the others
 locked, routes the changed nets again with antenna passes, writes its
 database, extracts and times both corners again. The rounds stop when
@@ -311,4 +312,34 @@ was therefore not taken into the flow. A second attempt needs the leaf
 level drawn as well, from each tap to its leaf buffers and gates, and the
 trunk's extracted resistance in the stage's timing, since the clock wire
 model charges the drawn Metal5 wires at 2.49 ohm/um against their 0.68.
+
+11 Third ECO round
+==================
+
+The ECO script of 972b3fc ran once more in a scratch build folder, with the
+stage's result (the database of section 9) as its input, so its first round
+there is the design's third. It repaired 26 slew misses (7 cells resized, 2
+buffers) and one setup endpoint by sizing, rerouted 50 nets, and ended at
++0.052 ns setup and +0.036 ns hold on its own extraction; a further round
+found nothing to reroute and gained nothing, so the stage kept that
+database. The sign-off command then ran the slack, electrical and clocks
+checks on it (``signoff run signoff/gemfish_roi.toml -D
+results=build/eco3_check --only slack,electrical,clocks``, with that
+database as 6_final.odb and the synthesised netlist of the run):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 231 s
+   FAIL  slack        39 of 40 items passed, 231 s
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+           gemfish_roi:slack:setup/func/slow_1p08V_125C: remove the row
+   PASS  clocks       16 of 16 items passed, 356 s
+   figures: setup_slack_ns=0.051809 hold_slack_ns=0.024591
+
+Every setup and hold item passed (setup +0.052 ns at func/slow, hold
++0.025 ns at func/fast); the slack check failed only on its pending row.
+The ECO stage now allows three rounds. That database was not streamed,
+filled or checked by the other checks, and the flow has not been rebuilt
+with three rounds, so the pending row stays until a whole ``make signoff``
+gives the same result.
 

@@ -44,3 +44,4 @@ closure_eco,972b3fc,ECO,-0.234,-0.779,0.036,,0 (router),,two rounds; round 0 (ex
 closure_signoff,972b3fc,sign-off (every check),-0.234,-0.779,0.024,,0 (drc 3 of 3),1906533,SIGNOFF FAIL on stale pending rows only (electrical, clocks, hold now pass); setup OPEN -0.234 ns on 4 doublet-former endpoints; drc and lvs pass; IR 0.14/0.15%; 77.6 mW; 18 min at -j 12; --record; record closure.rst
 closure_signoff_open,972b3fc,sign-off slack electrical clocks,-0.234,-0.779,0.024,,,,same database with the pending rows brought up to date: electrical PASS (19 of 19); slack OPEN; clocks PASS (16 of 16); record closure.rst
 ci,cd4802d,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 11 min 49 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
+eco_round3,3ca83ae,ECO (third round on a copy),0.052,0,0.025,,0 (router),,eco.tcl on the 972b3fc ECO result in a scratch build: 7 resized and 2 buffers for 26 slew misses; 1 setup resize; 50 nets rerouted; then a round with nothing to reroute; sign-off slack (every item) electrical (19 of 19) and clocks (16 of 16) pass on it; not streamed or fully signed off; record closure.rst section 11

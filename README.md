@@ -64,8 +64,8 @@ now pass); with the rows brought up to date, the slack check reads OPEN and
 the electrical check PASS on the same database. DRC and LVS pass.
 
 The figures in this file come from commit 972b3fc and its parent commits.
-Later commits change documents, records and one message number of the ECO
-script. CI runs the flow through global placement, and a clean run of it
+Later commits change documents and records, one message number of the ECO
+script and its limit of rounds, from two to three. CI runs the flow through global placement, and a clean run of it
 passed on commit cd4802d in 12 minutes (runs/runs.csv, last row ``ci``).
 
 Closed:
@@ -97,8 +97,10 @@ Closed:
 Open:
 - Setup in func mode at the slow corner: -0.234 ns on four endpoints, all
   from `u_doublet_former.low[0]`, whose fanout tree of small repair buffers
-  takes 5.4 ns. A third ECO round or a sizing round on the routed database
-  comes next.
+  takes 5.4 ns. A third ECO round on a copy of that database brought
+  sign-off's setup to +0.052 ns and hold to +0.025 ns, with the electrical
+  and clocks checks passing (runs/closure.rst section 11), so the ECO stage
+  now allows three rounds; the flow has not yet been rebuilt with them.
 - The routed-database rule check: 1,911 clock trunk nets have wires below
   Metal5. The clock is the tree builder's H-tree; a drawn Metal5 and
   TopMetal1 trunk met the rule for its own nets on a copy of the placement
