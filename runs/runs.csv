@@ -45,3 +45,4 @@ closure_signoff,972b3fc,sign-off (every check),-0.234,-0.779,0.024,,0 (drc 3 of 
 closure_signoff_open,972b3fc,sign-off slack electrical clocks,-0.234,-0.779,0.024,,,,same database with the pending rows brought up to date: electrical PASS (19 of 19); slack OPEN; clocks PASS (16 of 16); record closure.rst
 ci,cd4802d,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 11 min 49 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
 eco_round3,3ca83ae,ECO (third round on a copy),0.052,0,0.025,,0 (router),,eco.tcl on the 972b3fc ECO result in a scratch build: 7 resized and 2 buffers for 26 slew misses; 1 setup resize; 50 nets rerouted; then a round with nothing to reroute; sign-off slack (every item) electrical (19 of 19) and clocks (16 of 16) pass on it; not streamed or fully signed off; record closure.rst section 11
+ci,aee2dcb,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 9 min 20 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement

@@ -66,7 +66,7 @@ the electrical check PASS on the same database. DRC and LVS pass.
 The figures in this file come from commit 972b3fc and its parent commits.
 Later commits change documents and records, one message number of the ECO
 script and its limit of rounds, from two to three. CI runs the flow through global placement, and a clean run of it
-passed on commit cd4802d in 12 minutes (runs/runs.csv, last row ``ci``).
+passed on commit aee2dcb in 9 minutes (runs/runs.csv, last row ``ci``).
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
