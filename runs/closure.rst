@@ -343,3 +343,139 @@ filled or checked by the other checks, and the flow has not been rebuilt
 with three rounds, so the pending row stays until a whole ``make signoff``
 gives the same result.
 
+12 One make signoff from a clean checkout
+=========================================
+
+``make signoff`` ran on a fresh clone of commit cec620e with an empty
+build folder, on 12 threads for the flow and ``-j 8`` for the sign-off
+command, ECO included. Stage times, from the flow's logs:
+
+.. table:: Stage times of make signoff, commit cec620e
+
+   ================================ ========== =====================================
+   Stage                            Minutes    Result
+   ================================ ========== =====================================
+   Synthesis and floorplan          3
+   Placement                        21         repair 17 min
+   Clock tree                       5
+   Global routing                   15         no overflow; -0.06 ns setup, -0.25 ns hold (estimate)
+   Detailed routing                 51         antenna rounds 46, 2, 0 nets; 0 violations
+   ECO, three rounds                62         scores -0.442, -0.431, -0.234, 0.000; round 3 kept
+   Fill, GDS, final report, views   10
+   Sign-off command (``-j 8``)      25         SIGNOFF FAIL on a stale pending row only
+   Own checks                       4          check_routed fails on the trunk layers
+   Total                            196
+   ================================ ========== =====================================
+
+Every stage up to the second ECO round gave the figures of the
+stage-by-stage run of 972b3fc (section 9) to the last digit, so the flow
+repeats on a fixed thread count. The third round did what the same
+script did on the copy (section 11): it repaired 26 slew misses (7 cells
+resized, 2 buffers) and six setup endpoints with one resize, and rerouted
+50 nets. Its own estimate was then +0.090 ns setup at slow and +0.036 ns
+hold at fast, with 27 slew misses left by its own count, which sign-off's
+electrical check does not find. The stage allows three rounds, so it
+stopped there and kept the third.
+
+The sign-off command passed 28 checks and failed one, slack, on one item:
+the setup pending row, under which nothing failed any more (setup
++0.090 ns at func/slow, hold +0.024 ns at func/fast, electrical 19 of 19,
+clocks 16 of 16, DRC 3 of 3, LVS 11 of 11). The row was removed (commit
+de31424), and ``make signoff`` ran once more in the same checkout: the flow
+stages stood, since none of their inputs had changed, and only the
+sign-off command and the own checks ran.
+
+.. code-block:: text
+
+   make signoff (commit de31424, same checkout and build folder)
+   SIGNOFF PASS gemfish_roi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.089809 hold_slack_ns=0.024139 power_mw=77.579
+            cell_area_um2=1.9066e+06 wire_length_um=7.0337e+06 synth_cells=1.2394e+05
+
+The run took 25 min for the sign-off command at ``-j 8``. Static drop is
+0.14% on VDD and 0.15% on VSS, fed over the TopMetal1 pins; DRC (3 of 3,
+the release's rule set) and LVS (11 of 11) pass; the figures were recorded
+in runs/signoff.csv. The worst setup endpoints are still the doublet
+former's ``stream_count`` registers behind ``low[0]``, now at +0.090 ns.
+
+.. table:: Classes of the closure, before and after
+
+   ================================= ================================== ==================================== ==========
+   Class                             671b51f                            cec620e, make signoff                Section
+   ================================= ================================== ==================================== ==========
+   Setup, func, slow                 -0.256 ns, 65 endpoints            +0.090 ns                            2, 12
+   Hold, fast                        -0.020 ns, one endpoint            +0.024 ns                            5, 12
+   SRAM read data capacitance        10 pins over 64 fF, 76.3 fF worst  met                                  3, 12
+   Neighbour-table input slew        2 pins at 0.702 ns (0.595 limit)   met                                  3, 12
+   Register clock pin slew, typical  218 ps on one pin (150 limit)      met                                  3, 12
+   DRC                               not run to completion              PASS                                 6, 12
+   check_routed, padding             diodes against padded cells        met                                  4, 12
+   check_routed, trunk layers        1,896 nets below Metal5            1,911 nets below Metal5              10, 13
+   One make signoff, clean checkout  never run                          SIGNOFF PASS; check_routed fails     12
+   ================================= ================================== ==================================== ==========
+
+Own checks on this database: the four-state reset simulation, the scan
+shift through all nine chains (14,868 flops), the clock report, the rail
+report and the abstract check pass; ``check_routed`` fails on the trunk
+layers alone (1,911 nets: 1,852 of ``clk_core``, 59 of ``clk_reg``) with no
+padding encroachment, no shape on a reserved track and none on TopMetal2.
+The worst paths are in runs/paths_cec620e.txt, and the layout picture with
+the units coloured is runs/units_cec620e.png.
+
+13 Clock trunk, second attempt: routing the tree builder's trunk nets
+=====================================================================
+
+The second attempt keeps the tree builder's tree, whose skew the first
+attempt could not match, and asks only that its trunk nets be routed on
+Metal5 and TopMetal1. Global routing already does so: it routes them in the
+clock range Metal5 to TopMetal1 (flow/route_pre.tcl), and of the 41,736
+guides of the 1,928 trunk nets in the global-routed database of 972b3fc,
+27,623 are below Metal5: 26,120 of them over a pin of the net (the stack
+in the pin's 7.2 um tile), 414 in a tile beside such a tile, and 1,089
+elsewhere. The detailed router then breaks the rule in three
+ways, read from the routed database: vertical steps on Metal4 between two
+Metal5 tracks, also where the net has no Metal4 guide; Metal4 and Metal3 runs
+from a pin to the Metal5 track over a neighbouring tile; and stubs from a
+pin whose own Metal5 track is reserved or under a strap.
+
+A trial script, flow/trials/trunk_route_trial.tcl, routes the trunk nets
+alone on a copy of the global-routed database of 972b3fc: every other net
+loses its guides, wires and pins, so the cells' pins stay as blockages.
+It then counts, as scripts/check_routed.tcl does, the trunk nets with a
+wire below Metal5 that is not wholly within 1 um of one of the net's pins.
+Each mode ran on 4 threads.
+
+.. table:: Trunk nets routed alone, 1,928 nets of the 972b3fc tree
+
+   ============================== ========== ========================== ==================
+   Mode                           Passes     Router violations          Nets failing rule
+   ============================== ========== ========================== ==================
+   free: Metal2 to TopMetal1      to clean   0, in 506 s                1,904
+   top: Metal5 to TopMetal1       4          24,279 to 17,337, 1,445 s  0, not legal
+   windows: Metal2 to Metal4 only 8          26,793 to 9,073, 3,231 s   1,330
+   within 1 um of trunk pins
+   ============================== ========== ========================== ==================
+
+Alone, with no other net in the way, the router still puts 63,549 um of
+the trunk's 329,808 um on Metal4 (free mode): it takes Metal4 for every
+short vertical step, since a step on TopMetal1 costs two TopVia1 cuts.
+Confined to Metal5 and TopMetal1 (top mode), it must stack vias straight
+onto each pin, and no buf_16 input pin has a Via1 site under a Metal5
+track: the pin spans 1.52 to 1.85 um above its row, and with nine tracks
+to a 3.78 um row the tracks stand at the same height in every row. Every
+wire then lies on the two layers, but the router does not converge: of
+the 16,072 markers in the router's report after four passes, 6,861 are against the
+reserved-track blockages, 2,303 against the grid and 5,656 between trunk
+nets. With Metal2 to Metal4 open only within 1 um of each trunk pin (windows mode), it routes through the obstructions where it
+finds no other way (6,671 of the 9,073 markers are against them) and
+1,330 nets still fail.
+
+The stock router therefore cannot be held to the two layers. The third
+attempt draws the trunk nets of the tree builder's tree by script, as the
+first attempt drew its own spine: each trunk buffer moved to a site whose
+pins reach a free Metal5 track within 1 um (Metal2 jog, then a via stack),
+Metal5 runs along the tracks, TopMetal1 for every vertical step, the drawn
+nets held as special nets through both routers and the ECO and turned back
+into ordinary wiring before extraction. A track grid whose Metal5 tracks
+cross the buf_16 input pins would remove the jogs; it moves the reserved
+tracks and is a floorplan change.

@@ -46,3 +46,8 @@ closure_signoff_open,972b3fc,sign-off slack electrical clocks,-0.234,-0.779,0.02
 ci,cd4802d,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 11 min 49 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
 eco_round3,3ca83ae,ECO (third round on a copy),0.052,0,0.025,,0 (router),,eco.tcl on the 972b3fc ECO result in a scratch build: 7 resized and 2 buffers for 26 slew misses; 1 setup resize; 50 nets rerouted; then a round with nothing to reroute; sign-off slack (every item) electrical (19 of 19) and clocks (16 of 16) pass on it; not streamed or fully signed off; record closure.rst section 11
 ci,aee2dcb,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 9 min 20 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
+make_signoff,cec620e,make signoff (clean checkout; every check),0.090,0,0.024,0,0 (drc 3 of 3),1906564,make signoff from a fresh clone with an empty build folder in 196 min (12 threads; sign-off -j 8): place 21; CTS 5; GRT 15; DRT 51; ECO 3 rounds 62 (scores -0.442 -0.431 -0.234 0.000); finish and views 10; sign-off 25; own checks 4; SIGNOFF FAIL on the stale setup pending row only (28 passed); own checks pass except check_routed (1911 trunk nets); record closure.rst section 12
+make_signoff_rerun,de31424,make signoff (same checkout; sign-off and own checks),0.090,0,0.024,0,0 (drc 3 of 3),1906564,setup pending row removed; flow stages stood (inputs unchanged); SIGNOFF PASS (29 passed); IR 0.14/0.15%; 77.6 mW; --record; check_routed fails on 1911 trunk nets; record closure.rst section 12
+trunk_trial_free,de31424,detailed route of the trunk nets alone,,,,,0 (router),,flow/trials/trunk_route_trial.tcl on the 972b3fc global routes; Metal2 to TopMetal1; 506 s at 4 threads; 1904 of 1928 trunk nets below Metal5 off their pins; record closure.rst section 13
+trunk_trial_top,de31424,detailed route of the trunk nets alone,,,,,17337 (router),,same with Metal5 to TopMetal1 only and lifted guides; 4 passes 24279 to 17337 violations in 1445 s; no wire below Metal5 but not legal; record closure.rst section 13
+trunk_trial_windows,de31424,detailed route of the trunk nets alone,,,,,9073 (router),,same with Metal2 to Metal4 obstructed outside 1 um of trunk pins; 8 passes 26793 to 9073 violations in 3231 s; 1330 nets fail; record closure.rst section 13

@@ -7,66 +7,69 @@ inner layers as a phi-z window, and forwards only the inner-layer pixels that
 fall inside a window. It runs at 140 MHz on IHP SG13G2 with ten single-port
 SRAM macros.
 
-![Final layout of commit 972b3fc, cells coloured by unit](runs/units_972b3fc.png)
+![Final layout of make signoff on commit cec620e, cells coloured by unit](runs/units_cec620e.png)
 
-*Final database made by the flow of commit 972b3fc (runs/closure.rst), cells
-coloured by unit: hit memories and neighbour tables along the north edge,
-pixel buffers and segment stores along the south edge, the hit loader,
-doublet former, angle-cut array, CA updater (in its fence under the
-neighbour tables), projector and pixel filter in the corridor between them.
-The capture registers stand in rows along each macro's pin edge.*
+*Final database of `make signoff` on a clean checkout of commit cec620e
+(runs/closure.rst section 12), cells coloured by unit: hit memories and
+neighbour tables along the north edge, pixel buffers and segment stores
+along the south edge, the hit loader, doublet former, angle-cut array, CA
+updater (in its fence under the neighbour tables), projector and pixel
+filter in the corridor between them. The capture registers stand in rows
+along each macro's pin edge.*
 
 ## Targets and results
 
-Layout and timing figures come from the sign-off command run on the
-database that the flow of commit 972b3fc built (runs/closure.rst), with
-every check, unless a row names another run. Bench and cell figures come
-from the same run. Each row names the run that gave it.
+Layout and timing figures come from `make signoff` on a clean checkout of
+commit cec620e with an empty build folder, and from the sign-off command's
+run on that database after the pending list was brought up to date
+(commit de31424, same flow inputs; runs/closure.rst section 12). Bench and
+cell figures come from the same run. Each row names the run that gave it.
 
 | Target                                   | Limit                  | Measured                         | Run |
 |------------------------------------------|------------------------|----------------------------------|-----|
-| Core clock, slow corner with OCV          | 7.14 ns                | setup WNS -0.234 ns, 4 endpoints failing (doublet former), TNS -0.779 ns (func mode) | runs/closure.rst section 9 |
-| Hold, every corner                        | met                    | met, +0.024 ns worst (fast corner) | runs/closure.rst section 9 |
+| Core clock, slow corner with OCV          | 7.14 ns                | met, setup +0.090 ns worst (func mode) | runs/closure.rst section 12 |
+| Hold, every corner                        | met                    | met, +0.024 ns worst (fast corner) | runs/closure.rst section 12 |
 | Cycles per full-occupancy event           | at most 1,400          | 837                              | bench `test=workload` |
 | Lane-cycles per event                     | at most 16,000         | 10,044 (12 lanes)                | bench `test=workload` |
 | Window latency                            | at most 1,800 cycles   | 1,084 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
 | Cells                                     | about 32,000, synthesis at most 96,000 | 123,940 after synthesis with buffers, about 62,000 without (specification section 9.1) | runs/signoff.csv |
 | Die area                                  | at most 4,444,400 um2  | 4,444,373 um2 (4,703.04 x 945.0 um) | runs/signoff.csv |
 | Utilisation                               | 48% at the start       | 47.8% at the start, 58.6% at the end | `make report-clocks` on this run |
-| CA update loop, slow with OCV             | one cycle              | met after routing (no longer among the failing endpoints); +0.046 ns at placement | runs/closure.rst |
+| CA update loop, slow with OCV             | one cycle              | met (no path of the loop among the failing or worst paths) | runs/closure.rst sections 2 and 12 |
 | Updater fence                             | 55% with padding       | 532 x 359 um at 55.0%            | runs/closure.rst |
-| Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical; fanout 8 | met (sign-off clocks check) | runs/closure.rst section 9 |
-| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 14,868 flops, 1,799 to 1,801 a chain, 468 on clk_reg; every chain shifts | `make scan-shift` on this run |
-| Global routing                            | no overflow            | none after 62 extra iterations   | runs/closure.rst |
-| Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/closure.rst |
-| Electrical rules                          | Liberty limits, fanout 8 | met                            | runs/closure.rst section 9 |
-| DRC, LVS                                  | clean                  | DRC passes with the release's rule set (the kit's density rules are the chip's); LVS passes, the SRAMs as the kit's black boxes | runs/closure.rst section 9 |
-| Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.15% on VSS, fed over the TopMetal1 pins | doc/integration.rst section 3 |
+| Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical; fanout 8 | met (sign-off clocks check, 16 of 16) | runs/closure.rst section 12 |
+| Clock trunk on Metal5 and TopMetal1       | no trunk wire below Metal5 | not met: 1,911 trunk nets with wires below Metal5 | `check_routed` on this run |
+| Scan                                      | 8 chains on clk_core, 1 on clk_reg | 14,868 flops, 1,799 to 1,801 a chain on clk_core, 468 on clk_reg; every chain shifts | `make scan-shift` on this run |
+| Global routing                            | no overflow            | none                             | runs/closure.rst section 12 |
+| Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/closure.rst section 12 |
+| Electrical rules                          | Liberty limits, fanout 8 | met (19 of 19)                 | runs/closure.rst section 12 |
+| DRC, LVS                                  | clean                  | DRC passes with the release's rule set (the kit's density rules are the chip's); LVS passes, the SRAMs as the kit's black boxes | runs/closure.rst section 12 |
+| Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.15% on VSS, fed over the TopMetal1 pins | runs/signoff.csv |
 | Power                                     |                        | 77.6 mW at typical, workload activity | runs/signoff.csv |
 
 ## Status
 
-The design is not signed off. The only sign-off miss of the last run is
-setup in func mode at the slow corner, -0.234 ns on four endpoints of the
-doublet former, and the routed-database rule check fails on the clock
-trunk's layers.
+The design is not signed off. The sign-off command passes on the final
+database (SIGNOFF PASS, 29 checks passed), but the routed-database rule check, which the
+requirements make part of the job, fails on the clock trunk's layers:
+1,911 trunk nets of the tree builder's H-tree have wires below Metal5.
 
-The RTL is frozen (runs/rtl_freeze.rst) with one change after the freeze:
-the CA updater decodes only the neighbour addresses that an entry can name
-(specification section 2.4), which took the CA loop out of the failing
-paths (runs/closure.rst section 2). The flow of commit 972b3fc ran from
-synthesis to the views stage by stage on 12 threads: placement 34 min, clock
-tree 8 min, global routing 24 min, detailed routing 1 h 11 min, the ECO stage
-in two rounds 46 min, fill, GDS and views 6 min. The sign-off command then
-ran every check in 18 min. Its verdict was SIGNOFF FAIL, because four
-pending rows no longer matched a miss (electrical, clock pin slew and hold
-now pass); with the rows brought up to date, the slack check reads OPEN and
-the electrical check PASS on the same database. DRC and LVS pass.
+`make signoff` ran from a clean checkout of commit cec620e with an empty
+build folder, ECO included, in 3 h 16 min on 12 threads (runs/closure.rst
+section 12): synthesis and floorplan 3 min, placement 21, clock tree 5,
+global routing 15, detailed routing 51, the ECO stage in three rounds 62,
+fill, GDS, final report and views 10, the sign-off command 25 at `-j 8`,
+the own checks 4. Its verdict was SIGNOFF FAIL on one item only, the setup
+pending row, under which nothing failed any more (setup +0.090 ns). With
+the row removed (commit de31424), `make signoff` ran again in the same
+checkout; the flow stages stood, since none of their inputs had changed.
 
-The figures in this file come from commit 972b3fc and its parent commits.
-Later commits change documents and records, one message number of the ECO
-script and its limit of rounds, from two to three. CI runs the flow through global placement, and a clean run of it
-passed on commit aee2dcb in 9 minutes (runs/runs.csv, last row ``ci``).
+The figures in this file come from that run: the database built by commit
+cec620e and the sign-off run of commit de31424. Later commits change
+documents and records only. CI runs the flow through
+global placement, and a clean run of it passed on commit aee2dcb in 9
+minutes (runs/runs.csv, last row `ci`); the commits since change no part
+that CI runs except the pending list.
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
@@ -78,13 +81,14 @@ Closed:
   cases with their generators. Sign-off's bench, coverage, mutant, gate
   simulation and equivalence checks pass. Four mutants survive, each judged
   in runs/mutants.rst.
-- The flow from synthesis to the hand-off views, with scan, clock gates,
-  the floorplan, capture registers fixed at their macros' pin edges, the
-  updater fence, timing repair on the global routes, detailed routing with
-  antenna rounds that keep the padding, and an ECO stage that repairs and
-  reroutes in rounds (runs/closure.rst).
-- Hold, slew, capacitance, fanout and clock pin slew on the routed
-  database; DRC and LVS; routing, antennas, grid, IR drop and power.
+- The flow from synthesis to the hand-off views as one `make signoff`, with
+  scan, clock gates, the floorplan, capture registers fixed at their
+  macros' pin edges, the updater fence, timing repair on the global routes,
+  detailed routing with antenna rounds that keep the padding, and an ECO
+  stage that repairs and reroutes in up to three rounds.
+- Setup and hold at every corner and mode, slew, capacitance, fanout and
+  clock pin slew on the routed database; DRC and LVS; routing, antennas,
+  grid, IR drop and power.
 - The hand-off views (`make views`): an abstract that leaves every reserved
   Metal5 track open (checked by `make abstract-check`), Liberty at the slow
   and fast corners from the corner's extraction, GDS, netlist, SPEF, and
@@ -92,26 +96,29 @@ Closed:
 - The project's own checks, each seen to fail on a broken input
   (runs/own_checks.rst). On this run's database the four-state reset
   simulation, the scan shift simulation, the clock report, the rail report
-  and the abstract check pass.
+  and the abstract check pass, and `check_routed` finds no padding
+  encroachment, no shape on a reserved track and none on TopMetal2.
 
 Open:
-- Setup in func mode at the slow corner: -0.234 ns on four endpoints, all
-  from `u_doublet_former.low[0]`, whose fanout tree of small repair buffers
-  takes 5.4 ns. A third ECO round on a copy of that database brought
-  sign-off's setup to +0.052 ns and hold to +0.025 ns, with the electrical
-  and clocks checks passing (runs/closure.rst section 11), so the ECO stage
-  now allows three rounds; the flow has not yet been rebuilt with them.
-- The routed-database rule check: 1,911 clock trunk nets have wires below
-  Metal5. The clock is the tree builder's H-tree; a drawn Metal5 and
-  TopMetal1 trunk met the rule for its own nets on a copy of the placement
-  but doubled the skew (runs/closure.rst section 10), so it is not in the
-  flow yet.
-- `make signoff` has not been run as one command from a clean checkout;
-  this run went stage by stage from synthesis in a build folder that kept
-  the platform copy.
+- The clock trunk rule of the routed-database check: 1,911 trunk nets
+  (1,852 of `clk_core`, 59 of `clk_reg`) have wires below Metal5. Two
+  attempts have not closed it. A drawn Metal5 and TopMetal1 trunk met the
+  rule for its own nets but doubled the skew (runs/closure.rst section 10).
+  Routing the tree builder's trunk nets alone showed that the stock
+  detailed router cannot be held to the two layers: free, it puts 19% of
+  the trunk on Metal4; confined to Metal5 and TopMetal1 it does not
+  converge, since no buf_16 input pin lies under a Metal5 track; with the
+  lower layers open only near the pins it routes through the blockages
+  (section 13). The third attempt draws the tree builder's trunk nets by
+  script and holds them through routing.
+- Release 1.0 and the tag wait for the trunk rule, or for its third
+  attempt.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
-- No release has been made.
+- The integration notes' figures (insertion delay, port-budget means, IR
+  share, density, Liberty against flat timing) come from the databases of
+  commits 972b3fc and 671b51f, as each section says; the final database
+  differs from 972b3fc only by the third ECO round (50 nets rerouted).
 
 ## Layout of the repository
 
@@ -142,7 +149,7 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys (with
 | `make gplace`, `make place` | Synthesis, floorplan, grid and scan, then global placement; `make place` goes on to timing repair and legal placement |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | Clock tree, global and detailed routing, the ECO on the routed database, fill, final report and GDS |
 | `make views`            | Hand-off views: LEF, Liberty at each corner, GDS, netlist, SPEF and SDC under build/views |
-| `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml --record` and the project's own checks (not yet run as one command from a clean checkout) |
+| `make signoff`          | Everything above, then `signoff run signoff/gemfish_roi.toml --record` and the project's own checks; about 3 h 20 min from a clean checkout on 12 threads |
 | `make unit`             | The unit testbenches (scripts/unit_tests.sh)                    |
 | `make check-floorplan`  | Holds the placed design to the floorplan and scan targets      |
 | `make early`            | `signoff run --early` on the placed database                   |
