@@ -85,6 +85,10 @@ following table gives. The good inputs are the routed databases of commits
    ``scripts/unit_picture.py``      the final DEF cut after 20,000 lines         picture of 97,190 cells in 5 s           FAIL, ends inside COMPONENTS
    ``scripts/density.py``           a missing GDS                                densities of the filled GDS (972b3fc)    FAIL, GDS not found
    ``scripts/liberty_compare.tcl``  a port that the block does not have          arcs of both views (972b3fc)             FAIL, no such port
+   ``scripts/paths_excerpt.py``     the setup report cut after 3,000 characters  the worst paths of cec620e's sign-off    FAIL, path 1 cannot be read
+                                                                                  (runs/paths_cec620e.txt)
+   ``flow/trials/trunk_route_``     the floorplan database, which has no clock   the three modes on 972b3fc's global      FAIL, no clock trunk net
+   ``trial.tcl`` (a trial)          tree                                         routes (runs/closure.rst section 13)
    ``check_floorplan`` on a         the same database judged as legal            26 of 27 pass, halo and padding named    padding and fence strays fail, since the
    global placement                                                              as not judged                            cells overlap
    ================================ ============================================ ======================================== ==========================================
