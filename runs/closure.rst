@@ -414,6 +414,12 @@ former's ``stream_count`` registers behind ``low[0]``, now at +0.090 ns.
    One make signoff, clean checkout  never run                          SIGNOFF PASS; check_routed fails     12
    ================================= ================================== ==================================== ==========
 
+The release bars were then run on the same database, in a folder of
+their own (``signoff run signoff/gemfish_roi.toml -j 12 --release --out
+build/signoff_release``): SIGNOFF PASS, 30 checks passed, the recorded
+figures among them. No release was made from it, since the routed-database
+rule check still fails.
+
 Own checks on this database: the four-state reset simulation, the scan
 shift through all nine chains (14,868 flops), the clock report, the rail
 report and the abstract check pass; ``check_routed`` fails on the trunk

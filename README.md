@@ -63,6 +63,8 @@ the own checks 4. Its verdict was SIGNOFF FAIL on one item only, the setup
 pending row, under which nothing failed any more (setup +0.090 ns). With
 the row removed (commit de31424), `make signoff` ran again in the same
 checkout; the flow stages stood, since none of their inputs had changed.
+Its verdict was SIGNOFF PASS, and the release bars (`signoff run
+--release`, in a folder of its own) also passed on that database.
 
 The figures in this file come from that run: the database built by commit
 cec620e and the sign-off run of commit de31424. Later commits change
@@ -111,8 +113,9 @@ Open:
   lower layers open only near the pins it routes through the blockages
   (section 13). The third attempt draws the tree builder's trunk nets by
   script and holds them through routing.
-- Release 1.0 and the tag wait for the trunk rule, or for its third
-  attempt.
+- Release 1.0 and its tag wait for the trunk rule, or for its third
+  attempt; the sign-off command's release bars already pass on the final
+  database.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
