@@ -69,9 +69,8 @@ Its verdict was SIGNOFF PASS, and the release bars (`signoff run
 The figures in this file come from that run: the database built by commit
 cec620e and the sign-off run of commit de31424. Later commits change
 documents and records only. CI runs the flow through
-global placement, and a clean run of it passed on commit aee2dcb in 9
-minutes (runs/runs.csv, last row `ci`); the commits since change no part
-that CI runs except the pending list.
+global placement, and a clean run of it passed on commit 4345598 in 10
+minutes (runs/runs.csv, last row `ci`).
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
