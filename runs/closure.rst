@@ -476,12 +476,25 @@ nets. With Metal2 to Metal4 open only within 1 um of each trunk pin (windows mod
 finds no other way (6,671 of the 9,073 markers are against them) and
 1,330 nets still fail.
 
+Holding routed nets through detailed routing was tried on its own, with
+flow/trials/trunk_hold_trial.tcl on the free-mode result: every second of
+the 1,928 routed clock nets was held (its wire detached and kept, its
+shapes made special wiring of the net), and the router rerouted the other
+964 nets around them in 204 s on 8 threads, to 0 violations. A held net
+that keeps its instance pins makes the router's writer crash after the
+last pass (signal 11 in dbITerm::setAccessPoint, from
+Writer::updateDbAccessPoints), so the trial disconnects the held nets'
+pins for the routing and connects them again after it. No held shape
+changed, every rerouted net had its wire, and every held net got its own
+wire back with all its shapes. The trial does not extract or time the
+released wires.
+
 The stock router therefore cannot be held to the two layers. The third
 attempt draws the trunk nets of the tree builder's tree by script, as the
 first attempt drew its own spine: each trunk buffer moved to a site whose
 pins reach a free Metal5 track within 1 um (Metal2 jog, then a via stack),
 Metal5 runs along the tracks, TopMetal1 for every vertical step, the drawn
-nets held as special nets through both routers and the ECO and turned back
-into ordinary wiring before extraction. A track grid whose Metal5 tracks
+nets held through both routers and the ECO as in the hold trial, and
+released as ordinary wiring before extraction. A track grid whose Metal5 tracks
 cross the buf_16 input pins would remove the jogs; it moves the reserved
 tracks and is a floorplan change.

@@ -89,6 +89,8 @@ following table gives. The good inputs are the routed databases of commits
                                                                                   (runs/paths_cec620e.txt)
    ``flow/trials/trunk_route_``     the floorplan database, which has no clock   the three modes on 972b3fc's global      FAIL, no clock trunk net
    ``trial.tcl`` (a trial)          tree                                         routes (runs/closure.rst section 13)
+   ``flow/trials/trunk_hold_``      the clock tree database, which has no        PASS on the free-mode trunk routes       FAIL, no routed clock net
+   ``trial.tcl`` (a trial)          routed clock net                             (runs/closure.rst section 13)
    ``check_floorplan`` on a         the same database judged as legal            26 of 27 pass, halo and padding named    padding and fence strays fail, since the
    global placement                                                              as not judged                            cells overlap
    ================================ ============================================ ======================================== ==========================================

@@ -110,8 +110,10 @@ Open:
   the trunk on Metal4; confined to Metal5 and TopMetal1 it does not
   converge, since no buf_16 input pin lies under a Metal5 track; with the
   lower layers open only near the pins it routes through the blockages
-  (section 13). The third attempt draws the tree builder's trunk nets by
-  script and holds them through routing.
+  (section 13). A trial held half of the routed trunk nets fixed while the
+  router rerouted the rest, and gave every held wire back unchanged. The
+  third attempt draws the tree builder's trunk nets by script and holds
+  them so through routing.
 - Release 1.0 and its tag wait for the trunk rule, or for its third
   attempt; the sign-off command's release bars already pass on the final
   database.
