@@ -54,3 +54,4 @@ trunk_trial_windows,de31424,detailed route of the trunk nets alone,,,,,9073 (rou
 release_bars,de31424,sign-off with --release (every check),0.090,0,0.024,0,0 (drc 3 of 3),1906564,signoff run signoff/gemfish_roi.toml -j 12 --release --out build/signoff_release on the cec620e database: SIGNOFF PASS (30 passed; record within 2% of runs/signoff.csv); no release made or tagged since check_routed still fails on the trunk layers; record closure.rst section 12
 ci,4345598,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 10 min 21 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
 trunk_hold_trial,952add8,detailed route with half of the routed trunk nets held,,,,,0 (router),,flow/trials/trunk_hold_trial.tcl on the free-mode trunk routes: 964 nets held as special wiring with their pins disconnected and 964 rerouted in 204 s at 8 threads; no held shape changed; every wire released intact; with the pins left connected the router's writer crashes (signal 11 in dbITerm::setAccessPoint); record closure.rst section 13
+ci,f85d70a,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 9 min 20 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
