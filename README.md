@@ -68,7 +68,8 @@ Its verdict was SIGNOFF PASS, and the release bars (`signoff run
 
 The figures in this file come from that run: the database built by commit
 cec620e and the sign-off run of commit de31424. Later commits change
-documents and records only. CI runs the flow through
+documents, records and the trial scripts under flow/trials, which no flow
+stage reads. CI runs the flow through
 global placement, and a clean run of it passed on commit f85d70a in 9
 minutes (runs/runs.csv, last row `ci`).
 
