@@ -498,3 +498,62 @@ nets held through both routers and the ECO as in the hold trial, and
 released as ordinary wiring before extraction. A track grid whose Metal5 tracks
 cross the buf_16 input pins would remove the jogs; it moves the reserved
 tracks and is a floorplan change.
+
+14 Clock trunk, third attempt (in progress): trunk cells on sites with Metal5 access
+===================================================================================
+
+Section 13 found the router confined to Metal5 and TopMetal1 unable to reach
+the trunk pins. A reading of the track grid corrects its cause: the input
+pin of a buffer (1.52 to 1.85 um above an R0 row, 1.93 to 2.26 um in an MX
+row) does lie under a Metal5 track, the fifth or sixth of the row's nine,
+but that track is reserved in one row of four and lies under or beside a
+Metal5 strap in others, and the tree builder places its buffers without
+regard to either. The third attempt therefore moves the cells, not the
+wires.
+
+flow/trials/trunk_site_trial.tcl reads the database after the clock tree
+and moves every cell with a pin on a trunk net (as scripts/check_routed.tcl
+defines one) to the nearest site where each such pin has a straight
+Via1-to-Via4 stack under a free Metal5 track: not reserved, at least
+0.34 um from a Metal5 strap, clear of the Metal4 straps, and 2 um (same
+track) or 1 um (next track) from another trunk net's stack. Cells keep their
+fence and row orientation; the legaliser then places the rest around them.
+flow/trials/trunk_route_trial.tcl, now able to route a database without
+global routes (TRIAL_GRT), then routes the trunk nets alone in top mode.
+
+Both ran on the clock-tree database of the `make signoff` run of b926f72
+(build folder of that clean clone, not committed):
+
+.. table:: Third attempt, trial figures
+
+   ================================== =============================================
+   Item                               Figure
+   ================================== =============================================
+   Trunk nets / cells with a trunk    1,929 / 5,394
+   pin
+   Cells left in place / moved        1,764 / 3,606 (mean 7.97 um, worst 160.6 um)
+   Cells without a site               24, all in the updater fence, where only
+                                      about two rows in five give the input pin
+                                      a free track and the trunk cells of the
+                                      gated clocks fill them
+   Other cells moved by the           17,912 (mean 6.30 um, worst 197.2 um)
+   legaliser
+   Trunk global routing (Metal5 and   0 overflow, 420,127 um, 24 s
+   TopMetal1)
+   Detailed routing, top mode, 13     16,575 after pass 0, 26,923 after pass 1,
+   passes on 3 threads (5,340 s)      then falling to 12,041 after pass 12
+                                      (7,466 shorts, 4,523 Metal5 spacing)
+   Trunk nets breaking the rule       0 (every wire on Metal5 and TopMetal1),
+                                      but not legal
+   ================================== =============================================
+
+The router still does not converge within 13 passes, though it falls
+steadily. The site search succeeds for all but 24 cells, so pin access is
+no longer the only cause; the remaining markers are shorts and spacing on
+Metal5 between trunk nets and between trunk nets and the few nets that keep
+shapes there. Not yet run: the route with all cells sited (relaxed stack
+spacing in the fence), the full 64 passes, the timing of the moved
+placement (skew, hold buffers) and the flow stage that would hold the
+routed trunk through global and detailed routing (section 13's method).
+The class stays open; section 13's sentence that no buf_16 input pin has a
+Via1 site under a Metal5 track is wrong, as read above.

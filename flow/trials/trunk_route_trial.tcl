@@ -16,6 +16,9 @@
 # (a wire below Metal5 not wholly within 1 um of one of the net's pins), as
 # scripts/check_routed.tcl does, by layer and length.
 #
+# A database from before global routing is routed globally first, for the
+# trunk nets alone, when TRIAL_GRT is set.
+#
 #   TRIAL_ODB=.../5_1_grt.odb TRIAL_OUT=x.odb TRIAL_MODE=windows \
 #   TRIAL_END_ITER=8 openroad -no_init -exit -threads 4 trunk_route_trial.tcl
 # =============================================================================
@@ -86,6 +89,18 @@ foreach net [$block getNets] {
     incr dropped
 }
 puts "trunk_route_trial: [llength $trunk] trunk nets, $dropped other nets dropped, mode $mode"
+
+# A database without global routes (TRIAL_GRT set, for one after the clock
+# tree) gets them here, for the trunk nets alone, in the mode's layer range
+if {[info exists ::env(TRIAL_GRT)]} {
+    # As in the flow: clock nets in Metal5 to TopMetal1, pins reached from
+    # below (a signal range of Metal5 and up alone stops with GRT-0229, since
+    # TopMetal1 is the only upright layer); top mode then lifts the guides
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+    set start [clock seconds]
+    global_route -allow_congestion -verbose
+    puts "trunk_route_trial: global routing took [expr {[clock seconds] - $start}] s"
+}
 
 if {$mode eq "top"} {
     set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1

@@ -109,12 +109,14 @@ Open:
   Routing the tree builder's trunk nets alone showed that the stock
   detailed router cannot be held to the two layers: free, it puts 19% of
   the trunk on Metal4; confined to Metal5 and TopMetal1 it does not
-  converge, since no buf_16 input pin lies under a Metal5 track; with the
-  lower layers open only near the pins it routes through the blockages
-  (section 13). A trial held half of the routed trunk nets fixed while the
-  router rerouted the rest, and gave every held wire back unchanged. The
-  third attempt draws the tree builder's trunk nets by script and holds
-  them so through routing.
+  converge; with the lower layers open only near the pins it routes
+  through the blockages (section 13). A trial held half of the routed trunk
+  nets fixed while the router rerouted the rest, and gave every held wire
+  back unchanged. The third attempt is in progress (section 14): the trunk
+  cells are moved to sites where each trunk pin has a straight via stack
+  under a free Metal5 track (24 of 5,394 cells found none), and the trunk
+  nets alone then routed on Metal5 and TopMetal1 with no wire below, but
+  12,041 router violations remained after 13 passes.
 - Release 1.0 and its tag wait for the trunk rule, or for its third
   attempt; the sign-off command's release bars already pass on the final
   database.
