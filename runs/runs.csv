@@ -58,3 +58,4 @@ ci,f85d70a,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) pass
 make_signoff_b926f72,b926f72,make signoff from a clean clone,,,,,,,fresh clone and empty build folder on a new machine; 12 threads; 3 h 13 min; SIGNOFF PASS 29 checks; reset_sim scan_shift report_clocks report_rails abstract-check pass; check_routed FAIL on the trunk rule only (1911 nets) as on cec620e; record closure.rst section 14
 trunk_site_trial,b926f72,clock tree database with trunk cells moved,,,,,,,flow/trials/trunk_site_trial.tcl: 5394 trunk cells; 3606 moved (mean 7.97 um); 24 without a site (updater fence); legaliser moved 17912 other cells (mean 6.30 um); record closure.rst section 14
 trunk_trial_top_sited,b926f72,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,12041 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 on the sited database; 13 passes at 3 threads in 5340 s; 16575 -> 12041 violations; 0 nets break the rule but the routing is not legal; record closure.rst section 14
+ci,91fe467,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 8 min 12 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
