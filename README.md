@@ -70,7 +70,7 @@ The figures in this file come from that run: the database built by commit
 cec620e and the sign-off run of commit de31424. Later commits change
 documents, records and the trial scripts under flow/trials, which no flow
 stage reads. CI runs the flow through
-global placement, and a clean run of it passed on commit f85d70a in 9
+global placement, and a clean run of it passed on commit 91fe467 in 8
 minutes (runs/runs.csv, last row `ci`).
 
 Closed:
