@@ -499,8 +499,8 @@ released as ordinary wiring before extraction. A track grid whose Metal5 tracks
 cross the buf_16 input pins would remove the jogs; it moves the reserved
 tracks and is a floorplan change.
 
-14 Clock trunk, third attempt (in progress): trunk cells on sites with Metal5 access
-===================================================================================
+14 Clock trunk, third attempt: trunk cells on sites with Metal5 access
+======================================================================
 
 Section 13 found the router confined to Metal5 and TopMetal1 unable to reach
 the trunk pins. A reading of the track grid corrects its cause: the input
@@ -557,3 +557,101 @@ placement (skew, hold buffers) and the flow stage that would hold the
 routed trunk through global and detailed routing (section 13's method).
 The class stays open; section 13's sentence that no buf_16 input pin has a
 Via1 site under a Metal5 track is wrong, as read above.
+
+14.1 Second run of the trial, commit 6cb2628
+--------------------------------------------
+
+The trial was repeated on the clock-tree database of the ``make signoff``
+run of commit 6cb2628 (section 15; stage inputs equal to those of b926f72),
+with three changes, each for a cause read in the first run:
+
+- Cells without a site get a second pass of the site search with half the
+  stack spacing (1 um on the same track, 0.5 um on the next) and a wider
+  search (24 rows and 500 sites either way).
+- TopMetal1's track pitch in the technology LEF (2.28 um) is below its
+  width plus spacing (1.64 + 1.64 um), so two neighbouring tracks can never
+  both carry a wire. The trunk route gets every second track (4.56 um,
+  ``TRIAL_TM1_PITCH``).
+- The router's final report is read by flow/trials/drc_markers.py (counts
+  by type and layer, by what a marker is between, by band of x, and the
+  nets in most markers).
+
+flow/trials/trunk_timing_trial.tcl times both databases at both corners
+with wires estimated from the placement (estimates, not sign-off timing).
+
+.. table:: Third attempt, second run (clock-tree database of 6cb2628)
+
+   ================================== =============================================
+   Item                               Figure
+   ================================== =============================================
+   Trunk nets / cells with a trunk    1,929 / 5,394; 6,626 access points
+   pin
+   Cells left in place / moved        1,764 / 3,628 (mean 9.04 um, worst 309.8 um)
+   Cells sited in the second pass     22 of the 24 left by the first
+   Cells without a site               2 leaf buffers in the updater fence
+                                      (``clkbuf_leaf_138`` and ``_139`` of
+                                      ``clk_core_regs``); the trial exits 1
+   Other cells moved by the           17,925 (mean 6.36 um, worst 197.2 um)
+   legaliser
+   Clock tree before / after the      ``clk_core`` insertion 3.066 to 4.085 ns /
+   moves, slow corner, placement      3.062 to 4.079 ns; ``clk_reg`` 1.872 to
+   estimate                           3.061 ns / 1.875 to 3.059 ns
+   Same, fast corner                  ``clk_core`` 1.694 to 2.473 ns / 1.688 to
+                                      2.466 ns; ``clk_reg`` 0.981 to 1.954 ns /
+                                      0.984 to 1.956 ns
+   Worst slack before / after,        setup +0.122 / +0.121 ns; hold -0.526 /
+   placement estimate, before repair  -0.514 ns, one failing endpoint in each
+   Trunk global routing               0 overflow, 438,955 um, 162 s
+   Detailed routing, top mode,        20,735 after pass 0, 28,090 after pass 1,
+   7 passes on 3 threads (2,973 s)    then 26,631, 23,326, 20,815, 18,998 and
+                                      17,985 (16,378 markers in the report)
+   Trunk nets breaking the rule       0 (every wire on Metal5 and TopMetal1),
+                                      but not legal
+   ================================== =============================================
+
+The moves leave the clock tree's insertion delay and spread within 7 ps of
+the tree builder's placement at both corners, and the slack unchanged at
+this estimate; the hold buffers that the flow would add were not counted,
+since the moved placement did not go through the flow's repair.
+
+The same route with ``TRIAL_END_ITER`` unset was stopped after nine
+passes (16,661 violations, the same figures pass by pass as the run
+above), since it fell more slowly than the first run of section 14 with the
+stock TopMetal1 pitch (12,041 after 13 passes); the wider pitch did not
+help. The markers of the seven-pass run (runs/trunk_markers_6cb2628.txt):
+
+.. code-block:: text
+
+   16378 markers
+        9344  Short on Metal5
+        4435  Metal Spacing on Metal5
+        1756  Metal Spacing on TopMetal1
+         656  Short on TopMetal1
+         126  Cut Short on TopVia1
+   between: 13741 two nets, 1478 a net and an obstruction, 1159 one net
+
+Of the 16,378 markers, 6,780 (41%) lie inside the updater fence, which is
+4% of the core area (532 x 359 um), and the next densest bands are the
+corridor around x = 2,300, 2,900 and 3,500 um. The fence holds 1,555 of the
+6,626 trunk access points and 585 of the 1,929 trunk nets: the clock gates
+of the updater's state registers each start a small tree of their own, all
+inside the fence, whose nets count as trunk nets since they drive only
+buffers. On Metal5 alone (one horizontal layer, a quarter of its tracks
+reserved and more under the straps) with TopMetal1 for every vertical step,
+these nets have no room near their pins: each TopVia1 pad (0.62 um on a
+0.42 um pitch) takes the tracks on both sides, and a stack's Metal5 pad
+needs 0.72 um of track for its minimum area. Global routing on 7.2 um tiles
+does not see this and reports no overflow.
+
+Result of the third attempt: with every trunk pin but two given a straight
+via stack under a free Metal5 track, and the trunk nets routed alone, the
+stock detailed router still leaves about 18,000 violations and does not
+converge, mostly Metal5 shorts between trunk nets inside the updater
+fence. The flow stage that would hold a routed trunk through routing and
+the ECO (section 13's method) was not written, since there is no legal
+trunk route to hold. Three attempts (sections 10, 13 and 14) have not
+closed the class, so it stays in signoff/pending with its figure from
+section 15 (1,911 nets) and this cause. A further attempt would have to
+reduce the trunk nets in the fence itself: fewer clock-gate subtrees
+inside it (gates driving their registers' leaf nets directly), or a fence
+with Metal5 room for them.

@@ -91,6 +91,15 @@ following table gives. The good inputs are the routed databases of commits
    ``trial.tcl`` (a trial)          tree                                         routes (runs/closure.rst section 13)
    ``flow/trials/trunk_hold_``      the clock tree database, which has no        PASS on the free-mode trunk routes       FAIL, no routed clock net
    ``trial.tcl`` (a trial)          routed clock net                             (runs/closure.rst section 13)
+   ``flow/trials/trunk_site_``      the clock-tree database of 6cb2628, where    5,392 cells sited, database and access   FAIL (exit 1), the 2 cells named; not yet
+   ``trial.tcl`` (a trial)          2 of 5,394 trunk cells find no site          points written (closure.rst 14.1)        seen to pass, since no database has given
+                                                                                                                          every cell a site
+   ``flow/trials/trunk_timing_``    a platform folder without the fast Liberty   figures of 4_cts.odb of 6cb2628 and of   FAIL, no Liberty file
+   ``trial.tcl`` (a trial)          file that the script named                   its sited copy (section 14.1)
+   ``flow/trials/drc_markers.py``   a report with a box line cut short           16,378 markers of the seven-pass trunk   FAIL, line 3 not read
+   (a trial reading aid)                                                         route (runs/trunk_markers_6cb2628.txt)
+   ``trunk_route_trial.tcl`` with   a pitch of 3.0 um, not a multiple of the     every second track (4.56 um) in the      FAIL, pitch must be a multiple of 2.28 um
+   ``TRIAL_TM1_PITCH``              TopMetal1 track pitch                        seven-pass route (section 14.1)
    ``check_floorplan`` on a         the same database judged as legal            26 of 27 pass, halo and padding named    padding and fence strays fail, since the
    global placement                                                              as not judged                            cells overlap
    ================================ ============================================ ======================================== ==========================================

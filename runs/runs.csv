@@ -59,3 +59,6 @@ make_signoff_b926f72,b926f72,make signoff from a clean clone,,,,,,,fresh clone a
 trunk_site_trial,b926f72,clock tree database with trunk cells moved,,,,,,,flow/trials/trunk_site_trial.tcl: 5394 trunk cells; 3606 moved (mean 7.97 um); 24 without a site (updater fence); legaliser moved 17912 other cells (mean 6.30 um); record closure.rst section 14
 trunk_trial_top_sited,b926f72,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,12041 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 on the sited database; 13 passes at 3 threads in 5340 s; 16575 -> 12041 violations; 0 nets break the rule but the routing is not legal; record closure.rst section 14
 ci,91fe467,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 8 min 12 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
+trunk_site_trial_6cb2628,6cb2628,clock tree database with trunk cells moved,,,,,,,flow/trials/trunk_site_trial.tcl with a second pass at half spacing: 5394 trunk cells; 3628 moved (mean 9.04 um); 22 sited in the second pass; 2 leaf buffers in the updater fence without a site (exit 1); legaliser moved 17925 other cells (mean 6.36 um); record closure.rst section 14.1
+trunk_timing_trial_6cb2628,6cb2628,clock tree database before and after the trunk cell moves,0.121,,-0.514,,,,flow/trials/trunk_timing_trial.tcl at placement estimate before repair: clk_core insertion 3.066-4.085 ns before and 3.062-4.079 ns after at slow; setup +0.122/+0.121 ns; hold -0.526/-0.514 ns (one endpoint); record closure.rst section 14.1
+trunk_trial_top_sited_tm1,6cb2628,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,17985 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 TRIAL_TM1_PITCH=4.56 TRIAL_END_ITER=6 on the sited database; 7 passes at 3 threads in 2973 s; 20735 -> 17985 violations; 41% of markers inside the updater fence; third trunk attempt does not close the class; record closure.rst section 14.1

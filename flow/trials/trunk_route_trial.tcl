@@ -19,6 +19,8 @@
 # A database from before global routing is routed globally first, for the
 # trunk nets alone, when TRIAL_GRT is set.
 #
+# TRIAL_TM1_PITCH widens TopMetal1's track pitch for the route (below).
+#
 #   TRIAL_ODB=.../5_1_grt.odb TRIAL_OUT=x.odb TRIAL_MODE=windows \
 #   TRIAL_END_ITER=8 openroad -no_init -exit -threads 4 trunk_route_trial.tcl
 # =============================================================================
@@ -89,6 +91,29 @@ foreach net [$block getNets] {
     incr dropped
 }
 puts "trunk_route_trial: [llength $trunk] trunk nets, $dropped other nets dropped, mode $mode"
+
+# TopMetal1's track pitch (2.28 um) is below its width plus spacing
+# (1.64 + 1.64 um), so two neighbouring tracks can never both carry a wire.
+# TRIAL_TM1_PITCH gives the trunk route a wider upright pitch on the same
+# origin (4.56 um: every second track).
+if {[info exists ::env(TRIAL_TM1_PITCH)]} {
+    set layer [$tech findLayer TopMetal1]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+        error "trunk_route_trial: TopMetal1 has no single track pattern in x and y"
+    }
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    set step [expr {round($::env(TRIAL_TM1_PITCH) * $dbu)}]
+    if {$step <= $x_step || $step % $x_step != 0} {
+        error "trunk_route_trial: TRIAL_TM1_PITCH must be a multiple of [expr {$x_step / double($dbu)}] um"
+    }
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX $x_origin [expr {($x_count - 1) * $x_step / $step + 1}] $step
+    $grid addGridPatternY $y_origin $y_count $y_step
+    puts "trunk_route_trial: TopMetal1 upright tracks every [expr {$step / double($dbu)}] um from [expr {$x_origin / double($dbu)}] um"
+}
 
 # A database without global routes (TRIAL_GRT set, for one after the clock
 # tree) gets them here, for the trunk nets alone, in the mode's layer range

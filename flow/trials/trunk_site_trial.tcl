@@ -12,7 +12,9 @@
 #   - not within 0.39 um of a Metal4 strap, which the via stack crosses,
 #   - at least 2 um from another trunk net's access point on the same track
 #     and 1 um from one on a neighbouring track,
-# so that a straight via stack reaches Metal5 inside the pin. Cells keep
+# so that a straight via stack reaches Metal5 inside the pin. Cells that find
+# no site get a second pass with half those spacings and a wider search
+# (24 rows and 500 sites either way). Cells keep
 # their fence (inside the updater's region, or outside it), stay in rows,
 # and overlap no fixed cell and no other moved cell. The moved cells are
 # then held while the legaliser places the rest around them.
@@ -180,8 +182,10 @@ proc track_free {t x} {
 
 # Access points of other nets, by track: list of {x net}
 set taken {}
+set gap_same 2000
+set gap_next 1000
 proc spaced {t x net} {
-    foreach {dt gap} {0 2000 -1 1000 1 1000} {
+    foreach {dt gap} [list 0 $::gap_same -1 $::gap_next 1 $::gap_next] {
         set k [expr {$t + $dt}]
         if {![dict exists $::taken $k]} {
             continue
@@ -370,7 +374,26 @@ set failed {}
 set total_dx 0
 set worst 0
 set points 0
-foreach entry $order {
+set relaxed 0
+# A second pass takes the cells that found no site, with half the spacing
+# between stacks and a wider search (24 rows, 500 sites)
+set searches {4 60 12 250}
+foreach pass {first second} {
+  if {$pass eq "second"} {
+    if {[llength $failed] == 0} {
+        break
+    }
+    puts "trunk_site_trial: [llength $failed] cells without a site after the first pass; second pass with half spacing"
+    set order {}
+    foreach f $failed {
+        lappend order [list [lindex $f 0] 0]
+    }
+    set failed {}
+    set gap_same 1000
+    set gap_next 500
+    set searches {4 60 12 250 24 500}
+  }
+  foreach entry $order {
     set name [lindex $entry 0]
     set inst [$block findInst $name]
     set master [$inst getMaster]
@@ -380,7 +403,7 @@ foreach entry $order {
     set inside [expr {[$inst getGroup] ne "NULL"}]
     set found {}
     set reasons {}
-    foreach {rows_out sites_out} {4 60 12 250} {
+    foreach {rows_out sites_out} $searches {
         set candidates {}
         for {set dr -$rows_out} {$dr <= $rows_out} {incr dr} {
             set ny [expr {$y + $dr * $row_h}]
@@ -442,8 +465,11 @@ foreach entry $order {
         }
     }
     if {$found eq {}} {
-        lappend failed "$name ([$master getName], $reasons)"
+        lappend failed [list $name "$name ([$master getName], $reasons)"]
         continue
+    }
+    if {$pass eq "second"} {
+        incr relaxed
     }
     lassign $found nx ny o aps cost
     if {$nx == $x && $ny == $y && $o eq [$inst getOrient]} {
@@ -462,12 +488,13 @@ foreach entry $order {
         dict lappend taken $t [list $tx $net]
         incr points
     }
+  }
 }
 puts "trunk_site_trial: $stayed cells stay, $moved moved (mean [format %.2f \
     [expr {$moved ? $total_dx / double($moved) / $dbu : 0}]] um, worst [format %.2f \
-    [expr {$worst / double($dbu)}]] um), [llength $failed] without a site; $points access points"
-foreach name $failed {
-    puts "trunk_site_trial:   no site for $name"
+    [expr {$worst / double($dbu)}]] um), [llength $failed] without a site, $relaxed sited at half spacing; $points access points"
+foreach f $failed {
+    puts "trunk_site_trial:   no site for [lindex $f 1]"
 }
 
 # A probe of one cell's input pin access, for a cell that found no site
