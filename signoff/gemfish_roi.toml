@@ -95,3 +95,19 @@ what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the writable fields are bits 11:0 and 27:16 (interface, section 4.2); the other bits are ignored on a write"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+# The views of release 1.0 (views/README.md) against those just built
+[[rebuilt]]
+committed = "views/gemfish_roi.lef"
+built = "build/views/gemfish_roi.lef"
+
+[[rebuilt]]
+committed = "views/gemfish_roi_*.lib"
+built = "build/views/gemfish_roi_*.lib"
+
+[[rebuilt]]
+committed = "views/gemfish_roi_*.sdc"
+built = "build/views/gemfish_roi_*.sdc"

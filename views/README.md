@@ -1,0 +1,22 @@
+# Hand-off views of release 1.0
+
+Generated files: do not edit. `make views` writes them (flow/views.tcl for
+the Liberty views, one session a corner; flow/abstract.tcl for the
+abstract; the Makefile's `views` target for the mode constraints) from the
+final database of `make signoff` on a clean checkout of commit 6cb2628,
+whose flow inputs are those of this release. The sign-off command's
+`rebuilt` check compares them with the views that each `make signoff`
+builds under build/views.
+
+| File                    | View                                                  |
+|-------------------------|-------------------------------------------------------|
+| `gemfish_roi.lef`       | Abstract: pins on their edges and layers, obstructions that leave every reserved Metal5 track open |
+| `gemfish_roi_slow.lib`  | Timing view at the slow corner (1.08 V, 125 C), from that corner's extraction |
+| `gemfish_roi_fast.lib`  | Timing view at the fast corner, from that corner's extraction |
+| `gemfish_roi_func.sdc`  | Block constraints in functional mode                  |
+| `gemfish_roi_scan.sdc`  | Block constraints in scan mode                        |
+
+The GDS (178 MB), the netlist and the SPEF (120 MB) are too large for the
+repository; `make views` rebuilds them under build/views from the same
+commit, and the flow repeats on its fixed thread count (runs/closure.rst
+section 12). The design is not signed off: see the README's status.
