@@ -655,3 +655,96 @@ section 15 (1,911 nets) and this cause. A further attempt would have to
 reduce the trunk nets in the fence itself: fewer clock-gate subtrees
 inside it (gates driving their registers' leaf nets directly), or a fence
 with Metal5 room for them.
+
+15 Make signoff of commit 6cb2628 and release 1.0
+=================================================
+
+``make signoff`` ran on a fresh clone of commit 6cb2628 with an empty build
+folder, on 12 threads for the flow and ``-j 8`` for the sign-off command,
+ECO included. Its flow inputs are those of cec620e and b926f72.
+
+.. table:: Stage times of make signoff, commit 6cb2628
+
+   ================================ ========== =====================================
+   Stage                            Minutes    Result
+   ================================ ========== =====================================
+   Synthesis and floorplan          3
+   Placement                        25
+   Clock tree                       6
+   Global routing                   20
+   Detailed routing                 50         0 violations
+   ECO, three rounds                58         scores -0.442, -0.431, -0.234, 0.000; round 3 kept
+   Fill, GDS, final report, views   10
+   Sign-off command (``-j 8``)      20         SIGNOFF PASS, 29 checks
+   Own checks                       3          check_routed fails on the trunk layers
+   Total                            195
+   ================================ ========== =====================================
+
+Every figure of the sign-off command equals that of cec620e (section 12) to
+the last digit, and ``--record`` left runs/signoff.csv unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS gemfish_roi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.089809 hold_slack_ns=0.024139 power_mw=77.579
+            cell_area_um2=1.9066e+06 wire_length_um=7.0337e+06 synth_cells=1.2394e+05
+
+Own checks: the four-state reset simulation (4,707 samples, none unknown),
+the scan shift through all nine chains (14,868 flops), the clock report,
+the rail report and the abstract check pass. ``check_routed`` fails on the
+trunk rule alone, 1,911 nets (1,852 of ``clk_core``, 59 of ``clk_reg``),
+with no padding encroachment, no shape on a reserved track and none on
+TopMetal2; ``make signoff`` exits 2 for that reason. Clock report
+(``build/own/clocks.txt``; latencies from the clock-tree database with
+placement parasitics and no derate):
+
+.. code-block:: text
+
+   Utilisation   start 2_floorplan.odb 47.8 %, end 6_final.odb 58.6 %
+   clk_core  slow  insertion 3.066 to 4.085 ns  skew 1.020 ns
+   clk_core  fast  insertion 1.694 to 2.473 ns  skew 0.779 ns
+   clk_reg   slow  insertion 1.872 to 3.061 ns  skew 1.189 ns
+   clk_reg   fast  insertion 0.981 to 1.954 ns  skew 0.973 ns
+
+The worst paths are in runs/paths_6cb2628.txt, and the layout picture with
+the units coloured is runs/units_6cb2628.png.
+
+The hand-off views that this run built (abstract, Liberty at the slow and
+fast corners, the constraints of each mode) were committed under views/,
+and signoff/gemfish_roi.toml names them under ``[[rebuilt]]``, so that
+every later run compares them with the views it builds. The GDS, netlist
+and SPEF are rebuilt by ``make views``.
+
+Release 1.0. The release bars ran on the same database from commit
+0fcb0c0, which adds the committed views to commit 6cb2628 and changes no
+flow input (``signoff run signoff/gemfish_roi.toml -j 12 --release --out
+build/signoff_release``, 18 min):
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS gemfish_roi: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.0 is made from this database, with the trunk rule of the
+routed-database check pending after three attempts (section 14): the
+design is not signed off, since that check is part of the job.
+
+.. table:: Classes of the closure at release 1.0
+
+   ================================= ================================== ==================================== ==========
+   Class                             671b51f                            6cb2628, make signoff                Section
+   ================================= ================================== ==================================== ==========
+   Setup, func, slow                 -0.256 ns, 65 endpoints            +0.090 ns                            2, 15
+   Hold, fast                        -0.020 ns, one endpoint            +0.024 ns                            5, 15
+   SRAM read data capacitance        10 pins over 64 fF, 76.3 fF worst  met                                  3, 15
+   Neighbour-table input slew        2 pins at 0.702 ns (0.595 limit)   met                                  3, 15
+   Register clock pin slew, typical  218 ps on one pin (150 limit)      met                                  3, 15
+   DRC                               not run to completion              PASS (release rule set)              6, 15
+   check_routed, padding             diodes against padded cells        met                                  4, 15
+   check_routed, trunk layers        1,896 nets below Metal5            1,911 nets below Metal5; pending     10, 13, 14
+                                                                        after three attempts
+   One make signoff, clean checkout  never run                          SIGNOFF PASS; check_routed fails     15
+   ================================= ================================== ==================================== ==========

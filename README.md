@@ -7,10 +7,10 @@ inner layers as a phi-z window, and forwards only the inner-layer pixels that
 fall inside a window. It runs at 140 MHz on IHP SG13G2 with ten single-port
 SRAM macros.
 
-![Final layout of make signoff on commit cec620e, cells coloured by unit](runs/units_cec620e.png)
+![Final layout of make signoff on commit 6cb2628, cells coloured by unit](runs/units_6cb2628.png)
 
-*Final database of `make signoff` on a clean checkout of commit cec620e
-(runs/closure.rst section 12), cells coloured by unit: hit memories and
+*Final database of `make signoff` on a clean checkout of commit 6cb2628
+(runs/closure.rst section 15), the database of release 1.0, cells coloured by unit: hit memories and
 neighbour tables along the north edge, pixel buffers and segment stores
 along the south edge, the hit loader, doublet former, angle-cut array, CA
 updater (in its fence under the neighbour tables), projector and pixel
@@ -20,58 +20,63 @@ along each macro's pin edge.*
 ## Targets and results
 
 Layout and timing figures come from `make signoff` on a clean checkout of
-commit cec620e with an empty build folder, and from the sign-off command's
-run on that database after the pending list was brought up to date
-(commit de31424, same flow inputs; runs/closure.rst section 12). Bench and
-cell figures come from the same run. Each row names the run that gave it.
+commit 6cb2628 with an empty build folder, and from the release run of the
+sign-off command on that database (`signoff run --release`, commit 0fcb0c0,
+same flow inputs; runs/closure.rst section 15). Bench and cell figures come
+from the same run. Each row names the run that gave it.
 
 | Target                                   | Limit                  | Measured                         | Run |
 |------------------------------------------|------------------------|----------------------------------|-----|
-| Core clock, slow corner with OCV          | 7.14 ns                | met, setup +0.090 ns worst (func mode) | runs/closure.rst section 12 |
-| Hold, every corner                        | met                    | met, +0.024 ns worst (fast corner) | runs/closure.rst section 12 |
+| Core clock, slow corner with OCV          | 7.14 ns                | met, setup +0.090 ns worst (func mode) | runs/closure.rst section 15 |
+| Hold, every corner                        | met                    | met, +0.024 ns worst (fast corner) | runs/closure.rst section 15 |
 | Cycles per full-occupancy event           | at most 1,400          | 837                              | bench `test=workload` |
 | Lane-cycles per event                     | at most 16,000         | 10,044 (12 lanes)                | bench `test=workload` |
 | Window latency                            | at most 1,800 cycles   | 1,084 (workload), 1,284 (worst)  | bench `test=workload`, `test=worst` |
 | Cells                                     | about 32,000, synthesis at most 96,000 | 123,940 after synthesis with buffers, about 62,000 without (specification section 9.1) | runs/signoff.csv |
 | Die area                                  | at most 4,444,400 um2  | 4,444,373 um2 (4,703.04 x 945.0 um) | runs/signoff.csv |
 | Utilisation                               | 48% at the start       | 47.8% at the start, 58.6% at the end | `make report-clocks` on this run |
-| CA update loop, slow with OCV             | one cycle              | met (no path of the loop among the failing or worst paths) | runs/closure.rst sections 2 and 12 |
+| CA update loop, slow with OCV             | one cycle              | met (no path of the loop among the failing or worst paths) | runs/closure.rst sections 2 and 15 |
 | Updater fence                             | 55% with padding       | 532 x 359 um at 55.0%            | runs/closure.rst |
-| Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical; fanout 8 | met (sign-off clocks check, 16 of 16) | runs/closure.rst section 12 |
-| Clock trunk on Metal5 and TopMetal1       | no trunk wire below Metal5 | not met: 1,911 trunk nets with wires below Metal5 | `check_routed` on this run |
+| Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical; fanout 8 | met (sign-off clocks check, 16 of 16) | runs/closure.rst section 15 |
+| Clock trunk on Metal5 and TopMetal1       | no trunk wire below Metal5 | not met: 1,911 trunk nets with wires below Metal5; pending after three attempts | `check_routed` on this run |
 | Scan                                      | 8 chains on clk_core, 1 on clk_reg | 14,868 flops, 1,799 to 1,801 a chain on clk_core, 468 on clk_reg; every chain shifts | `make scan-shift` on this run |
-| Global routing                            | no overflow            | none                             | runs/closure.rst section 12 |
-| Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/closure.rst section 12 |
-| Electrical rules                          | Liberty limits, fanout 8 | met (19 of 19)                 | runs/closure.rst section 12 |
-| DRC, LVS                                  | clean                  | DRC passes with the release's rule set (the kit's density rules are the chip's); LVS passes, the SRAMs as the kit's black boxes | runs/closure.rst section 12 |
+| Global routing                            | no overflow            | none                             | runs/closure.rst section 15 |
+| Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/closure.rst section 15 |
+| Electrical rules                          | Liberty limits, fanout 8 | met (19 of 19)                 | runs/closure.rst section 15 |
+| DRC, LVS                                  | clean                  | DRC passes with the release's rule set (the kit's density rules are the chip's); LVS passes, the SRAMs as the kit's black boxes | runs/closure.rst section 15 |
 | Static IR drop                            | 2% a rail              | 0.14% on VDD, 0.15% on VSS, fed over the TopMetal1 pins | runs/signoff.csv |
 | Power                                     |                        | 77.6 mW at typical, workload activity | runs/signoff.csv |
 
 ## Status
 
-The design is not signed off. The sign-off command passes on the final
-database (SIGNOFF PASS, 29 checks passed), but the routed-database rule check, which the
-requirements make part of the job, fails on the clock trunk's layers:
-1,911 trunk nets of the tree builder's H-tree have wires below Metal5.
+Release 1.0 (tag `v1.0`) is made, and the design is **not signed off**.
+The sign-off command passes on the release database (SIGNOFF PASS, 31
+checks passed with the release bars), but the routed-database rule check,
+which the requirements make part of the job, fails on the clock trunk's
+layers: 1,911 trunk nets of the tree builder's H-tree have wires below
+Metal5. Three attempts have not closed that rule (runs/closure.rst sections
+10, 13 and 14), so it stays in signoff/pending with its figure and cause,
+and release 1.0 is made from the best routed database with that row
+pending.
 
-`make signoff` ran from a clean checkout of commit cec620e with an empty
-build folder, ECO included, in 3 h 16 min on 12 threads (runs/closure.rst
-section 12): synthesis and floorplan 3 min, placement 21, clock tree 5,
-global routing 15, detailed routing 51, the ECO stage in three rounds 62,
-fill, GDS, final report and views 10, the sign-off command 25 at `-j 8`,
-the own checks 4. Its verdict was SIGNOFF FAIL on one item only, the setup
-pending row, under which nothing failed any more (setup +0.090 ns). With
-the row removed (commit de31424), `make signoff` ran again in the same
-checkout; the flow stages stood, since none of their inputs had changed.
-Its verdict was SIGNOFF PASS, and the release bars (`signoff run
---release`, in a folder of its own) also passed on that database.
+`make signoff` ran from a clean checkout of commit 6cb2628 with an empty
+build folder, ECO included, in 3 h 15 min on 12 threads (runs/closure.rst
+section 15): synthesis and floorplan 3 min, placement 25, clock tree 6,
+global routing 20, detailed routing 50, the ECO stage in three rounds 58,
+fill, GDS, final report and views 10, the sign-off command 20 at `-j 8`,
+the own checks 3. Its verdict was SIGNOFF PASS, 29 checks, with every
+figure equal to that of the earlier clean runs of cec620e and b926f72; the
+make target exits 2 because `check_routed` fails on the trunk rule. The
+views it built were committed under views/, and the release bars
+(`signoff run signoff/gemfish_roi.toml -j 12 --release --out
+build/signoff_release`, commit 0fcb0c0, same flow inputs) passed on that
+database: SIGNOFF PASS, 31 checks, the committed views equal to those
+built.
 
 The figures in this file come from that run: the database built by commit
-cec620e and the sign-off run of commit de31424. Later commits change
-documents, records and the trial scripts under flow/trials, which no flow
-stage reads. CI runs the flow through
-global placement, and a clean run of it passed on commit 91fe467 in 8
-minutes (runs/runs.csv, last row `ci`).
+6cb2628 and the release run of commit 0fcb0c0. Later commits change only
+documents and records. CI runs the flow through global placement; its last
+clean run is the last `ci` row of runs/runs.csv.
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
@@ -94,32 +99,32 @@ Closed:
 - The hand-off views (`make views`): an abstract that leaves every reserved
   Metal5 track open (checked by `make abstract-check`), Liberty at the slow
   and fast corners from the corner's extraction, GDS, netlist, SPEF, and
-  the SDC of each mode.
+  the SDC of each mode. Those of release 1.0, but for the GDS, netlist and
+  SPEF, are committed under views/ (views/README.md), and the sign-off
+  command's `rebuilt` check compares them with every new build.
+- Release 1.0 from the database of `make signoff` on 6cb2628: the release
+  bars pass (runs/closure.rst section 15), with the trunk rule pending.
 - The project's own checks, each seen to fail on a broken input
-  (runs/own_checks.rst). On this run's database the four-state reset
+  (runs/own_checks.rst). On the release database the four-state reset
   simulation, the scan shift simulation, the clock report, the rail report
   and the abstract check pass, and `check_routed` finds no padding
   encroachment, no shape on a reserved track and none on TopMetal2.
 
 Open:
 - The clock trunk rule of the routed-database check: 1,911 trunk nets
-  (1,852 of `clk_core`, 59 of `clk_reg`) have wires below Metal5. Two
-  attempts have not closed it. A drawn Metal5 and TopMetal1 trunk met the
-  rule for its own nets but doubled the skew (runs/closure.rst section 10).
-  Routing the tree builder's trunk nets alone showed that the stock
-  detailed router cannot be held to the two layers: free, it puts 19% of
-  the trunk on Metal4; confined to Metal5 and TopMetal1 it does not
-  converge; with the lower layers open only near the pins it routes
-  through the blockages (section 13). A trial held half of the routed trunk
-  nets fixed while the router rerouted the rest, and gave every held wire
-  back unchanged. The third attempt is in progress (section 14): the trunk
-  cells are moved to sites where each trunk pin has a straight via stack
-  under a free Metal5 track (24 of 5,394 cells found none), and the trunk
-  nets alone then routed on Metal5 and TopMetal1 with no wire below, but
-  12,041 router violations remained after 13 passes.
-- Release 1.0 and its tag wait for the trunk rule, or for its third
-  attempt; the sign-off command's release bars already pass on the final
-  database.
+  (1,852 of `clk_core`, 59 of `clk_reg`) have wires below Metal5, pending
+  after three attempts. A drawn Metal5 and TopMetal1 trunk met the rule for
+  its own nets but doubled the skew (runs/closure.rst section 10). Routing
+  the tree builder's trunk nets alone showed that the stock detailed router
+  cannot be held to the two layers: free, it puts 19% of the trunk on
+  Metal4; confined to Metal5 and TopMetal1 it does not converge (section
+  13). With the trunk cells moved to sites where each trunk pin has a
+  straight via stack under a free Metal5 track (all but 2 of 5,394 cells),
+  the trunk routed alone on Metal5 and TopMetal1 still left about 18,000
+  router violations, 41% of them inside the updater fence, which holds 585
+  of the 1,929 trunk nets in 4% of the core (section 14). A further attempt
+  would have to take the clock gates' subtrees out of the trunk inside the
+  fence, or give the fence Metal5 room for them.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
@@ -138,6 +143,7 @@ Open:
 | `flow/`      | OpenROAD-flow-scripts settings, Tcl hooks, constraints, pin order |
 | `scripts/`   | The project's own checks                                        |
 | `signoff/`   | Sign-off configuration, locked limits and open items            |
+| `views/`     | Hand-off views of release 1.0 (generated by `make views`)       |
 | `doc/`       | Specification, interface, design review, integration notes     |
 | `runs/`      | Table of runs, run records, layout pictures, report excerpts    |
 
