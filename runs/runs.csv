@@ -64,3 +64,4 @@ trunk_timing_trial_6cb2628,6cb2628,clock tree database before and after the trun
 trunk_trial_top_sited_tm1,6cb2628,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,17985 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 TRIAL_TM1_PITCH=4.56 TRIAL_END_ITER=6 on the sited database; 7 passes at 3 threads in 2973 s; 20735 -> 17985 violations; 41% of markers inside the updater fence; third trunk attempt does not close the class; record closure.rst section 14.1
 make_signoff_6cb2628,6cb2628,make signoff from a clean clone,0.090,0,0.024,0,0,1906564,fresh clone and empty build folder; 12 threads; 3 h 15 min; SIGNOFF PASS 29 checks with every figure equal to cec620e; reset_sim scan_shift report_clocks report_rails abstract-check pass; check_routed FAIL on the trunk rule only (1911 nets); record closure.rst section 15
 release_1.0,0fcb0c0,signoff run --release on the database of make signoff 6cb2628,0.090,0,0.024,0,0,1906564,signoff run signoff/gemfish_roi.toml -j 12 --release --out build/signoff_release: SIGNOFF PASS 31 checks (rebuilt 5 of 5 on the committed views; record 21 of 21); release 1.0 with the trunk rule pending; not signed off; record closure.rst section 15
+ci,400caf4,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 10 min 52 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
