@@ -8,7 +8,7 @@ clock_tree_100um,beff99f,clock tree,-0.19,,0.08,,,,clk_core slow 4.729-6.105 ns 
 clock_tree_400um,4363996,clock tree,-0.23,,0.09,,,,clk_core slow 2.893-3.719 ns skew 0.826; 6420 hold buffers; record clock_tree.rst
 placement_ci,32bc1ce,global placement,-0.090,-0.230,-0.655,,,1456123,clean CI run (46 min); arrays one register per element in synthesis; CA loop +1.115 ns; record placement.rst
 global_route,2ceeecc,global route,-0.22,,0.08,0,,,flow estimate; 37 extra iterations; record routing.rst
-detailed_route,5012118,detailed route,,,,,0,,0 violations after 99 min (45711 at iteration 0); antenna repair failed to place 69 diodes (DPL-0036), no database written; record routing.rst
+detailed_route,5012118,detailed route,,,,,0,,"0 violations after 99 min (45711 at iteration 0); antenna repair failed to place 69 diodes (DPL-0036), no database written; record routing.rst"
 clock_tree_leaf_sram,4cb6a4e,clock tree,-0.71,-7.7,-0.02,,,,SRAM clock pins on capture leaves; SRAM read path -0.712 ns; recovery -0.211 ns; record clock_tree.rst
 clock_tree_sram_buffers,6f26838,clock tree,-0.54,-2.3,-0.18,,,,own SRAM clock buffers three stages up; reset trees buf_4; 4 threads; clk_core slow 2.746-3.712 ns skew 0.966; 6853 hold buffers; record clock_tree.rst
 first_signoff,6f26838,signoff,-1.326,-47.78,met,0,drc not finished,,func slow 210 endpoints; lvs/routing/antenna pass; electrical and clock slew fail; no ECO; record signoff.rst
@@ -39,9 +39,9 @@ drc_671b51f,671b51f,sign-off drc,,,,,0 (3 of 3 items),,kit deck on the filled GD
 ci,ffd9672,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 14 min 25 s beside a 12-thread flow: unit benches; lock design bench coverage mutants (-j 14; 4 survivors); four-state reset simulation; floorplan check on the global placement; signoff --early on it
 closure_place,ffe28a9,placement,-0.207,-0.430,-0.501,,,2216279,neighbour decode over 86 to 255 only; 444 capture registers and 64 neighbour-table input buffers fixed at the macro pin edges; CA loop +0.046 ns; 34 min (timing repair 26 of them); record closure.rst
 closure_cts,ffd9672,clock tree,0.12,,-0.53,,,2435202,1165 hold buffers (6331 before) and hold repair stopped at -0.544 on clk_reg scan inputs of the register port (RSZ-0064); 12 threads; record closure.rst
-closure_grt,ffd9672,global route,-0.06,,-0.25,0 (62 extra iterations),,,global route 7 min 17 s; repair on the global routes: setup 182 endpoints to -0.047 then 68 hold buffers to +0.050; 4 antenna diodes, legalised with the padding; hold -0.25 at the stage's last estimate; wire 9197532 um; record closure.rst
-closure_eco,972b3fc,ECO,-0.234,-0.779,0.036,,0 (router),,two rounds; round 0 (extracted routed database) setup -0.212 hold -0.231 fast with 967 slew 2 cap; round 1: 156 resized and 91 buffers for slew, 105 hold buffers, 1652 nets rerouted, setup -0.431 hold +0.036, 158 slew; round 2: 18 resized 18 buffers, 184 nets rerouted, setup -0.234 hold +0.036, 57 slew; round 2 kept; 46 min; record closure.rst
-closure_signoff,972b3fc,sign-off (every check),-0.234,-0.779,0.024,,0 (drc 3 of 3),1906533,SIGNOFF FAIL on stale pending rows only (electrical, clocks, hold now pass); setup OPEN -0.234 ns on 4 doublet-former endpoints; drc and lvs pass; IR 0.14/0.15%; 77.6 mW; 18 min at -j 12; --record; record closure.rst
+closure_grt,ffd9672,global route,-0.06,,-0.25,0 (62 extra iterations),,,"global route 7 min 17 s; repair on the global routes: setup 182 endpoints to -0.047 then 68 hold buffers to +0.050; 4 antenna diodes, legalised with the padding; hold -0.25 at the stage's last estimate; wire 9197532 um; record closure.rst"
+closure_eco,972b3fc,ECO,-0.234,-0.779,0.036,,0 (router),,"two rounds; round 0 (extracted routed database) setup -0.212 hold -0.231 fast with 967 slew 2 cap; round 1: 156 resized and 91 buffers for slew, 105 hold buffers, 1652 nets rerouted, setup -0.431 hold +0.036, 158 slew; round 2: 18 resized 18 buffers, 184 nets rerouted, setup -0.234 hold +0.036, 57 slew; round 2 kept; 46 min; record closure.rst"
+closure_signoff,972b3fc,sign-off (every check),-0.234,-0.779,0.024,,0 (drc 3 of 3),1906533,"SIGNOFF FAIL on stale pending rows only (electrical, clocks, hold now pass); setup OPEN -0.234 ns on 4 doublet-former endpoints; drc and lvs pass; IR 0.14/0.15%; 77.6 mW; 18 min at -j 12; --record; record closure.rst"
 closure_signoff_open,972b3fc,sign-off slack electrical clocks,-0.234,-0.779,0.024,,,,same database with the pending rows brought up to date: electrical PASS (19 of 19); slack OPEN; clocks PASS (16 of 16); record closure.rst
 ci,cd4802d,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 11 min 49 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
 eco_round3,3ca83ae,ECO (third round on a copy),0.052,0,0.025,,0 (router),,eco.tcl on the 972b3fc ECO result in a scratch build: 7 resized and 2 buffers for 26 slew misses; 1 setup resize; 50 nets rerouted; then a round with nothing to reroute; sign-off slack (every item) electrical (19 of 19) and clocks (16 of 16) pass on it; not streamed or fully signed off; record closure.rst section 11
