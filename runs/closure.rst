@@ -643,6 +643,19 @@ these nets have no room near their pins: each TopVia1 pad (0.62 um on a
 needs 0.72 um of track for its minimum area. Global routing on 7.2 um tiles
 does not see this and reports no overflow.
 
+flow/trials/trunk_gated_count.tcl counts the trunk nets of the same
+clock-tree database by where they stand in the tree:
+
+.. code-block:: text
+
+   trunk_gated_count: 673 clock gates; 1929 trunk nets, 1606 behind a clock gate;
+   573 driven in the updater fence, 533 of them behind a clock gate
+
+So 1,606 of the 1,929 nets that the routed-database check counts as trunk
+nets are buffer levels of the 673 clock gates' own subtrees, below the
+spine and ribs that the specification (section 10) names the trunk, and
+533 of the 573 trunk nets driven inside the fence are such nets.
+
 Result of the third attempt: with every trunk pin but two given a straight
 via stack under a free Metal5 track, and the trunk nets routed alone, the
 stock detailed router still leaves about 18,000 violations and does not

@@ -100,6 +100,8 @@ following table gives. The good inputs are the routed databases of commits
    (a trial reading aid)                                                         route (runs/trunk_markers_6cb2628.txt)
    ``trunk_route_trial.tcl`` with   a pitch of 3.0 um, not a multiple of the     every second track (4.56 um) in the      FAIL, pitch must be a multiple of 2.28 um
    ``TRIAL_TM1_PITCH``              TopMetal1 track pitch                        seven-pass route (section 14.1)
+   ``flow/trials/trunk_gated_``     the floorplan database, which has no clock   1,929 trunk nets of 4_cts.odb of 6cb2628 FAIL, no clock trunk net
+   ``count.tcl`` (a trial aid)      tree                                         (closure.rst 14.1)
    ``check_floorplan`` on a         the same database judged as legal            26 of 27 pass, halo and padding named    padding and fence strays fail, since the
    global placement                                                              as not judged                            cells overlap
    ================================ ============================================ ======================================== ==========================================
