@@ -656,6 +656,19 @@ nets are buffer levels of the 673 clock gates' own subtrees, below the
 spine and ribs that the specification (section 10) names the trunk, and
 533 of the 573 trunk nets driven inside the fence are such nets.
 
+The same route was then run on those 323 trunk nets alone, the spine, ribs
+and buffer levels that no clock gate drives (``TRIAL_UNGATED``; sited
+database, top mode, the stock TopMetal1 pitch, 61 passes to the router's own end, on 12
+threads, 1,345 s): the router fell from 1,595 violations after the first
+pass to 44 after 22 and 11 after the last, and no wire lies below Metal5.
+The 11 markers are all on Metal5 (8 shorts, 3 spacing), 9 of them between a
+trunk net and an obstruction or a strap: 5 at the two leaf buffers in the
+fence that found no site (x = 4,134 and 4,238 um), 4 at the clock ports on
+the west edge (x under 2 um), and 2 where ``clknet_6_13`` meets an
+obstruction at y = 324.6 um. The part of the tree that the specification
+calls the trunk therefore nearly routes on Metal5 and TopMetal1 once its
+cells are sited; the subtrees behind the clock gates do not.
+
 Result of the third attempt: with every trunk pin but two given a straight
 via stack under a free Metal5 track, and the trunk nets routed alone, the
 stock detailed router still leaves about 18,000 violations and does not
@@ -664,10 +677,13 @@ fence. The flow stage that would hold a routed trunk through routing and
 the ECO (section 13's method) was not written, since there is no legal
 trunk route to hold. Three attempts (sections 10, 13 and 14) have not
 closed the class, so it stays in signoff/pending with its figure from
-section 15 (1,911 nets) and this cause. A further attempt would have to
-reduce the trunk nets in the fence itself: fewer clock-gate subtrees
-inside it (gates driving their registers' leaf nets directly), or a fence
-with Metal5 room for them.
+section 15 (1,911 nets) and this cause. A further attempt would route
+the 323 ungated trunk nets on Metal5 and TopMetal1 after siting their
+cells (the two fence cells and the port stacks still to be solved), and
+take the clock gates' subtrees off the trunk layers, either by having each
+gate drive its registers' leaf nets directly or by a decision, stated in
+the specification and the check, that a gate's subtree is leaf level below
+a rib tap.
 
 15 Make signoff of commit 6cb2628 and release 1.0
 =================================================

@@ -19,7 +19,8 @@
 # A database from before global routing is routed globally first, for the
 # trunk nets alone, when TRIAL_GRT is set.
 #
-# TRIAL_TM1_PITCH widens TopMetal1's track pitch for the route (below).
+# TRIAL_TM1_PITCH widens TopMetal1's track pitch for the route (below), and
+# TRIAL_UNGATED keeps only the trunk nets that no clock gate drives.
 #
 #   TRIAL_ODB=.../5_1_grt.odb TRIAL_OUT=x.odb TRIAL_MODE=windows \
 #   TRIAL_END_ITER=8 openroad -no_init -exit -threads 4 trunk_route_trial.tcl
@@ -70,6 +71,52 @@ foreach net [$block getNets] {
 if {[llength $trunk] == 0} {
     error "trunk_route_trial: no clock trunk net"
 }
+# TRIAL_UNGATED keeps only the trunk nets reached from the clock ports
+# through buffers alone, leaving out the subtrees behind clock gates
+if {[info exists ::env(TRIAL_UNGATED)]} {
+    set reached [dict create]
+    set queue {}
+    foreach clock {clk_core clk_reg} {
+        set port [$block findBTerm $clock]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "trunk_route_trial: no clock port $clock"
+        }
+        lappend queue [$port getNet]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $reached [$net getName]]} {
+            continue
+        }
+        dict set reached [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_repeater [$inst getMaster]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set ungated {}
+    foreach net $trunk {
+        if {[dict exists $reached [$net getName]]} {
+            lappend ungated $net
+        }
+    }
+    puts "trunk_route_trial: [llength $ungated] of [llength $trunk] trunk nets are not behind a clock gate"
+    set trunk $ungated
+    if {[llength $trunk] == 0} {
+        error "trunk_route_trial: no trunk net outside the clock gates' subtrees"
+    }
+}
+
 set keep [dict create]
 foreach net $trunk {
     dict set keep [$net getName] 1

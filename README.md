@@ -122,9 +122,12 @@ Open:
   straight via stack under a free Metal5 track (all but 2 of 5,394 cells),
   the trunk routed alone on Metal5 and TopMetal1 still left about 18,000
   router violations, 41% of them inside the updater fence, which holds 585
-  of the 1,929 trunk nets in 4% of the core (section 14). A further attempt
-  would have to take the clock gates' subtrees out of the trunk inside the
-  fence, or give the fence Metal5 room for them.
+  of the 1,929 trunk nets in 4% of the core (section 14). Of the 1,929,
+  1,606 are buffer levels behind the 673 clock gates; the other 323 (spine,
+  ribs and the levels no gate drives), routed alone on the sited cells,
+  came to 11 markers, at the two unsited cells and the clock ports. A
+  further attempt would route those 323 on the two layers and take the
+  clock gates' subtrees off the trunk layers.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
