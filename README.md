@@ -74,8 +74,9 @@ database: SIGNOFF PASS, 31 checks, the committed views equal to those
 built.
 
 The figures in this file come from that run: the database built by commit
-6cb2628 and the release run of commit 0fcb0c0. Later commits change only
-documents and records. CI runs the flow through global placement; its last
+6cb2628 and the release run of commit 0fcb0c0; release 1.0 is tagged
+`v1.0`. Later commits change only documents, records and the trial scripts
+under flow/trials, which no flow stage reads. CI runs the flow through global placement; its last
 clean run is the last `ci` row of runs/runs.csv.
 
 Closed:
