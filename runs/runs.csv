@@ -67,3 +67,4 @@ release_1.0,0fcb0c0,signoff run --release on the database of make signoff 6cb262
 ci,400caf4,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 10 min 52 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
 trunk_gated_count_6cb2628,6cb2628,clock tree database,,,,,,,flow/trials/trunk_gated_count.tcl: 673 clock gates; 1929 trunk nets of which 1606 behind a clock gate; 573 driven in the updater fence of which 533 behind a clock gate; record closure.rst section 14.1
 trunk_trial_top_ungated,6cb2628,ungated trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,11 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 TRIAL_UNGATED=1 on the sited database: 323 of 1929 trunk nets; 61 passes at 12 threads in 1345 s; 1595 -> 11 violations (5 at the two unsited fence cells; 4 at the clock ports); 0 nets break the rule; record closure.rst section 14.1
+ci,8e91469,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 10 min 10 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
