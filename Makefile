@@ -63,13 +63,13 @@ $(STAMPS)/place.hash: FORCE
 	$(call write_hash,$@,flow/scan_stitch.tcl flow/capture_place.tcl flow/repair_place.tcl flow/legalise.tcl flow/report_place.tcl,$(call config_sections,Placement),)
 
 $(STAMPS)/cts.hash: FORCE
-	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)
+	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/trunk_site.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)
 
 $(STAMPS)/route.hash: FORCE
-	$(call write_hash,$@,flow/route_pre.tcl flow/route_post.tcl flow/detail_route_pre.tcl flow/detail_route_post.tcl flow/legalise.tcl,$(call config_sections,Routing),)
+	$(call write_hash,$@,flow/route_pre.tcl flow/route_post.tcl flow/detail_route_pre.tcl flow/detail_route_post.tcl flow/trunk.tcl flow/legalise.tcl,$(call config_sections,Routing),)
 
 $(STAMPS)/eco.hash: FORCE
-	$(call write_hash,$@,flow/eco.tcl flow/legalise.tcl flow/unchain.tcl,true,)
+	$(call write_hash,$@,flow/eco.tcl flow/trunk.tcl flow/legalise.tcl flow/unchain.tcl,true,)
 
 $(STAMPS)/views.hash: FORCE
 	$(call write_hash,$@,flow/views.tcl flow/abstract.tcl,true,)

@@ -104,6 +104,17 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 400
 
+# The builder is given the two port nets alone, so that it builds one tree
+# for each clock, down to the registers and the clock gates' clock pins,
+# and no tree behind a gate, whose registers it drives directly
+# (flow/gate_clone.tcl). CTS_ARGS replaces the settings above, which are
+# repeated here as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    -clk_nets {clk_core clk_reg}
+
 # The SRAM clock pins leave the builder's sinks and join the register tree
 # afterwards; the SDC is read again on the built tree before timing repair,
 # so that the port budgets follow the tree
@@ -115,6 +126,9 @@ export GEMFISH_LEGALISE       = flow/legalise.tcl
 export GEMFISH_DPL_FENCE      = flow/dpl_fence.tcl
 export GEMFISH_UNCHAIN        = flow/unchain.tcl
 export GEMFISH_RESET_TREE     = flow/reset_tree.tcl
+export GEMFISH_GATE_CLONE     = flow/gate_clone.tcl
+export GEMFISH_TRUNK_SITE     = flow/trunk_site.tcl
+export GEMFISH_TRUNK          = flow/trunk.tcl
 
 # Hold is repaired to 0.1 ns, since sign-off's extraction differs from the
 # flow's estimate

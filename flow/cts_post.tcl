@@ -284,3 +284,16 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# -----------------------------------------------------------------------------
+# Trunk cells on sites with Metal5 access
+# -----------------------------------------------------------------------------
+# Each cell with a pin on a trunk net moves to a site where its pins reach a
+# free Metal5 track by a straight via stack, and stays there (trunk_site.tcl,
+# at global scope, since its procedures share its variables). The moves
+# were within 7 ps of the tree's insertion delay on the 6cb2628 tree
+# (runs/closure.rst section 14.1).
+uplevel #0 [list source $::env(GEMFISH_TRUNK_SITE)]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

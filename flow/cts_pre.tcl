@@ -40,3 +40,20 @@ set_wire_rc -clock -layer Metal5
 # New clock buffers in the updater fence join its group before each
 # legalisation
 source $::env(GEMFISH_DPL_FENCE)
+
+# -----------------------------------------------------------------------------
+# Clock gates at the leaf level
+# -----------------------------------------------------------------------------
+# Every clock gate drives its registers directly (gate_clone.tcl), so that
+# the builder's tree, given only the port nets (CTS_ARGS), ends at leaf
+# buffers that clock registers and gates, and no gate starts a buffer tree
+# of its own. The clones share their gate's enable and test enable; fanout
+# repair then buffers those nets to the Liberty limit.
+source $::env(GEMFISH_GATE_CLONE)
+set clones [gemfish_clone_gates]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+utl::info FLW 925 "cts_pre: $clones clock gate clones placed"

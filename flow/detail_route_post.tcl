@@ -19,3 +19,6 @@ for {set round 1} {$round <= 5} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
     utl::info FLW 941 "detail_route_post: detailed routing ended with [drt::detailed_route_num_drvs] violations"
 }
+
+# The held trunk becomes routed wiring again
+gemfish_trunk_release

@@ -7,3 +7,9 @@
 # Metal2 to TopMetal1 here; signals keep the Metal2 to Metal5 guides of
 # global routing.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+
+# The trunk, routed at global route, is held while the other nets are
+# routed, with its instance pins taken off (trunk.tcl); detail_route_post.tcl
+# releases it
+source $::env(GEMFISH_TRUNK)
+gemfish_trunk_hold 1

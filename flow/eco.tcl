@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# The clock trunk is held while nets are routed again (trunk.tcl)
+source $::env(GEMFISH_TRUNK)
+
 # Worst slacks by corner, on the current parasitics
 proc slack_summary {title} {
     foreach corner {slow fast} {
@@ -145,8 +148,10 @@ proc check_guides {nets} {
 proc route_changed {block} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
+        gemfish_trunk_hold 1
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
         set output [utl::teeStringEnd]
+        gemfish_trunk_release
         if {!$failed} {
             break
         }

@@ -195,6 +195,28 @@ set edges [list \
     south Metal4 $res_gap  [expr {round(0.48 * $dbu)}] \
     west  Metal3 $corridor [expr {round(0.42 * $dbu)}]]
 
+# The clock pins' via stacks rise to Metal5 on the pin, and their trunk
+# wires leave along that Metal5 track. Next to a reserved track's blockage a
+# Metal5 wire breaks the spacing of the long parallel run (0.22 um apart),
+# so each clock pin is centred on the middle one of the three free tracks
+# between two reserved ones (track index 2 modulo 4, counted from the first
+# track as reserve_tracks.tcl counts), within 0.84 um of its slot.
+set m5_tracks [[$block findTrackGrid [$tech findLayer Metal5]] getGridY]
+set m5_first  [lindex $m5_tracks 0]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_first}]
+proc free_track_centre {y} {
+    upvar #0 m5_first first m5_pitch pitch
+    set k [expr {round(double($y - $first) / $pitch)}]
+    set best ""
+    foreach candidate [list [expr {$k - 2}] [expr {$k - 1}] $k [expr {$k + 1}] [expr {$k + 2}]] {
+        if {$candidate % 4 == 2 && ($best eq "" || abs($candidate - $k) < abs($best - $k))} {
+            set best $candidate
+        }
+    }
+    return [expr {$first + $best * $pitch}]
+}
+set clock_pins {clk_core clk_reg}
+
 foreach {edge layer span pitch} $edges {
     set names [dict get $order $edge]
     lassign $span low high
@@ -202,6 +224,10 @@ foreach {edge layer span pitch} $edges {
     set index 0
     foreach name $names {
         set along [expr {round(($low + ($index + 0.5) * $step) / $pitch) * $pitch / double($dbu)}]
+        if {$edge eq "west" && $name in $clock_pins} {
+            set along [expr {[free_track_centre [expr {round($along * $dbu)}]] / double($dbu)}]
+            utl::info FLW 914 "floorplan: $name centred on the free Metal5 track at $along um"
+        }
         switch $edge {
             north {set location [list $along [expr {[$die yMax] / double($dbu)}]]}
             south {set location [list $along [expr {[$die yMin] / double($dbu)}]]}

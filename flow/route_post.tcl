@@ -56,3 +56,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The held trunk becomes routed wiring again before the database is written
+gemfish_trunk_release

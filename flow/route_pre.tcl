@@ -21,3 +21,11 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # Repair buffers in the updater fence join its group before each
 # legalisation
 source $::env(GEMFISH_DPL_FENCE)
+
+# The clock trunk nets are routed first and alone on Metal5 and TopMetal1
+# (trunk.tcl), and held while the other nets are routed globally; the trunk
+# route leaves its own layer range, which is set again here
+source $::env(GEMFISH_TRUNK)
+gemfish_trunk_route $::env(REPORTS_DIR)/5_0_trunk_drc.rpt
+gemfish_trunk_hold 0
+set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1

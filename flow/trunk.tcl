@@ -1,0 +1,270 @@
+# =============================================================================
+# trunk.tcl : clock trunk nets routed alone on Metal5 and TopMetal1, and held
+# =============================================================================
+#
+# Specification section 10 puts the clock trunk, from the root to each
+# leaf-level buffer, on Metal5 and TopMetal1. A trunk net is a clock net
+# whose loads are all buffers or inverters, followed from each clock port
+# through buffers and clock gates, as scripts/check_routed.tcl defines it.
+# With the clock gates at the leaf level (gate_clone.tcl) these are the
+# tree builder's own levels, and flow/trunk_site.tcl has put each of their
+# pins where a straight via stack reaches a free Metal5 track.
+#
+# The stock detailed router cannot be kept to two layers while it routes
+# everything (runs/closure.rst section 13), so the trunk nets are routed
+# first and alone (gemfish_trunk_route), with every other net's pins taken
+# off for the while, and then held while the other nets are routed:
+#
+#   hold     each trunk net's wire is detached and kept, its shapes become
+#            special wiring of the net and the net is made special, so that
+#            the global and detailed routers keep off it; for detailed
+#            routing its instance pins are disconnected as well, since the
+#            router's writer crashes on a special net with instance pins
+#            (signal 11 in dbITerm::setAccessPoint)
+#   release  the special wiring is destroyed, the pins are connected again,
+#            the net is made ordinary and its own wire attached again, so
+#            that extraction and timing see it as routed wiring
+#
+# A hold lasts within one tool session: the database is never written while
+# the trunk is held.
+
+set ::gemfish_trunk_held {}
+
+proc gemfish_is_repeater {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType]/[$mterm getIoType] {
+            POWER/INOUT - GROUND/INOUT - POWER/INPUT - GROUND/INPUT {}
+            SIGNAL/INPUT {incr inputs}
+            SIGNAL/OUTPUT {incr outputs}
+            default {return 0}
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Trunk nets of both clocks
+proc gemfish_trunk_nets {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    foreach clock {clk_core clk_reg} {
+        set port [$block findBTerm $clock]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            utl::error FLW 930 "trunk: no clock port $clock"
+        }
+        set queue [list [$port getNet]]
+        set seen {}
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set drives_buffer 0
+            set drives_sink 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[gemfish_is_repeater $master]} {
+                    set drives_buffer 1
+                    foreach output [$inst getITerms] {
+                        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                } else {
+                    set drives_sink 1
+                    if {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                        set gated [[$inst findITerm GCLK] getNet]
+                        if {$gated ne "NULL"} {
+                            lappend queue $gated
+                        }
+                    }
+                }
+            }
+            if {$drives_buffer && !$drives_sink} {
+                lappend trunk $net
+            }
+        }
+    }
+    if {[llength $trunk] == 0} {
+        utl::error FLW 931 "trunk: no clock trunk net"
+    }
+    return $trunk
+}
+
+# Routes the trunk nets alone on Metal5 and TopMetal1, on a placed database
+# without other routing. Every other net's instance pins are taken off for
+# the route, so that the cells' pins stand as blockages, and connected again
+# after it. Fails if the router leaves a violation.
+proc gemfish_trunk_route {drc_report} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set trunk [gemfish_trunk_nets]
+    set keep [dict create]
+    foreach net $trunk {
+        dict set keep [$net getName] 1
+    }
+
+    set saved {}
+    set pins 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} {
+            utl::error FLW 932 "trunk: net [$net getName] is routed already; the trunk is routed first"
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        lappend saved [list $net $iterms]
+        foreach iterm $iterms {
+            $iterm disconnect
+            incr pins
+        }
+    }
+    utl::info FLW 933 "trunk: [llength $trunk] trunk nets routed alone; $pins pins of [llength $saved] other nets taken off"
+
+    # Global routes with the clock range of the flow, pins reached from below;
+    # guides below Metal5 are lifted to Metal5, so that the detailed router
+    # stacks vias onto the pins
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+    global_route -allow_congestion
+    set metal5 [$tech findLayer Metal5]
+    foreach net $trunk {
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            if {[$layer getName] in {Metal1 Metal2 Metal3 Metal4}} {
+                set layer $metal5
+            }
+            lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        $net clearGuides
+        foreach box [lsort -unique $boxes] {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+
+    foreach entry $saved {
+        lassign $entry net iterms
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    }
+    set unrouted 0
+    foreach net $trunk {
+        $net clearGuides
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    if {$violations > 0 || $unrouted > 0} {
+        utl::error FLW 934 "trunk: the trunk route left $violations violations and $unrouted unrouted nets ($drc_report)"
+    }
+    utl::info FLW 935 "trunk: trunk routed with no violation"
+    return $trunk
+}
+
+# Shapes of a wire, as {layer xmin ymin xmax ymax}; a via gives one box for
+# each of its layers
+proc gemfish_wire_boxes {wire} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [$item cget -point]
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [$box getTechLayer] \
+                        [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                        [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [list [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Holds every routed trunk net; with disconnect set, its instance pins are
+# taken off too (for detailed routing)
+proc gemfish_trunk_hold {disconnect} {
+    if {[llength $::gemfish_trunk_held] > 0} {
+        utl::error FLW 936 "trunk: the trunk is held already"
+    }
+    set trunk [gemfish_trunk_nets]
+    set held {}
+    foreach net $trunk {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            utl::error FLW 937 "trunk: trunk net [$net getName] has no wire to hold"
+        }
+        set boxes [gemfish_wire_boxes $wire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+        $wire detach
+        $net setSpecial
+        set iterms {}
+        if {$disconnect} {
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+        }
+        lappend held [list $net $wire [llength $boxes] $iterms]
+    }
+    set ::gemfish_trunk_held $held
+    utl::info FLW 938 "trunk: [llength $held] trunk nets held"
+}
+
+# Releases the held nets; fails if a held net's shapes changed
+proc gemfish_trunk_release {} {
+    set changed 0
+    foreach entry $::gemfish_trunk_held {
+        lassign $entry net wire count iterms
+        set now 0
+        foreach swire [$net getSWires] {
+            incr now [llength [$swire getWires]]
+            odb::dbSWire_destroy $swire
+        }
+        if {$now != $count} {
+            incr changed
+        }
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    set count [llength $::gemfish_trunk_held]
+    set ::gemfish_trunk_held {}
+    if {$changed > 0} {
+        utl::error FLW 939 "trunk: $changed held trunk nets came back with other shapes"
+    }
+    utl::info FLW 929 "trunk: $count trunk nets released"
+}
