@@ -194,14 +194,36 @@ proc misses {} {
 # Register clock pins whose slew at the slow corner exceeds the limit. The
 # clock slew limit of 150 ps holds at the typical corner; on the frozen RTL's
 # routed database the slow corner read 1.24 times the typical slew at the
-# worst pin (269 against 218 ps), so 170 ps at slow leaves a margin.
+# worst pin (269 against 218 ps), so 170 ps at slow leaves a margin. A pin
+# that a clock gate drives directly (gate_clone.tcl) has its own limit: the
+# gate's slow transition is 1.55 times its typical one over 23 to 39 fF
+# (Liberty tables of sg13g2_slgcp_1), so 150 ps at typical is 232 ps at slow,
+# and 210 ps leaves a like margin.
 set clock_slew_limit 0.170
-proc slow_clock_pins {limit} {
+set gated_slew_limit 0.210
+proc slow_clock_pins {limit gated_limit} {
     set found {}
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $limit} {
-            lappend found [sta::sta_to_db_pin $pin]
+        if {![get_property $pin is_register_clock]} {
+            continue
         }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set gated 0
+        if {[$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+                    set gated 1
+                }
+            }
+        }
+        if {$gated && $slew <= $gated_limit} {
+            continue
+        }
+        lappend found $iterm
     }
     return $found
 }
@@ -271,7 +293,7 @@ set databases [list $::env(RESULTS_DIR)/5_3_fillcell.odb]
 utl::info FLW 970 "eco: round 0, $slew_count slew and $cap_count capacitance violations"
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    set clock_pins [slow_clock_pins $clock_slew_limit]
+    set clock_pins [slow_clock_pins $clock_slew_limit $gated_slew_limit]
     if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_count + $cap_count == 0
         && [llength $clock_pins] == 0} {
         utl::info FLW 961 "eco: no violation after round [expr {$round - 1}]"
