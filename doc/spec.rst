@@ -660,3 +660,16 @@ The ``clk_core`` trunk is a buffered Metal5 spine along the corridor centre
 with TopMetal1 ribs to both halves; from the root to each leaf-level buffer it
 is on Metal5 and TopMetal1 only. Leaf clusters hold at most 8 sinks, the
 Liberty fanout limit. The SRAM clock pins hang on the register tree.
+
+Clock gates stand at the leaf level. Synthesis gives each register bank with
+an enable one gate; at layout each gate is cloned, with the same clock,
+enable and test enable, once for each group of at most 8 neighbouring
+registers whose load keeps the slew at their clock pins within the limit,
+and each clone drives its group directly. A gate's output net is therefore a
+leaf net, its clock pin is a sink of the register tree, and every trunk net,
+from the root to each leaf-level buffer, drives buffers only. The clock
+pins ``clk_core`` and ``clk_reg`` are centred on the middle one of the three
+free Metal5 tracks between two reserved tracks, so that the root's Metal5
+wire leaves the pin clear of the reserved tracks' blockages. Each trunk cell
+stands where a straight via stack from each of its trunk pins reaches a free
+Metal5 track.
