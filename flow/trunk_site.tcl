@@ -508,7 +508,8 @@ foreach inst [$block getInsts] {
 }
 source $::env(GEMFISH_LEGALISE)
 detailed_placement
-set bad [check_placement -verbose]
+# check_placement raises an error on any failure
+check_placement -verbose
 set shift 0
 set shifted 0
 set far 0
@@ -534,7 +535,4 @@ foreach name [dict keys $cells] {
 }
 if {[llength $failed] > 0} {
     utl::error FLW 919 "trunk_site: [llength $failed] trunk cells found no site"
-}
-if {$bad} {
-    utl::error FLW 918 "trunk_site: the placement check failed after the trunk cells were sited"
 }
