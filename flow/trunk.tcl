@@ -177,10 +177,13 @@ proc gemfish_trunk_route {drc_report} {
     return $trunk
 }
 
-# Shapes of a wire, as {layer xmin ymin xmax ymax}; a via gives one box for
-# each of its layers
-proc gemfish_wire_boxes {wire} {
-    set boxes {}
+# Shapes of a wire, as {wire layer xmin ymin xmax ymax} for a segment and
+# {via VIA x y} for a via, which stays a via in the held copy: the
+# legaliser's placement check counts upright special wire rectangles on
+# Metal2 and Metal3 as blocked layers for the cells under them, but not
+# special vias
+proc gemfish_wire_shapes {wire} {
+    set shapes {}
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set item  [odb::dbWirePathShape]
@@ -194,18 +197,14 @@ proc gemfish_wire_boxes {wire} {
                     set via [$shape getVia]
                 }
                 set point [$item cget -point]
-                foreach box [$via getBoxes] {
-                    lappend boxes [list [$box getTechLayer] \
-                        [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-                        [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-                }
+                lappend shapes [list via $via [$point getX] [$point getY]]
             } else {
-                lappend boxes [list [$shape getTechLayer] \
+                lappend shapes [list wire [$shape getTechLayer] \
                     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
-    return $boxes
+    return $shapes
 }
 
 # Holds every routed trunk net; with disconnect set, its instance pins are
@@ -221,11 +220,16 @@ proc gemfish_trunk_hold {disconnect} {
         if {$wire eq "NULL"} {
             utl::error FLW 937 "trunk: trunk net [$net getName] has no wire to hold"
         }
-        set boxes [gemfish_wire_boxes $wire]
+        set boxes [gemfish_wire_shapes $wire]
         set swire [odb::dbSWire_create $net ROUTED]
         foreach box $boxes {
-            lassign $box layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            if {[lindex $box 0] eq "via"} {
+                lassign $box - via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $box - layer x0 y0 x1 y1
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            }
         }
         $wire detach
         $net setSpecial
