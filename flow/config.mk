@@ -155,12 +155,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The stock antenna repair at global route runs while the trunk is held
-# with its pins taken off, and its placement check then counts the held
-# via stacks over the trunk cells' free pins as blocked layers (DPL-0010 on
-# 1,786 trunk cells). route_post.tcl repairs the antennas itself, with a
-# margin, once the trunk is released.
-export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # No repair at global route. Its design repair took over an hour on the

@@ -3,13 +3,6 @@
 # and antenna diodes with a margin ahead of detailed routing
 # =============================================================================
 
-# The trunk, held through global routing with its pins taken off
-# (route_pre.tcl), becomes routed wiring again, so that the clock reaches
-# the registers in the timing repair below. Its nets have no global routes,
-# and the incremental routes below leave them alone, since they are released
-# before an incremental route starts.
-gemfish_trunk_release
-
 # The repair at global route can leave long buffer chains as the clock tree
 # step can. They are removed, and the nets they joined are routed again.
 source $::env(GEMFISH_UNCHAIN)
@@ -63,3 +56,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The trunk nets and their wiring are those that the stage started with:
+# no repair joined a trunk net (an antenna diode on one would need a wire
+# that the held trunk cannot get), and no wire changed
+gemfish_trunk_compare $::gemfish_trunk_before

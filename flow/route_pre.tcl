@@ -22,14 +22,10 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # legalisation
 source $::env(GEMFISH_DPL_FENCE)
 
-# The clock trunk nets are routed first and alone on Metal5 and TopMetal1
-# (trunk.tcl), and held while the other nets are routed globally, with
-# their instance pins taken off, since the flow's pin access step crashes on
-# a special net with instance pins as the detailed router's writer does
-# (signal 11 in dbITerm::setAccessPoint). route_post.tcl releases them
-# before its timing repair. The trunk route leaves its own layer range,
-# which is set again here.
+# The clock trunk nets come routed from the clock tree stage
+# (flow/trunk_route.tcl). The global router routes them as well, in the
+# clock range, which only gives them guides: it leaves their wiring alone,
+# and the detailed route stage holds that wiring (trunk.tcl). Their wiring
+# is recorded here and compared at the end of the stage (route_post.tcl).
 source $::env(GEMFISH_TRUNK)
-gemfish_trunk_route $::env(REPORTS_DIR)/5_0_trunk_drc.rpt
-gemfish_trunk_hold 1
-set_routing_layers -signal Metal2-Metal5 -clock Metal5-TopMetal1
+set ::gemfish_trunk_before [gemfish_trunk_record]

@@ -12,18 +12,23 @@
 #
 # The stock detailed router cannot be kept to two layers while it routes
 # everything (runs/closure.rst section 13), so the trunk nets are routed
-# first and alone (gemfish_trunk_route), with every other net's pins taken
-# off for the while, and then held while the other nets are routed:
+# first and alone (gemfish_trunk_route, in a session of its own after the
+# clock tree stage: flow/trunk_route.tcl), with every other net's pins
+# taken off for the while. The global router then gives them guides like
+# any net and leaves their wiring alone (gemfish_trunk_record and
+# gemfish_trunk_compare check that), and they are held while the detailed
+# router routes the other nets, in the detailed route stage and the ECO:
 #
 #   hold     each trunk net's wire is detached and kept, its shapes become
-#            special wiring of the net and the net is made special, so that
-#            the global and detailed routers keep off it; for detailed
-#            routing its instance pins are disconnected as well, since the
-#            router's writer crashes on a special net with instance pins
-#            (signal 11 in dbITerm::setAccessPoint)
+#            special wiring of the net (vias as vias) and the net is made
+#            special, so that the router keeps off it; its instance pins
+#            are disconnected as well, since the router's writer crashes on
+#            a special net with instance pins (signal 11 in
+#            dbITerm::setAccessPoint)
 #   release  the special wiring is destroyed, the pins are connected again,
 #            the net is made ordinary and its own wire attached again, so
-#            that extraction and timing see it as routed wiring
+#            that extraction, timing and the antenna check see it as routed
+#            wiring
 #
 # A hold lasts within one tool session: the database is never written while
 # the trunk is held.
@@ -205,6 +210,36 @@ proc gemfish_wire_shapes {wire} {
         }
     }
     return $shapes
+}
+
+# Trunk nets with the shape count of each one's wiring, and the same compared
+# later: fails if the trunk nets differ, or a trunk net lost its wire or
+# has other wiring
+proc gemfish_trunk_record {} {
+    set record {}
+    foreach net [gemfish_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            utl::error FLW 927 "trunk: trunk net [$net getName] is not routed"
+        }
+        dict set record [$net getName] [llength [gemfish_wire_shapes $wire]]
+    }
+    return $record
+}
+
+proc gemfish_trunk_compare {before} {
+    set after [gemfish_trunk_record]
+    set differ 0
+    dict for {name count} $before {
+        if {![dict exists $after $name] || [dict get $after $name] != $count} {
+            incr differ
+        }
+    }
+    if {$differ > 0 || [dict size $after] != [dict size $before]} {
+        utl::error FLW 928 "trunk: $differ of [dict size $before] trunk nets changed;\
+            [dict size $after] trunk nets now"
+    }
+    utl::info FLW 926 "trunk: [dict size $after] trunk nets and their wiring unchanged"
 }
 
 # Holds every routed trunk net; with disconnect set, its instance pins are
