@@ -57,7 +57,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The trunk nets and their wiring are those that the stage started with:
-# no repair joined a trunk net (an antenna diode on one would need a wire
-# that the held trunk cannot get), and no wire changed
+# The trunk wires come back, and the trunk nets are those that the stage
+# started with: no repair joined a trunk net (an antenna diode on one would
+# need a wire that the held trunk cannot get)
+gemfish_trunk_unstash
 gemfish_trunk_compare $::gemfish_trunk_before

@@ -23,9 +23,12 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 source $::env(GEMFISH_DPL_FENCE)
 
 # The clock trunk nets come routed from the clock tree stage
-# (flow/trunk_route.tcl). The global router routes them as well, in the
-# clock range, which only gives them guides: it leaves their wiring alone,
-# and the detailed route stage holds that wiring (trunk.tcl). Their wiring
-# is recorded here and compared at the end of the stage (route_post.tcl).
+# (flow/trunk_route.tcl). Their wires are set aside through this stage
+# (trunk.tcl), so that the global router, the timing repair and the antenna
+# repair see them as ordinary unrouted nets, as they saw the whole design
+# before: with the wires in place the antenna repair took the design for
+# detailed-routed and destroyed a trunk wire. route_post.tcl puts the wires
+# back and checks that the trunk nets are those that the stage started with.
 source $::env(GEMFISH_TRUNK)
 set ::gemfish_trunk_before [gemfish_trunk_record]
+gemfish_trunk_stash

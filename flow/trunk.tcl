@@ -15,8 +15,9 @@
 # first and alone (gemfish_trunk_route, in a session of its own after the
 # clock tree stage: flow/trunk_route.tcl), with every other net's pins
 # taken off for the while. The global router then gives them guides like
-# any net and leaves their wiring alone (gemfish_trunk_record and
-# gemfish_trunk_compare check that), and they are held while the detailed
+# any net while their wires are set aside (gemfish_trunk_stash), with a
+# check that no repair joined a trunk net (gemfish_trunk_record and
+# gemfish_trunk_compare), and they are held while the detailed
 # router routes the other nets, in the detailed route stage and the ECO:
 #
 #   hold     each trunk net's wire is detached and kept, its shapes become
@@ -240,6 +241,40 @@ proc gemfish_trunk_compare {before} {
             [dict size $after] trunk nets now"
     }
     utl::info FLW 926 "trunk: [dict size $after] trunk nets and their wiring unchanged"
+}
+
+# Sets the trunk nets' wires aside (detached, kept in the block), and puts
+# them back; for the global route stage, whose tools read a net with a wire
+# as detailed-routed
+set ::gemfish_trunk_stashed {}
+proc gemfish_trunk_stash {} {
+    if {[llength $::gemfish_trunk_stashed] > 0} {
+        utl::error FLW 911 "trunk: the trunk wires are set aside already"
+    }
+    set stashed {}
+    foreach net [gemfish_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            utl::error FLW 912 "trunk: trunk net [$net getName] has no wire to set aside"
+        }
+        $net clearGuides
+        $wire detach
+        lappend stashed [list $net $wire]
+    }
+    set ::gemfish_trunk_stashed $stashed
+    utl::info FLW 913 "trunk: wires of [llength $stashed] trunk nets set aside"
+}
+
+proc gemfish_trunk_unstash {} {
+    foreach entry $::gemfish_trunk_stashed {
+        lassign $entry net wire
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 909 "trunk: trunk net [$net getName] got a wire while its own was set aside"
+        }
+        $wire attach $net
+    }
+    utl::info FLW 910 "trunk: wires of [llength $::gemfish_trunk_stashed] trunk nets put back"
+    set ::gemfish_trunk_stashed {}
 }
 
 # Holds every routed trunk net; with disconnect set, its instance pins are
