@@ -155,6 +155,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The stock antenna repair at global route would reach the clock trunk nets,
+# which route_post.tcl's own repair (with a margin) leaves out (trunk.tcl)
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # No repair at global route. Its design repair took over an hour on the

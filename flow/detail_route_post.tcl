@@ -20,7 +20,7 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$violations == 0} {
         break
     }
-    repair_antennas -iterations 1
+    gemfish_repair_antennas -iterations 1
     detailed_placement
     check_placement -verbose
     gemfish_trunk_hold 1

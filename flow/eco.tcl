@@ -396,7 +396,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {$violations == 0} {
             break
         }
-        repair_antennas -iterations 1
+        gemfish_repair_antennas -iterations 1
         set places {}
         foreach inst [$block getInsts] {
             dict set places [$inst getName] [$inst getLocation]

@@ -44,7 +44,7 @@ global_route -end_incremental
 # (runs/route_freeze.rst section 3), each round of repair after detailed
 # routing costing a reroute of about half an hour. A margin of 30% on the
 # global routes places most of those diodes before the router starts.
-repair_antennas -iterations 5 -ratio_margin 30
+gemfish_repair_antennas -iterations 5 -ratio_margin 30
 
 # The repair places its diodes without the cells' padding, so a diode can
 # stand against a padded cell. The legaliser moves those clear with the

@@ -277,6 +277,26 @@ proc gemfish_trunk_unstash {} {
     set ::gemfish_trunk_stashed {}
 }
 
+# Antenna repair leaves the trunk nets out: the antenna checker skips
+# special nets. A diode on a trunk net would need a wire that the held
+# trunk cannot get, and the global route stage's estimate of a trunk net
+# (its global route, not its wire) put one on a trunk net of the 3b9f981
+# tree. The trunk's own wires stack straight from each pin to Metal5, where
+# the driver joins them.
+proc gemfish_repair_antennas {args} {
+    set trunk [gemfish_trunk_nets]
+    foreach net $trunk {
+        $net setSpecial
+    }
+    set failed [catch {repair_antennas {*}$args} message]
+    foreach net $trunk {
+        $net clearSpecial
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
 # Holds every routed trunk net; with disconnect set, its instance pins are
 # taken off too (for detailed routing)
 proc gemfish_trunk_hold {disconnect} {
