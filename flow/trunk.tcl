@@ -322,6 +322,16 @@ proc gemfish_trunk_hold {disconnect} {
             }
         }
         $wire detach
+        # Guides of a net without pins stop the global router's reading of
+        # the guides (signal 11 in GlobalRouter::mergeSegments), so they are
+        # kept aside as well
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        $net clearGuides
         $net setSpecial
         set iterms {}
         if {$disconnect} {
@@ -330,7 +340,7 @@ proc gemfish_trunk_hold {disconnect} {
                 $iterm disconnect
             }
         }
-        lappend held [list $net $wire [llength $boxes] $iterms]
+        lappend held [list $net $wire [llength $boxes] $iterms $guides]
     }
     set ::gemfish_trunk_held $held
     utl::info FLW 938 "trunk: [llength $held] trunk nets held"
@@ -340,7 +350,7 @@ proc gemfish_trunk_hold {disconnect} {
 proc gemfish_trunk_release {} {
     set changed 0
     foreach entry $::gemfish_trunk_held {
-        lassign $entry net wire count iterms
+        lassign $entry net wire count iterms guides
         set now 0
         foreach swire [$net getSWires] {
             incr now [llength [$swire getWires]]
@@ -354,6 +364,10 @@ proc gemfish_trunk_release {} {
         }
         $net clearSpecial
         $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        }
     }
     set count [llength $::gemfish_trunk_held]
     set ::gemfish_trunk_held {}
