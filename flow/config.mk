@@ -140,14 +140,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # Layers by net kind and capacity by layer. Plain filler cells go in after
 # detailed routing and its antenna repair: placed before it, they left the
 # repair's diodes no free site (DPL-0036).
-# Rounds of twenty congestion iterations. Rounds of five had served while
-# the router could relax the tree builder's non-default rules on the trunk
-# nets between rounds; with the trunk routed first and held, none is left,
-# and five iterations ended with 71 overflows on the clock tree database of
-# 3b9f981 (one unit each, at x = 4,020 um by the east end of u_nbr_mem_0,
-# over the updater fence's north edge). Twenty on the same database ended
-# with none after six. With the stock thirty, an earlier clock tree
-# database was still overflowing after 150 extra iterations.
+# Rounds of twenty congestion iterations. In a trial of the clock trunk's
+# fourth attempt that held the routed trunk through global routing, rounds
+# of five left 71 overflows (one unit each, by the east end of u_nbr_mem_0),
+# since no non-default rule was left on the trunk for the router to relax
+# between rounds, and twenty ended with none after six. The flow now routes
+# the trunk nets globally like any net (route_pre.tcl), which ended with no
+# overflow after four. With the stock thirty, an earlier clock tree database
+# was still overflowing after 150 extra iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = flow/route_pre.tcl

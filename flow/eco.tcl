@@ -390,13 +390,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # with the padding, then another detailed route, up to three times. The
     # legaliser can also move a routed cell that stood against a padded
     # neighbour, and the nets of every cell that moved are routed again.
+    #
+    # The trunk is held through each pass (trunk.tcl), so that the antenna
+    # check, the diodes and the incremental global route leave it alone: with
+    # the trunk only made special for the repair, a trunk net lost its wire
+    # in the pass (clknet_5_22_0_clk_core on the 7d94cbc trial), though none
+    # broke the antenna rule.
     for {set pass 1} {$pass <= 3} {incr pass} {
+        gemfish_trunk_hold 1
         set violations [check_antennas]
         utl::info FLW 964 "eco: round $round, antenna pass $pass, $violations violating nets"
         if {$violations == 0} {
+            gemfish_trunk_release
             break
         }
-        gemfish_repair_antennas -iterations 1
+        repair_antennas -iterations 1
         set places {}
         foreach inst [$block getInsts] {
             dict set places [$inst getName] [$inst getLocation]
@@ -422,6 +430,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         global_route -end_incremental
         check_guides [dict values $moved]
         check_legal
+        gemfish_trunk_release
         set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
         route_changed $block
     }

@@ -91,9 +91,10 @@ following table gives. The good inputs are the routed databases of commits
    ``trial.tcl`` (a trial)          tree                                         routes (runs/closure.rst section 13)
    ``flow/trials/trunk_hold_``      the clock tree database, which has no        PASS on the free-mode trunk routes       FAIL, no routed clock net
    ``trial.tcl`` (a trial)          routed clock net                             (runs/closure.rst section 13)
-   ``flow/trials/trunk_site_``      the clock-tree database of 6cb2628, where    5,392 cells sited, database and access   FAIL (exit 1), the 2 cells named; not yet
-   ``trial.tcl`` (a trial)          2 of 5,394 trunk cells find no site          points written (closure.rst 14.1)        seen to pass, since no database has given
-                                                                                                                          every cell a site
+   ``flow/trials/trunk_site_``      the clock-tree database of 6cb2628, where    PASS on the clock-tree trial of the      FAIL (exit 1), the 2 cells named
+   ``trial.tcl`` (a trial; it runs  2 of 5,394 trunk cells find no site          fourth attempt: 2,334 cells sited
+   ``flow/trunk_site.tcl`` since                                                 (closure.rst 16.2)
+   3548910)
    ``flow/trials/trunk_timing_``    a platform folder without the fast Liberty   figures of 4_cts.odb of 6cb2628 and of   FAIL, no Liberty file
    ``trial.tcl`` (a trial)          file that the script named                   its sited copy (section 14.1)
    ``flow/trials/drc_markers.py``   a report with a box line cut short           16,378 markers of the seven-pass trunk   FAIL, line 3 not read
@@ -113,3 +114,32 @@ pin on Metal4, a pin removed, the supply on Metal5, an unknown statement and
 a file cut short. The floorplan check's routing-layer rule reads the flow's
 settings and fails when run outside the flow, so the figures above for the
 global placement come from a run outside it with that one rule failing.
+
+5 Guards of the clock trunk's fourth attempt
+============================================
+
+The flow steps of the fourth attempt (runs/closure.rst section 16) stop the
+run when what they build breaks their rule. Each guard below was seen to
+fail once, on a trial database or in a trial run of the flow (build folder
+of the trial, not committed), and to pass on the fixed input.
+
+.. table:: Guards of the trunk steps
+
+   ================================ ============================================ ======================================== ==========================================
+   Guard                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   ``gemfish_trunk_route``          the sited clock-tree database with the       PASS in the flow: 438 trunk nets         FAIL (FLW-0934), 4 violations, in 71 min
+   (flow/trunk.tcl, FLW-0934)       clock pins beside the reserved tracks        routed with no violation                 on 3 threads
+                                    (before 3b9f981's pin move)
+   ``gemfish_trunk_compare``        the global route stage with the trunk        PASS in the flow: 438 trunk nets         FAIL (FLW-0928), 1 of 438 changed (a
+   (flow/trunk.tcl, FLW-0928)       in the antenna repair (4850a05)              unchanged (cadf9c5)                      diode on a trunk net)
+   ``gemfish_trunk_record``         the global route stage with the trunk        PASS in the flow (cadf9c5)               FAIL (FLW-0927), a trunk net without a
+   (flow/trunk.tcl, FLW-0927)       wires in place (e4270e7)                                                              wire
+   ``flow/trunk_site.tcl``          the clock-tree database of 6cb2628           PASS on the fourth attempt's tree:       FAIL, 2 cells without a site (as the
+   (FLW-0919)                                                                    2,334 cells sited                        trial, section 4)
+   ================================ ============================================ ======================================== ==========================================
+
+Not yet seen to fail: the release's test that every held net comes back
+with its own shapes (FLW-0939), the test that no trunk net got a wire while
+its own was set aside (FLW-0909), and the gate cloning's tests of its input
+(FLW-0920 to FLW-0923); no broken input has been made for them.

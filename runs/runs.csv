@@ -68,3 +68,9 @@ ci,400caf4,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) pass
 trunk_gated_count_6cb2628,6cb2628,clock tree database,,,,,,,flow/trials/trunk_gated_count.tcl: 673 clock gates; 1929 trunk nets of which 1606 behind a clock gate; 573 driven in the updater fence of which 533 behind a clock gate; record closure.rst section 14.1
 trunk_trial_top_ungated,6cb2628,ungated trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,11 (router),,flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 TRIAL_UNGATED=1 on the sited database: 323 of 1929 trunk nets; 61 passes at 12 threads in 1345 s; 1595 -> 11 violations (5 at the two unsited fence cells; 4 at the clock ports); 0 nets break the rule; record closure.rst section 14.1
 ci,8e91469,global placement,,,,,,,clean CI run (.ci/run from an empty HOME) passed in 10 min 10 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement
+gate_clone_cts_trial,3b9f981,clock tree stage on the placement of 6cb2628 (trial),0.218,,0.099,,,,"flow/gate_clone.tcl and CTS_ARGS -clk_nets on the make_signoff_6cb2628 placement, 12 threads: 5,260 clock gate clones (20 fF bound), 2,059 fanout buffers; 924 hold buffers; 438 trunk nets, none behind a gate (1,929 before); clk_core insertion slow 2.550 to 3.484 ns; worst gated register clock slew 120 ps typical (placement estimate); record closure.rst section 16.2"
+gate_clone_cts_trial_26ff,3b9f981,clock tree stage on the placement of 6cb2628 (trial),0.202,,0.095,,,,"first trial with a 26 fF group bound: 4,055 clones; worst gated register clock slew 152 ps typical (15 pins over 150 ps), so the bound became 20 fF; record closure.rst section 16.2"
+trunk_site_4th,3b9f981,clock tree database of gate_clone_cts_trial,,,,,,,"flow/trials/trunk_site_trial.tcl: 2,334 cells with a trunk pin on 438 trunk nets; 751 stay, 1,583 moved (mean 4.66 um, worst 17.64 um), 0 without a site; legaliser moved 10,773 others (worst 49.26 um); 18 s; record closure.rst section 16.2"
+trunk_route_trial_4th,3b9f981,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,4 (router),,"flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 on the sited database: 438 trunk nets, 64 passes at 12 threads in 850 s; 4 markers, all Metal5 spacing of the clock roots beside the reserved-track blockage at the clock pins; 0 nets break the rule; record closure.rst section 16.2"
+flow_trial_routing_4th,7d94cbc,trunk route + global route + detailed route stages (trial on gate_clone_cts_trial with the clock pins moved),,,,0,0,,"stages run by hand in the trial build at 12 threads: trunk route 438 nets no violation 18 min 51 s; global route no overflow 5 min 48 s, trunk unchanged; detailed route 0 violations 30 min 25 s, antenna 42 -> 0 nets; ECO, finish and sign-off not run; record closure.rst section 16.3"
+check_routed_trial_4th,7d94cbc,routed trial database (5_3_fillcell.odb of flow_trial_routing_4th),,,,,,,"scripts/check_routed.tcl PASS: 438 trunk nets (408 clk_core, 30 clk_reg), 0 with wires off Metal5 and TopMetal1; padding 0; reserved tracks 0; TopMetal2 0; record closure.rst section 16.3"
