@@ -38,7 +38,7 @@ from the same run. Each row names the run that gave it.
 | CA update loop, slow with OCV             | one cycle              | met (no path of the loop among the failing or worst paths) | runs/closure.rst sections 2 and 15 |
 | Updater fence                             | 55% with padding       | 532 x 359 um at 55.0%            | runs/closure.rst |
 | Clock trees                               | port registers within 3% or 500 ps of the mean arrival; clock pin slew 150 ps at typical; fanout 8 | met (sign-off clocks check, 16 of 16) | runs/closure.rst section 15 |
-| Clock trunk on Metal5 and TopMetal1       | no trunk wire below Metal5 | not met: 1,911 trunk nets with wires below Metal5; pending after three attempts | `check_routed` on this run |
+| Clock trunk on Metal5 and TopMetal1       | no trunk wire below Metal5 | not met on this run: 1,911 trunk nets with wires below Metal5; met on a trial routed database of the current flow (438 trunk nets, none below Metal5), not yet in a `make signoff` | `check_routed` on this run; runs/closure.rst section 16.3 |
 | Scan                                      | 8 chains on clk_core, 1 on clk_reg | 14,868 flops, 1,799 to 1,801 a chain on clk_core, 468 on clk_reg; every chain shifts | `make scan-shift` on this run |
 | Global routing                            | no overflow            | none                             | runs/closure.rst section 15 |
 | Detailed routing, antennas                | clean                  | no router violation; sign-off routing and antenna checks pass | runs/closure.rst section 15 |
@@ -75,9 +75,15 @@ built.
 
 The figures in this file come from that run: the database built by commit
 6cb2628 and the release run of commit 0fcb0c0; release 1.0 is tagged
-`v1.0`. Later commits change only documents, records and the trial scripts
-under flow/trials, which no flow stage reads. CI runs the flow through global placement; its last
-clean run is the last `ci` row of runs/runs.csv.
+`v1.0`. **The flow has changed since**: commits 3b9f981 to af0ea41 add the
+clock trunk's fourth attempt (runs/closure.rst section 16), and the current
+flow has not yet run as one `make signoff`, so none of the layout figures
+above comes from it. Its stages were tried on the placement of 6cb2628
+through detailed routing, where `check_routed` passed every rule for the
+first time (438 trunk nets, none with a wire below Metal5; section 16.3);
+its ECO stage, fill, views and the sign-off command have not yet run to
+their end on it. CI runs the flow through global placement; its last clean
+run is the last `ci` row of runs/runs.csv.
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
@@ -112,23 +118,24 @@ Closed:
   encroachment, no shape on a reserved track and none on TopMetal2.
 
 Open:
-- The clock trunk rule of the routed-database check: 1,911 trunk nets
-  (1,852 of `clk_core`, 59 of `clk_reg`) have wires below Metal5, pending
-  after three attempts. A drawn Metal5 and TopMetal1 trunk met the rule for
-  its own nets but doubled the skew (runs/closure.rst section 10). Routing
-  the tree builder's trunk nets alone showed that the stock detailed router
-  cannot be held to the two layers: free, it puts 19% of the trunk on
-  Metal4; confined to Metal5 and TopMetal1 it does not converge (section
-  13). With the trunk cells moved to sites where each trunk pin has a
-  straight via stack under a free Metal5 track (all but 2 of 5,394 cells),
-  the trunk routed alone on Metal5 and TopMetal1 still left about 18,000
-  router violations, 41% of them inside the updater fence, which holds 585
-  of the 1,929 trunk nets in 4% of the core (section 14). Of the 1,929,
-  1,606 are buffer levels behind the 673 clock gates; the other 323 (spine,
-  ribs and the levels no gate drives), routed alone on the sited cells,
-  came to 11 markers, at the two unsited cells and the clock ports. A
-  further attempt would route those 323 on the two layers and take the
-  clock gates' subtrees off the trunk layers.
+- The clock trunk rule of the routed-database check. On the last
+  `make signoff` (6cb2628), 1,911 trunk nets (1,852 of `clk_core`, 59 of
+  `clk_reg`) had wires below Metal5, after three attempts (runs/closure.rst
+  sections 10, 13 and 14): 1,606 of them were buffer levels that the tree
+  builder builds behind the 673 clock gates. The fourth attempt is in the
+  flow (section 16): each clock gate is cloned once for each group of at
+  most eight neighbouring registers (5,260 clones on the 6cb2628 placement),
+  so that no gate drives a buffer tree; the trunk cells are moved to sites
+  with a straight via stack to a free Metal5 track; the 438 trunk nets are
+  routed alone on Metal5 and TopMetal1 in a step of their own and held
+  while the other nets are routed, in the detailed route stage and the
+  ECO; the clock pins sit on the middle free Metal5 track. On a trial
+  database through detailed routing, `check_routed` passed (section 16.3).
+  What is open: one `make signoff` of the current flow from a clean
+  checkout, including the ECO stage (whose antenna passes were changed in
+  af0ea41 after a trial lost a trunk wire there), and the sign-off figures
+  of that run (timing, clock slew at the gated registers, power, DRC). The
+  row stays in signoff/pending until then.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
