@@ -74,3 +74,4 @@ trunk_site_4th,3b9f981,clock tree database of gate_clone_cts_trial,,,,,,,"flow/t
 trunk_route_trial_4th,3b9f981,trunk nets alone detailed-routed in Metal5 and TopMetal1,,,,0,4 (router),,"flow/trials/trunk_route_trial.tcl TRIAL_MODE=top TRIAL_GRT=1 on the sited database: 438 trunk nets, 64 passes at 12 threads in 850 s; 4 markers, all Metal5 spacing of the clock roots beside the reserved-track blockage at the clock pins; 0 nets break the rule; record closure.rst section 16.2"
 flow_trial_routing_4th,7d94cbc,trunk route + global route + detailed route stages (trial on gate_clone_cts_trial with the clock pins moved),,,,0,0,,"stages run by hand in the trial build at 12 threads: trunk route 438 nets no violation 18 min 51 s; global route no overflow 5 min 48 s, trunk unchanged; detailed route 0 violations 30 min 25 s, antenna 42 -> 0 nets; ECO, finish and sign-off not run; record closure.rst section 16.3"
 check_routed_trial_4th,7d94cbc,routed trial database (5_3_fillcell.odb of flow_trial_routing_4th),,,,,,,"scripts/check_routed.tcl PASS: 438 trunk nets (408 clk_core, 30 clk_reg), 0 with wires off Metal5 and TopMetal1; padding 0; reserved tracks 0; TopMetal2 0; record closure.rst section 16.3"
+ci,02f2aca,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 9 min 23 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check (clock pins on the middle free Metal5 track) and signoff --early on the global placement"
