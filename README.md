@@ -81,8 +81,8 @@ flow has not yet run as one `make signoff`, so none of the layout figures
 above comes from it. Its stages were tried on the placement of 6cb2628
 through detailed routing, where `check_routed` passed every rule for the
 first time (438 trunk nets, none with a wire below Metal5; section 16.3);
-its ECO stage, fill, views and the sign-off command have not yet run to
-their end on it. CI runs the flow through global placement; its last clean
+its ECO stage ran, but its repair round made setup worse and was not
+kept, and fill, views and the sign-off command have not yet run on it. CI runs the flow through global placement; its last clean
 run is the last `ci` row of runs/runs.csv.
 
 Closed:
@@ -132,10 +132,13 @@ Open:
   ECO; the clock pins sit on the middle free Metal5 track. On a trial
   database through detailed routing, `check_routed` passed (section 16.3).
   What is open: one `make signoff` of the current flow from a clean
-  checkout, including the ECO stage (whose antenna passes were changed in
-  af0ea41 after a trial lost a trunk wire there), and the sign-off figures
-  of that run (timing, clock slew at the gated registers, power, DRC). The
-  row stays in signoff/pending until then.
+  checkout, including the ECO stage, and the sign-off figures of that run
+  (timing, clock slew at the gated registers, power, DRC). In the trial the
+  ECO stage ran to its end with the trunk held, but its repair round read
+  setup 2.2 ns worse than before it (-2.440 ns at slow, fast setup down by
+  0.7 ns as well), so it kept the unrepaired database; that cause, which
+  points at the clock network, is not yet found. The row stays in
+  signoff/pending until then.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
