@@ -76,3 +76,4 @@ flow_trial_routing_4th,7d94cbc,trunk route + global route + detailed route stage
 check_routed_trial_4th,7d94cbc,routed trial database (5_3_fillcell.odb of flow_trial_routing_4th),,,,,,,"scripts/check_routed.tcl PASS: 438 trunk nets (408 clk_core, 30 clk_reg), 0 with wires off Metal5 and TopMetal1; padding 0; reserved tracks 0; TopMetal2 0; record closure.rst section 16.3"
 ci,02f2aca,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 9 min 23 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check (clock pins on the middle free Metal5 track) and signoff --early on the global placement"
 eco_trial_4th,af0ea41,ECO stage on the routed trial database (flow_trial_routing_4th),-0.225,-1.964,-0.071,,0,,"flow/eco.tcl at 12 threads, 14 min 51 s: round 0 slow setup -0.225 ns, fast hold -0.071 ns, 476 slew misses; round 1 (705 nets rerouted, 2 antenna passes with the trunk held, 0 router violations) read slow setup -2.440 ns (TNS -68.134), fast hold +0.035, fast setup 1.808 ns; round 0 kept; cause not yet read; record closure.rst section 16.3"
+ci,7d8567c,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 9 min 36 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
