@@ -103,6 +103,43 @@ proc gemfish_trunk_nets {} {
     return $trunk
 }
 
+# Detailed route of the trunk nets. When the router stops with violations,
+# the trunk nets that its report names lose their wires and are routed
+# again, the others kept as they are, at most twice. On the clean run of
+# 70c97a4 the first route stopped with two shorts between a via onto Metal5
+# and a reserved track's blockage, at the pins of two trunk cells whose
+# sites give them a free track; the router had come down from 3,491
+# violations to 2 and stopped there. Returns the violations of the last
+# route.
+proc gemfish_trunk_detailed_route {block keep drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        detailed_route -output_drc $drc_report -verbose 1
+        set violations [drt::detailed_route_num_drvs]
+        if {$violations == 0 || $attempt == 3} {
+            return $violations
+        }
+        set input [open $drc_report]
+        set text [read $input]
+        close $input
+        set named {}
+        foreach {- name} [regexp -all -inline {net:([^ \t\n]+)} $text] {
+            if {[dict exists $keep $name]} {
+                dict set named $name 1
+            }
+        }
+        if {[dict size $named] == 0} {
+            return $violations
+        }
+        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again: [lrange [dict keys $named] 0 9]"
+        foreach name [dict keys $named] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+
 # Routes the trunk nets alone on Metal5 and TopMetal1, on a placed database
 # without other routing. Every other net's instance pins are taken off for
 # the route, so that the cells' pins stand as blockages, and connected again
@@ -160,8 +197,7 @@ proc gemfish_trunk_route {drc_report} {
         }
     }
     set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
-    detailed_route -output_drc $drc_report -verbose 1
-    set violations [drt::detailed_route_num_drvs]
+    set violations [gemfish_trunk_detailed_route $block $keep $drc_report]
 
     foreach entry $saved {
         lassign $entry net iterms
