@@ -26,7 +26,18 @@ proc slack_summary {title} {
 
 # Extraction of the routed wires. The slow and fast corners take its
 # capacitance times 1.12 and 0.88, the maximum and minimum RC of sign-off.
+#
+# The repairs estimate the wires of every net that they change. Without an
+# estimate in force they fall back to wire load models, that is to no wire
+# at all (EST-0027), so that a net that they split or a cell that they size
+# is timed without its wire: on the 7d94cbc trial a fanout repair put a
+# sg13g2_buf_1 on 2.5 mm of gate-enable wire, 663 fF, and the round read
+# setup 2.2 ns worse. The placement estimate is therefore put in force
+# first, and the extracted wires then replace it on every routed net, so
+# that the unchanged nets keep their extracted values and the changed ones
+# get the Steiner estimate.
 proc extract {} {
+    estimate_parasitics -placement
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
