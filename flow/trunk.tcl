@@ -103,6 +103,90 @@ proc gemfish_trunk_nets {} {
     return $trunk
 }
 
+# Track grids of Metal1 and Metal5 without the reserved tracks, for the
+# trunk route only. The detailed router's pin access takes its access
+# points on the Metal1 tracks and stacks vias straight up from them; with
+# the full grid, 549 of the 3,031 trunk pins of the 70c97a4 clock-tree
+# database had their preferred access point on a reserved track (pin_access
+# on that database), where the via onto Metal5 meets the track's blockage,
+# and the router had to leave such pins sideways on Metal2 to Metal4. Three
+# trunk routes of that database ended with one or two such shorts. With
+# every fourth track taken out of both grids, as the floorplan reserves it
+# (floorplan.tcl), the access points and the Metal5 wires lie on free
+# tracks. The grids are put back after the route, so that the database
+# keeps the kit's grid. Returns the saved patterns.
+proc gemfish_trunk_grids_open {block} {
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach name {Metal1 Metal5} {
+        set layer [$tech findLayer $name]
+        set grid [$block findTrackGrid $layer]
+        set xs {}
+        for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+            lappend xs [$grid getGridPatternX $i]
+        }
+        set ys {}
+        for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+            lappend ys [$grid getGridPatternY $i]
+        }
+        if {[llength $ys] != 1} {
+            utl::error FLW 943 "trunk: $name has [llength $ys] horizontal track patterns, one expected"
+        }
+        lassign [lindex $ys 0] origin count step
+        dict set saved $name [list $xs $ys]
+        odb::dbTrackGrid_destroy $grid
+        set grid [odb::dbTrackGrid_create $block $layer]
+        foreach pattern $xs {
+            $grid addGridPatternX {*}$pattern
+        }
+        set kept {}
+        for {set r 1} {$r < 4} {incr r} {
+            set lines [expr {($count - 1 - $r) / 4 + 1}]
+            $grid addGridPatternY [expr {$origin + $r * $step}] $lines [expr {4 * $step}]
+            lappend kept [expr {$origin + $r * $step}] [expr {4 * $step}]
+        }
+        # No reserved track's blockage may lie on a kept track
+        if {$name eq "Metal5"} {
+            set hits 0
+            set reserved 0
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                incr reserved
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                foreach {first pitch} $kept {
+                    if {$y >= $first && ($y - $first) % $pitch == 0} {
+                        incr hits
+                    }
+                }
+            }
+            if {$reserved == 0 || $hits > 0} {
+                utl::error FLW 944 "trunk: $reserved Metal5 blockages, $hits of them on a kept track"
+            }
+        }
+    }
+    utl::info FLW 945 "trunk: Metal1 and Metal5 track grids without the reserved tracks for the trunk route"
+    return $saved
+}
+
+proc gemfish_trunk_grids_restore {block saved} {
+    set tech [ord::get_db_tech]
+    dict for {name patterns} $saved {
+        lassign $patterns xs ys
+        set layer [$tech findLayer $name]
+        odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+        set grid [odb::dbTrackGrid_create $block $layer]
+        foreach pattern $xs {
+            $grid addGridPatternX {*}$pattern
+        }
+        foreach pattern $ys {
+            $grid addGridPatternY {*}$pattern
+        }
+    }
+}
+
 # Detailed route of the trunk nets. When the router stops with violations,
 # the trunk nets that its report names lose their wires and are routed
 # again, the others kept as they are, at most twice. On the clean run of
@@ -177,6 +261,7 @@ proc gemfish_trunk_route {drc_report} {
     # Global routes with the clock range of the flow, pins reached from below;
     # guides below Metal5 are lifted to Metal5, so that the detailed router
     # stacks vias onto the pins
+    set grids [gemfish_trunk_grids_open $block]
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
     global_route -allow_congestion
     set metal5 [$tech findLayer Metal5]
@@ -198,6 +283,7 @@ proc gemfish_trunk_route {drc_report} {
     }
     set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
     set violations [gemfish_trunk_detailed_route $block $keep $drc_report]
+    gemfish_trunk_grids_restore $block $grids
 
     foreach entry $saved {
         lassign $entry net iterms

@@ -77,3 +77,8 @@ check_routed_trial_4th,7d94cbc,routed trial database (5_3_fillcell.odb of flow_t
 ci,02f2aca,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 9 min 23 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check (clock pins on the middle free Metal5 track) and signoff --early on the global placement"
 eco_trial_4th,af0ea41,ECO stage on the routed trial database (flow_trial_routing_4th),-0.225,-1.964,-0.071,,0,,"flow/eco.tcl at 12 threads, 14 min 51 s: round 0 slow setup -0.225 ns, fast hold -0.071 ns, 476 slew misses; round 1 (705 nets rerouted, 2 antenna passes with the trunk held, 0 router violations) read slow setup -2.440 ns (TNS -68.134), fast hold +0.035, fast setup 1.808 ns; round 0 kept; cause not yet read; record closure.rst section 16.3"
 ci,7d8567c,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 9 min 36 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
+make_signoff_70c97a4,70c97a4,make signoff from a clean checkout (empty build folder),,,,,2,,"12 threads; stopped after 44 min 46 s in the trunk route step (FLW-0934): 568 trunk nets, the detailed router came down from 3,491 violations to 2 shorts between a Metal5 via and a reserved track's blockage (nets clknet_8_26__leaf_clk_core and clknet_8_34__leaf_clk_core); synthesis, placement and clock tree stages ran (5,263 gate clones, 2,472 trunk cells sited); record closure.rst section 16.5"
+eco_diag_4th,ed31a55,ECO round 1 database of eco_trial_4th extracted again,-2.440,,,,,,"worst setup path split: launch clock 2.305 ns, capture clock 1.886 ns after the edge, data 8.847 ns of which 2.563 ns in fanout28390 (sg13g2_buf_1, new in round 1) driving 663 fF; repairs ran without a wire estimate (EST-0027); record closure.rst section 16.4"
+eco_trial_4th_fix,ed31a55,ECO stage on the routed trial database (flow_trial_routing_4th),0.019,0.000,0.034,,0,,"flow/eco.tcl with the placement estimate in force, 3 threads: round 0 slow setup -0.225 ns, fast hold -0.071 ns, 476 slew; round 1 (684 nets rerouted, antenna 12 -> 1 -> 0, 0 router violations) slow setup +0.019 ns, fast setup 2.508 ns, fast hold +0.034 ns, 25 slew, 0 cap; stopped in round 2 to free threads; flow's estimate, not sign-off; record closure.rst section 16.4"
+make_signoff_ed31a55,ed31a55,make signoff from a clean checkout (empty build folder),,,,,2,,"12 threads; stopped after 52 min 20 s in the trunk route step (FLW-0934): the same 2 shorts as make_signoff_70c97a4 at the same places, unchanged by two reroutes of the two nets (FLW-0942); stages before it equal to those of make_signoff_70c97a4; record closure.rst section 16.5"
+trunk_ap_count,ed31a55,pin access on the clock-tree database of make_signoff_70c97a4 (other nets' pins off),,,,,,,"549 of 3,031 trunk pins have the detailed router's preferred access point on a reserved Metal5 track; record closure.rst section 16.5"
