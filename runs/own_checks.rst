@@ -139,6 +139,22 @@ of the trial, not committed), and to pass on the fixed input.
    (FLW-0919)                                                                    2,334 cells sited                        trial, section 4)
    ================================ ============================================ ======================================== ==========================================
 
+The track grids of the trunk route (flow/trunk.tcl, commit 5c6278a) have
+two guards of their own, tried by flow/trials/trunk_grid_guard.tcl on the
+clock-tree database of the clean run of 70c97a4 (each case a run of its
+own; output not committed):
+
+.. table:: Guards of the trunk route's track grids
+
+   ================================ ============================================ ======================================== ==========================================
+   Guard                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   ``gemfish_trunk_grids_open``     a Metal5 blockage centred on a kept track    PASS: grids made and put back equal to   FAIL (FLW-0944)
+   (flow/trunk.tcl, FLW-0944)                                                    the kit's (case ``good``)
+   ``gemfish_trunk_grids_open``     a second horizontal Metal1 track pattern     PASS (case ``good``)                     FAIL (FLW-0943)
+   (flow/trunk.tcl, FLW-0943)
+   ================================ ============================================ ======================================== ==========================================
+
 Not yet seen to fail: the release's test that every held net comes back
 with its own shapes (FLW-0939), the test that no trunk net got a wire while
 its own was set aside (FLW-0909), and the gate cloning's tests of its input
