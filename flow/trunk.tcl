@@ -188,14 +188,14 @@ proc gemfish_trunk_grids_restore {block saved} {
 }
 
 # Detailed route of the trunk nets. When the router stops with violations,
-# the trunk nets that its report names lose their wires and are routed
-# again, the others kept as they are, at most twice. On the clean run of
-# 70c97a4 the first route stopped with two shorts between a via onto Metal5
-# and a reserved track's blockage, at the pins of two trunk cells whose
-# sites give them a free track; the router had come down from 3,491
-# violations to 2 and stopped there. Returns the violations of the last
-# route.
+# the trunk nets that its report names, and every trunk net with a wire
+# within 10 um of a violation, lose their wires and are routed again, the
+# others kept as they are, at most twice. Rerouting only the named nets
+# kept the same violation in four tries (runs/closure.rst section 16.5):
+# the way out was held by the neighbours. Returns the violations of the
+# last route.
 proc gemfish_trunk_detailed_route {block keep drc_report} {
+    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
     for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $drc_report -verbose 1
         set violations [drt::detailed_route_num_drvs]
@@ -211,10 +211,50 @@ proc gemfish_trunk_detailed_route {block keep drc_report} {
                 dict set named $name 1
             }
         }
-        if {[dict size $named] == 0} {
+        set boxes {}
+        set um [$block getDbUnitsPerMicron]
+        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            lappend boxes [list [expr {round($x0 * $um) - $reach}] [expr {round($y0 * $um) - $reach}] \
+                                [expr {round($x1 * $um) + $reach}] [expr {round($y1 * $um) + $reach}]]
+        }
+        if {[dict size $named] == 0 || [llength $boxes] == 0} {
             return $violations
         }
-        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again: [lrange [dict keys $named] 0 9]"
+        set near 0
+        dict for {name -} $keep {
+            if {[dict exists $named $name]} {
+                continue
+            }
+            set wire [[$block findNet $name] getWire]
+            if {$wire eq "NULL"} {
+                continue
+            }
+            set hit 0
+            foreach shape [gemfish_wire_shapes $wire] {
+                if {[lindex $shape 0] eq "via"} {
+                    lassign $shape - - a b
+                    set c $a
+                    set d $b
+                } else {
+                    lassign $shape - - a b c d
+                }
+                foreach box $boxes {
+                    lassign $box p q r t
+                    if {$a <= $r && $c >= $p && $b <= $t && $d >= $q} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {$hit} {
+                    break
+                }
+            }
+            if {$hit} {
+                dict set named $name 1
+                incr near
+            }
+        }
+        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again ($near of them within 10 um): [lrange [dict keys $named] 0 9]"
         foreach name [dict keys $named] {
             set wire [[$block findNet $name] getWire]
             if {$wire ne "NULL"} {

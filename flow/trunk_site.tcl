@@ -13,11 +13,13 @@
 #   - at least 2 um from another trunk net's access point on the same track
 #     and 1 um from one on a neighbouring track,
 # so that a straight via stack reaches Metal5 inside the pin. An output pin's
-# access point also keeps 3 um from the TopMetal1 straps and takes the
-# middle free track of each four where it can, so that the net can go
-# straight up to TopMetal1 from it: on the clean run of 5c6278a the one
+# access point also keeps 3 um from the TopMetal1 straps, so that the net
+# can go up to TopMetal1 near it: on the clean run of 5c6278a the one
 # violation that the trunk route left was at a driver under a TopMetal1, a
-# Metal4 and a Metal5 strap at once (runs/closure.rst section 16.5). Cells that find
+# Metal4 and a Metal5 strap at once (runs/closure.rst section 16.5). A
+# preference for the middle free track of each four, tried with it in
+# 71a414d, crowded the outputs onto the tracks of the clock spine and its
+# TopMetal1 vias, and was taken out again. Cells that find
 # no site get a second pass with half those spacings and a wider search
 # (24 rows and 500 sites either way). Cells keep their fence (inside the
 # updater's region, or outside it), stay in rows, and overlap no fixed cell
@@ -292,12 +294,6 @@ proc access {master pin orient x y net} {
                 # pins (the fifth or sixth of the row's nine), so that the
                 # next cell's input finds its track free
                 set cost [expr {abs($tx - $cx)}]
-                # An output pin takes the middle free track of the four
-                # where it can: a TopMetal1 via's Metal5 pad (0.62 um)
-                # keeps its spacing to the reserved tracks only there
-                if {$output && $t % 4 != 2} {
-                    set cost [expr {$cost + 5000}]
-                }
                 if {$output} {
                     set rel [expr {($t * $::tpitch + $::track0 - $y) / $::tpitch}]
                     set a_track [expr {$orient in {R0 MY} ? 4 : 5}]
