@@ -75,15 +75,33 @@ built.
 
 The figures in this file come from that run: the database built by commit
 6cb2628 and the release run of commit 0fcb0c0; release 1.0 is tagged
-`v1.0`. **The flow has changed since**: commits 3b9f981 to af0ea41 add the
+`v1.0`. **The flow has changed since**: commits 3b9f981 onwards add the
 clock trunk's fourth attempt (runs/closure.rst section 16), and the current
-flow has not yet run as one `make signoff`, so none of the layout figures
-above comes from it. Its stages were tried on the placement of 6cb2628
-through detailed routing, where `check_routed` passed every rule for the
-first time (438 trunk nets, none with a wire below Metal5; section 16.3);
-its ECO stage ran, but its repair round made setup worse and was not
-kept, and fill, views and the sign-off command have not yet run on it. CI runs the flow through global placement; its last clean
-run is the last `ci` row of runs/runs.csv.
+flow has not yet run through as one `make signoff`, so none of the layout
+figures above comes from it.
+
+- Its stages, tried on the placement of 6cb2628 through detailed routing,
+  gave the first routed database on which `check_routed` passed every rule
+  (438 trunk nets, none with a wire below Metal5; section 16.3).
+- The ECO stage's repair round that read setup 2.2 ns worse was caused by
+  repairs timed without any wire estimate (section 16.4). With the fix
+  (ed31a55), its round 1 on that trial database read +0.019 ns setup at
+  slow and +0.034 ns hold at fast, in the flow's own extraction.
+- The `make signoff` runs from a clean checkout of 70c97a4 and ed31a55
+  stopped in the trunk route step, on a placement that differs from the
+  trial's: the router left one to six shorts between a via onto Metal5 and
+  a reserved track's blockage (section 16.5). The cause found so far is in
+  the router's pin access: 549 of the 3,031 trunk pins had their preferred
+  access point on a reserved track. The reserved tracks are now taken out
+  of the grids for that step (5c6278a). Output pins keep clear of the
+  TopMetal1 straps (92d1956). Retries also reroute the neighbours of a
+  violation (92d1956).
+- Resumed runs of 5c6278a and 71a414d still stopped there, with one and
+  five shorts. The run of 92d1956 had not passed that step when this file
+  was written.
+
+CI runs the flow through global placement; its last clean run is the last
+`ci` row of runs/runs.csv.
 
 Closed:
 - The specification (doc/spec.rst, with the floorplan as built), the
@@ -131,14 +149,13 @@ Open:
   while the other nets are routed, in the detailed route stage and the
   ECO; the clock pins sit on the middle free Metal5 track. On a trial
   database through detailed routing, `check_routed` passed (section 16.3).
-  What is open: one `make signoff` of the current flow from a clean
-  checkout, including the ECO stage, and the sign-off figures of that run
-  (timing, clock slew at the gated registers, power, DRC). In the trial the
-  ECO stage ran to its end with the trunk held, but its repair round read
-  setup 2.2 ns worse than before it (-2.440 ns at slow, fast setup down by
-  0.7 ns as well), so it kept the unrepaired database; that cause, which
-  points at the clock network, is not yet found. The row stays in
-  signoff/pending until then.
+  What is open: the trunk route step on the clean run's placement, which
+  has stopped every `make signoff` so far with one to six shorts of trunk
+  vias against reserved tracks (section 16.5), and then one `make signoff`
+  of the current flow from a clean checkout, including the ECO stage, with
+  its sign-off figures (timing, clock slew at the gated registers, power,
+  DRC). The ECO stage's loss of 2.2 ns in the trial is explained and fixed
+  (section 16.4). The row stays in signoff/pending until that run.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
