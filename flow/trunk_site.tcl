@@ -16,10 +16,7 @@
 # access point also keeps 3 um from the TopMetal1 straps, so that the net
 # can go up to TopMetal1 near it: on the clean run of 5c6278a the one
 # violation that the trunk route left was at a driver under a TopMetal1, a
-# Metal4 and a Metal5 strap at once (runs/closure.rst section 16.5). A
-# preference for the middle free track of each four, tried with it in
-# 71a414d, crowded the outputs onto the tracks of the clock spine and its
-# TopMetal1 vias, and was taken out again. Cells that find
+# Metal4 and a Metal5 strap at once (runs/closure.rst section 16.5). Cells that find
 # no site get a second pass with half those spacings and a wider search
 # (24 rows and 500 sites either way). Cells keep their fence (inside the
 # updater's region, or outside it), stay in rows, and overlap no fixed cell
