@@ -12,11 +12,7 @@
 #   - not within 0.39 um of a Metal4 strap, which the via stack crosses,
 #   - at least 2 um from another trunk net's access point on the same track
 #     and 1 um from one on a neighbouring track,
-# so that a straight via stack reaches Metal5 inside the pin. An output pin's
-# access point also keeps 3 um from the TopMetal1 straps, so that the net
-# can go up to TopMetal1 near it: on the clean run of 5c6278a the one
-# violation that the trunk route left was at a driver under a TopMetal1, a
-# Metal4 and a Metal5 strap at once (runs/closure.rst section 16.5). Cells that find
+# so that a straight via stack reaches Metal5 inside the pin. Cells that find
 # no site get a second pass with half those spacings and a wider search
 # (24 rows and 500 sites either way). Cells keep their fence (inside the
 # updater's region, or outside it), stay in rows, and overlap no fixed cell
@@ -124,7 +120,6 @@ set xoff [expr {[lindex $xgrid 0] % $xpitch}]
 # the x range within 0.39 um
 set m5_block {}
 set m4_block {}
-set tm1_block {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
@@ -141,8 +136,6 @@ foreach net [$block getNets] {
                 for {set t [expr {int(ceil($lo))}]} {$t <= int(floor($hi))} {incr t} {
                     dict lappend m5_block $t [list [expr {[$box xMin] - [um 0.5]}] [expr {[$box xMax] + [um 0.5]}]]
                 }
-            } elseif {$layer eq "TopMetal1" && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
-                lappend tm1_block [list [expr {[$box xMin] - [um 3.0]}] [expr {[$box xMax] + [um 3.0]}]]
             } elseif {$layer eq "Metal4" && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
                 lappend m4_block [list [expr {[$box xMin] - [um 0.39]}] [expr {[$box xMax] + [um 0.39]}] \
                                        [$box yMin] [$box yMax]]
@@ -150,22 +143,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "trunk_site: [dict size $m5_block] Metal5 tracks touched by straps, [llength $m4_block] Metal4 straps, [llength $tm1_block] TopMetal1 straps"
-if {[llength $tm1_block] == 0} {
-    utl::error FLW 918 "trunk_site: no TopMetal1 strap found"
-}
-
-# An output pin's access point keeps 3 um from the TopMetal1 straps, so
-# that a TopMetal1 wire (1.64 um wide, 1.64 um from the strap) can take the
-# net straight up from it
-proc under_tm1 {x} {
-    foreach span $::tm1_block {
-        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-            return 1
-        }
-    }
-    return 0
-}
+puts "trunk_site: [dict size $m5_block] Metal5 tracks touched by straps, [llength $m4_block] Metal4 straps"
 
 # Metal4 straps by 50 um bucket of x
 set m4_bucket {}
@@ -282,9 +260,6 @@ proc access {master pin orient x y net} {
                     }
                 }
                 if {!$fits || ![track_free $t $tx] || ![spaced $t $tx $net]} {
-                    continue
-                }
-                if {$output && [under_tm1 $tx]} {
                     continue
                 }
                 # An output pin keeps off the tracks of its row's input

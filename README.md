@@ -94,11 +94,14 @@ figures above comes from it.
   the router's pin access: 549 of the 3,031 trunk pins had their preferred
   access point on a reserved track. The reserved tracks are now taken out
   of the grids for that step (5c6278a). Output pins keep clear of the
-  TopMetal1 straps (92d1956). Retries also reroute the neighbours of a
-  violation (92d1956).
-- Resumed runs of 5c6278a and 71a414d still stopped there, with one and
-  five shorts. The run of 92d1956 had not passed that step when this file
-  was written.
+  TopMetal1 straps (92d1956, since taken out). Retries also reroute the
+  neighbours of a violation (92d1956).
+- Resumed runs of 5c6278a, 71a414d and 92d1956 still stopped there,
+  with one, five and six shorts. Even with the grids, the router's pin
+  access puts 154 trunk pins' access points on reserved tracks. The
+  TopMetal1 clearance made the step worse, and is taken out again.
+  Rerouting a violation's neighbours did not help. Keeping every trunk
+  pin's access off the reserved tracks is the next step.
 
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
