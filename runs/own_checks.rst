@@ -158,5 +158,4 @@ own; output not committed):
 Not yet seen to fail: the release's test that every held net comes back
 with its own shapes (FLW-0939), the test that no trunk net got a wire while
 its own was set aside (FLW-0909), and the gate cloning's tests of its input
-(FLW-0920 to FLW-0923), and the siting's test that the grid has TopMetal1
-straps (FLW-0918, commit 71a414d); no broken input has been made for them.
+(FLW-0920 to FLW-0923); no broken input has been made for them.
