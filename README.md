@@ -89,12 +89,12 @@ figures above comes from it.
   slow and +0.034 ns hold at fast, in the flow's own extraction.
 - The `make signoff` runs from a clean checkout of 70c97a4 and ed31a55
   stopped in the trunk route step, on a placement that differs from the
-  trial's: the router left one to six shorts between a via onto Metal5 and
-  a reserved track's blockage (section 16.5). The cause found so far is in
+  trial's: the router left two shorts between a via onto Metal5 and a
+  reserved track's blockage (section 16.5). The cause found so far is in
   the router's pin access: 549 of the 3,031 trunk pins had their preferred
   access point on a reserved track. The reserved tracks are now taken out
-  of the grids for that step (5c6278a). Output pins keep clear of the
-  TopMetal1 straps (92d1956, since taken out). Retries also reroute the
+  of the grids for that step (5c6278a). A TopMetal1 clearance for output
+  pins was tried (71a414d) and taken out again. Retries also reroute the
   neighbours of a violation (92d1956).
 - Resumed runs of 5c6278a, 71a414d and 92d1956 still stopped there,
   with one, five and six shorts. Even with the grids, the router's pin
