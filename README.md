@@ -96,8 +96,8 @@ figures above comes from it.
   of the grids for that step (5c6278a). A TopMetal1 clearance for output
   pins was tried (71a414d) and taken out again. Retries also reroute the
   neighbours of a violation (92d1956).
-- Resumed runs of 5c6278a, 71a414d and 92d1956 still stopped there,
-  with one, five and six shorts. Even with the grids, the router's pin
+- Resumed runs of 5c6278a, 71a414d, 92d1956 and bae78dd still stopped
+  there, with one, five, six and one shorts. Even with the grids, the router's pin
   access puts 154 trunk pins' access points on reserved tracks. The
   TopMetal1 clearance made the step worse, and is taken out again.
   Rerouting a violation's neighbours did not help. Keeping every trunk
