@@ -88,3 +88,4 @@ ci,13b85a8,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) pas
 make_signoff_92d1956,92d1956,make signoff resumed from the placement of make_signoff_ed31a55,,,,,6,,"12 threads; siting equal to make_signoff_71a414d's; the trunk route stopped with 5 shorts, then 6 and 6 after two reroutes of 22 and 20 nets (the named ones and those within 10 um): 3 vias of delaynet_1_ and one of net24075 on reserved tracks near the clock spine, one of clknet_5_4_0_clk_core, clknet_0_clk_core against clknet_8_125__leaf_clk_core; 48 min 10 s; record closure.rst section 16.5"
 trunk_ap_count_grids,92d1956,pin access on the clock-tree database of make_signoff_70c97a4 with the trunk route's grids,,,,,,,"with the reserved tracks out of the Metal1 and Metal5 grids, 154 of 3,031 trunk pins still have the preferred access point on a reserved track (549 with the kit's grids); with only two of the three free tracks in the grids, 154 again and 1,799 on the track left out, so the access points do not follow the Metal1 grid alone; record closure.rst section 16.5"
 make_signoff_bae78dd,bae78dd,make signoff resumed from the placement of make_signoff_ed31a55,,,,,1,,"12 threads; siting as 5c6278a (figures equal to make_signoff_70c97a4's); the trunk route left the same 1 short as make_signoff_5c6278a (a Metal5 via on a reserved track at the output of clkbuf_7_12_0_clk_core), kept after two reroutes of 7 and 5 nets (the named one and its neighbours within 10 um); 27 min 38 s; record closure.rst section 16.5"
+ci,b975c13,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 8 min 31 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
