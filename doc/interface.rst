@@ -108,7 +108,8 @@ lower half and the empty code ``FFFF_FFFF`` in the upper half.
    ======== ============================================
    63:60    C
    59:49    0
-   48       Configuration set used by the event
+   48       Configuration set used by the event. The
+            first set taken after a core reset is set 1
    47:16    0
    15:0     Event number from the hit-stream header
    ======== ============================================
@@ -129,9 +130,9 @@ lower half and the empty code ``FFFF_FFFF`` in the upper half.
 
 .. table:: Result trailer, type E
 
-   ======== =====================================================
+   ======== ==========================================================
    Bits     Field
-   ======== =====================================================
+   ======== ==========================================================
    63:60    E
    59       0
    58       Framing error
@@ -141,13 +142,13 @@ lower half and the empty code ``FFFF_FFFF`` in the upper half.
    54       Segment overflow
    53       Pixel overflow
    52       Hit overflow
-   51:50    Sweeps made by the CA updater
+   51:50    Sweeps made by the CA updater, free for a truncated event
    49:40    Matching pixels sent
    39:35    Windows sent
    34:26    Segments stored, all pairs
    25:16    Pixels stored
    15:0     Event number
-   ======== =====================================================
+   ======== ==========================================================
 
 3.4 Internal words
 ------------------
@@ -188,12 +189,14 @@ model and the testbench name them.
 
 The register port is synchronous to ``clk_reg`` and uses a four-phase
 request and acknowledge. The host drives ``reg_write``, ``reg_addr`` and
-``reg_wdata`` and raises ``reg_req``; the block performs the access, raises
-``reg_ack`` with ``reg_rdata`` for a read, and holds both until the host drops
-``reg_req``; the block then drops ``reg_ack``. The host starts the next access
-only after ``reg_ack`` has fallen. ``reg_ack`` rises at most three ``clk_reg``
-cycles after ``reg_req`` and is held low while ``rst_reg_n`` is low and during
-the two cycles after its release. ``reg_rdata`` is 0 while ``reg_ack`` is low.
+``reg_wdata`` and raises ``reg_req``. The block performs the access and raises
+``reg_ack``, with ``reg_rdata`` for a read, and holds both until the host drops
+``reg_req``. The block then drops ``reg_ack``, and the host starts the next
+access only after ``reg_ack`` has fallen. ``reg_ack`` rises at most three
+``clk_reg`` cycles after ``reg_req`` rises and falls at most two ``clk_reg``
+cycles after ``reg_req`` falls. It is held low while ``rst_reg_n`` is low and
+during the two cycles after its release. ``reg_rdata`` is 0 while ``reg_ack``
+is low and during the acknowledge of a write.
 
 4.2 Register map
 ----------------
@@ -227,10 +230,15 @@ Bits not named read 0.
 
 A write to a WINDOW register whose phi field exceeds 255 is refused: the
 register keeps its value and STATUS.WRITE_REFUSED is set. The configuration
-registers read back the staged set. Counters are 16 bits wide, stop at
-65,535, are cleared by a core reset, and read as of the last snapshot, which
-is at most about 40 ``clk_reg`` cycles old. An event is counted when its
-trailer is sent.
+registers read back the staged set.
+
+The counters are kept in the core. They are 16 bits wide, stop at 65,535
+and are cleared by a core reset. An event is counted when its trailer is
+sent. The counters read as of the last snapshot, which is at most 40
+``clk_reg`` cycles old while neither domain is in reset. While the core is in
+reset, and until its set has been sent again, the counters hold the snapshot
+taken before the reset. After a register-port reset they read 0 until the
+first snapshot, within eight ``clk_reg`` cycles of the release.
 
 4.3 Status
 ----------
@@ -268,7 +276,8 @@ outcome stated.
    handshake has not returned to idle
    Write to a staged register during a transfer      Accepted; the transfer set is frozen and unchanged
    Transfer arrives while events use both core sets  Held until the older set is free, then taken
-   Header at the event boundary of a set change      The event uses the set in force at its header
+   Header at the event boundary of a set change      The event uses the set in force when its header
+                                                     word is transferred
    Core reset during a transfer                      Transfer abandoned; the register port sends the
                                                      transfer set again after the core's release
    Register-port reset during a transfer             Core completes or drops its half of the handshake;

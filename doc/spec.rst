@@ -249,8 +249,8 @@ Pixels are paired into 64-bit words and written to the slot's pixel buffer,
 pixel 2k in the lower half of word k. At the trailer an odd last pixel is
 written with an empty upper half. The loader stamps the event with the cycle
 of its last accepted outer hit (the trailer's cycle if it has none) and with
-the configuration set in force at its header, then passes the descriptor to
-the former.
+the set in force when its header word is transferred, then passes the
+descriptor to the former.
 
 3.2 Doublet former
 ------------------
@@ -399,12 +399,12 @@ Configuration is written to the staged set in the register port. A commit
 copies the staged set into the transfer set, which stays frozen while a
 four-phase request and acknowledge, each through a two-stage synchroniser,
 carries it to the core. The core keeps two configuration sets. It stamps each
-event at its header with the set in force, and every stage uses the set named
-by its event. The core takes a transferred set into its older set only when no
-event in flight uses that set, makes it the set in force, and then
-acknowledges. A commit made while a transfer is pending is refused and
-flagged in the status register, and ``reg_ack`` is never held back for it,
-since with no traffic no event boundary may come.
+event with the set in force when its header word is transferred, and every
+stage uses the set named by its event. The core takes a transferred set into
+its older set only when no event in flight uses that set, makes it the set
+in force, and then acknowledges. A commit made while a transfer is pending
+is refused and flagged in the status register, and ``reg_ack`` is never held
+back for it, since with no traffic no event boundary may come.
 
 Status and counters cross back as a snapshot under the same kind of
 handshake, which the core repeats continuously.
