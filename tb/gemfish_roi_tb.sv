@@ -15,21 +15,22 @@ module gemfish_roi_tb;
   localparam int ALTERNATIVES = 2;
   localparam int EVENT_WORDS  = 320;
 
-  localparam logic [7:0] OP_END              = 8'h00;
-  localparam logic [7:0] OP_HIT              = 8'h01;
-  localparam logic [7:0] OP_EXPECT           = 8'h02;
-  localparam logic [7:0] OP_GAP              = 8'h03;
-  localparam logic [7:0] OP_DRAIN            = 8'h04;
-  localparam logic [7:0] OP_CORE_RESET_BEGIN = 8'h05;
-  localparam logic [7:0] OP_CORE_RESET_END   = 8'h06;
-  localparam logic [7:0] OP_CORE_RESET_PULSE = 8'h07;
-  localparam logic [7:0] OP_REG_WRITE        = 8'h10;
-  localparam logic [7:0] OP_REG_READ         = 8'h11;
-  localparam logic [7:0] OP_REG_WAIT         = 8'h12;
-  localparam logic [7:0] OP_REG_RESET        = 8'h13;
-  localparam logic [7:0] OP_REG_SYNC         = 8'h14;
-  localparam logic [7:0] OP_REG_COUNTERS     = 8'h15;
-  localparam logic [7:0] OP_RES_STALL        = 8'h20;
+  localparam logic [7:0] OP_END                  = 8'h00;
+  localparam logic [7:0] OP_HIT                  = 8'h01;
+  localparam logic [7:0] OP_EXPECT               = 8'h02;
+  localparam logic [7:0] OP_GAP                  = 8'h03;
+  localparam logic [7:0] OP_DRAIN                = 8'h04;
+  localparam logic [7:0] OP_CORE_RESET_BEGIN     = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET_END       = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET_PULSE     = 8'h07;
+  localparam logic [7:0] OP_CORE_RESET_IN_RESULT = 8'h08;
+  localparam logic [7:0] OP_REG_WRITE            = 8'h10;
+  localparam logic [7:0] OP_REG_READ             = 8'h11;
+  localparam logic [7:0] OP_REG_WAIT             = 8'h12;
+  localparam logic [7:0] OP_REG_RESET            = 8'h13;
+  localparam logic [7:0] OP_REG_SYNC             = 8'h14;
+  localparam logic [7:0] OP_REG_COUNTERS         = 8'h15;
+  localparam logic [7:0] OP_RES_STALL            = 8'h20;
 
   localparam logic [3:0] KIND_WORDS  = 4'h0;
   localparam logic [3:0] KIND_CHAINS = 4'h1;
@@ -130,6 +131,7 @@ module gemfish_roi_tb;
   int          alternative_epoch  [ENTRIES][ALTERNATIVES];
   bit          truncation_allowed [ENTRIES];
   bit          set_unknown        [ENTRIES];
+  bit          segments_kept      [ENTRIES];
   int          chain_offset       [ENTRIES];
   int          chain_length       [ENTRIES];
   int          pixel_offset       [ENTRIES];
@@ -278,6 +280,7 @@ module gemfish_roi_tb;
       alternative_count[k] = 0;
       truncation_allowed[k] = 1'b0;
       set_unknown[k] = 1'b0;
+      segments_kept[k] = 1'b0;
       chain_offset[k] = 0;
       chain_length[k] = 0;
       pixel_offset[k] = 0;
@@ -321,6 +324,9 @@ module gemfish_roi_tb;
       end
       if (word[41]) begin
         set_unknown[entry] = 1'b1;
+      end
+      if (word[42]) begin
+        segments_kept[entry] = 1'b1;
       end
       case (kind)
         KIND_WORDS: begin
@@ -479,6 +485,32 @@ module gemfish_roi_tb;
     @(negedge clk_core);
   endtask
 
+  // Core reset pulse while an event leaves, a given number of cycles after
+  // its header was taken. The pin falls 0.5 ns after a falling edge of
+  // clk_core and rises before the next rising edge.
+  task automatic pulse_in_result(input int entry, input int cycles, input int width_ps);
+    int waited;
+    waited = 0;
+    while (pending_entry.size() == 0 || pending_entry[0] != entry || received_count == 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > QUIET_LIMIT) begin
+        fail($sformatf("entry %0d did not reach the result port for the core reset pulse", entry));
+        finish_run();
+      end
+    end
+    repeat (cycles) @(negedge clk_core);
+    $display("core reset pulse of %.1f ns %0d cycles after the header of entry %0d (number %04h), %0d words taken",
+             width_ps / 1000.0, cycles, entry, expected[alternative_offset[entry][0]][15:0],
+             pending_entry.size() != 0 && pending_entry[0] == entry ? received_count : -1);
+    #(PULSE_DELAY_NS);
+    rst_core_n = 1'b0;
+    note_core_reset();
+    #(width_ps / 1000.0);
+    rst_core_n = 1'b1;
+    @(negedge clk_core);
+  endtask
+
   task automatic run_script();
     logic [95:0] record;
     logic [7:0]  op;
@@ -517,6 +549,11 @@ module gemfish_roi_tb;
         end
         OP_CORE_RESET_PULSE: begin
           pulse_width_ps = argument;
+        end
+        // Cycles in the argument, the entry in bits 15:0 and the width in ps
+        // in bits 31:16
+        OP_CORE_RESET_IN_RESULT: begin
+          pulse_in_result(int'(record[15:0]), argument, int'(record[31:16]));
         end
         OP_REG_WRITE, OP_REG_READ, OP_REG_WAIT, OP_REG_RESET, OP_REG_COUNTERS: begin
           register_queue.push_back(record);
@@ -946,6 +983,12 @@ module gemfish_roi_tb;
         || trailer[25:0] !== full_trailer[25:0]) begin
       fail($sformatf("%s trailer %016h does not fit its words or the untruncated %016h", where, trailer,
                      full_trailer));
+    end
+
+    // A stage stopped after the former keeps every segment that it stored
+    if (segments_kept[entry] && trailer[34:26] != full_trailer[34:26]) begin
+      fail($sformatf("%s trailer %016h gives %0d segments stored, the former stored %0d", where, trailer,
+                     trailer[34:26], full_trailer[34:26]));
     end
     $display("%s: %0d windows of %0d chains, %0d pixels", where, windows, chain_length[entry], match_count);
     events_truncated++;

@@ -28,6 +28,7 @@ OP_DRAIN = 0x04
 OP_CORE_RESET_BEGIN = 0x05
 OP_CORE_RESET_END = 0x06
 OP_CORE_RESET_PULSE = 0x07
+OP_CORE_RESET_IN_RESULT = 0x08
 OP_REG_WRITE = 0x10
 OP_REG_READ = 0x11
 OP_REG_WAIT = 0x12
@@ -111,6 +112,11 @@ class Case:
         """Pulse the core reset while the next word waits at the hit port."""
         self.record(OP_CORE_RESET_PULSE, width_ps)
 
+    def core_reset_in_result(self, width_ps, entry, cycles):
+        """Pulse the core reset cycles after the header of entry is taken."""
+        assert 0 < width_ps < (1 << 16) and 0 <= entry < self.entries
+        self.record(OP_CORE_RESET_IN_RESULT, cycles, (width_ps << 16) | entry)
+
     def res_stall(self, cycles, entry, after):
         """Hold res_ready low for cycles, from when entry is at the result port with after words taken."""
         assert 0 < cycles < (1 << 24) and 0 <= entry < self.entries and 0 <= after < (1 << 16)
@@ -168,12 +174,13 @@ class Case:
         self.candidates = None
 
     # Events
-    def event(self, words, truncation=False, cut_at=None, during=None):
+    def event(self, words, truncation=False, cut_at=None, during=None, segments_kept=False):
         """Send an event and give its expected result under every possible set.
 
         With cut_at, only the first cut_at words are sent and nothing is
         expected, because a core reset follows. During gives a word position
-        and the steps that are recorded before that word.
+        and the steps that are recorded before that word. With segments_kept,
+        a truncated result must still count every segment of the full result.
         """
         events, _ = model.frame_stream(words)
         assert len(events) == 1
@@ -197,7 +204,7 @@ class Case:
 
         entry = self.entries
         self.entries += 1
-        flags = int(truncation) | (int(self.relearn) << 1)
+        flags = int(truncation) | (int(self.relearn) << 1) | (int(segments_kept) << 2)
         self.relearn = False
         for result, epoch in alternatives:
             self.descriptor(KIND_WORDS, epoch, flags, len(result.words), entry)
@@ -435,6 +442,21 @@ def case_backpressure(lanes):
 
     add_stall(case)
     case.drain()
+
+    # A small event and an empty one transferred while both slots are busy,
+    # both waiting behind a 3,000-cycle stall
+    case.event(random_event(rng, number, 8, 12, 44))
+    number += 1
+    case.res_stall(3000, case.entries - 1, 0)
+    case.event(random_event(rng, number, 8, 12, 44))
+    number += 1
+    hits = [make_hit(2, 1000, 1000), make_hit(3, 1010, 1020)]
+    result = case.event(frame(number, pair(hits)))
+    assert len(result.store) == 1 and not result.windows
+    number += 1
+    case.event(frame(number, []))
+
+    case.drain()
     case.counters()
     case.wait(EVENTS, len(case.results))
     return case
@@ -512,7 +534,43 @@ def case_core_reset(lanes):
         case.drain()
         case.check_counters(len(after), case.flag_counts(after))
     case.read(STATUS, 0, STATUS_KNOWN | CORE_IN_RESET)
+
+    # A 2 ns pulse swept one cycle at a time over the result of one event.
+    # Every window covers every pixel, so each pixel word of the event holds
+    # a pair that was read from the buffer, and the two events after each
+    # pulse must leave whole.
+    case.commit(Config(tolerance=(4095, 4095)))
+    number = 0x0350
+    cut = two_track_event(rng, number)
+    number += 1
+    for cycles in range(PIXEL_SWEEP):
+        result = case.event(cut)
+        assert len(result.windows) == 2 and 12 <= len(result.words) - 4 <= 16
+        case.core_reset_in_result(2000, case.entries - 1, cycles)
+        after = []
+        for _ in range(2):
+            result = case.event(two_track_event(rng, number))
+            assert len(result.windows) == 2 and len(result.matches) == len(result.pixels)
+            after.append(result)
+            number += 1
+        case.drain()
+        case.check_counters(len(after), case.flag_counts(after))
     return case
+
+
+# Pulse positions from the header to a few cycles past the trailer of an
+# event of 20 words, whose pixels take six cycles from buffer to port
+PIXEL_SWEEP = 30
+
+
+def two_track_event(rng, number):
+    """Two tracks, two more hits on each outer layer, 24 to 32 pixels."""
+    tracks = [track(rng, (200 + 2000 * k, 1800 + 2000 * k)) for k in range(2)]
+    hits = [track_hits[layer] for track_hits in tracks for layer in range(6)]
+    hits += [uniform_hit(rng, layer) for layer in range(2, 6) for _ in range(2)]
+    hits += [uniform_hit(rng, rng.randint(0, 1)) for _ in range(rng.randint(20, 28))]
+    rng.shuffle(hits)
+    return frame(number, pair(hits))
 
 
 def reset_and_read(case):
@@ -621,7 +679,39 @@ def case_commit(lanes):
     case.check_counters(len(case.results), case.flag_counts(case.results))
     case.write(CONTROL, CLEAR_STATUS)
     case.read(STATUS, 0, STATUS_KNOWN)
+
+    # Both slots busy behind a result-port stall, and a set committed 200
+    # cycles after the next event's first two words are transferred. That
+    # event keeps the set in force at its header, whenever its slot opens.
+    case.commit(SET_A)
+    case.event(random_event(rng, number, 8, 12, 44))
+    number += 1
+    case.res_stall(SLOT_STALL, case.entries - 1, 0)
+    case.event(random_event(rng, number, 8, 12, 44))
+    number += 1
+
+    def commit_late():
+        case.gap(200)
+        case.stage(SET_B)
+        case.write(CONTROL, CLEAR_STATUS | COMMIT)
+
+    words = random_event(rng, number, 8, 12, 44)
+    result = case.event(words, during=(2, commit_late))
+    events, _ = model.frame_stream(words)
+    assert result.windows and result.words != model.process_event(events[0], SET_B, lanes).words
+    number += 1
+    case.candidates = [(case.config, case.epoch), (SET_B, case.epoch + 1)]
+    case.settle()
+    case.event(random_event(rng, number, 8, 12, 44))
+    case.drain()
+    case.check_counters(len(case.results), case.flag_counts(case.results))
+    case.read(STATUS, 0, STATUS_KNOWN)
     return case
+
+
+# Long enough that a set committed behind a waiting header is in force
+# before that header's slot opens
+SLOT_STALL = 2000
 
 
 def case_overflow(lanes):
@@ -870,6 +960,26 @@ def stale_neighbour_event(rng, number):
     return frame(number, pair(hits))
 
 
+def full_store_event(rng, number):
+    """Twelve bands of nine segments of each pair in sectors 0 and 1, then 20 pixels.
+
+    A band has one layer-3 and one layer-5 hit and nine layer-4 and nine
+    layer-2 hits, all within 20 phi codes of each other and one z code of
+    the band. Bands are 40 z codes apart, so no segment joins two bands.
+    """
+    hits = []
+    for band in range(12):
+        phi = rng.randint(30, 480)
+        z = 100 + 40 * band
+        hits.append(make_hit(3, phi, z))
+        hits.append(make_hit(5, phi + rng.randint(-20, 20), z))
+        for layer in (2, 4):
+            hits += [make_hit(layer, phi + rng.randint(-20, 20), z + rng.randint(-1, 1)) for _ in range(9)]
+    rng.shuffle(hits)
+    pixels = [uniform_hit(rng, rng.randint(0, 1)) for _ in range(20)]
+    return frame(number, pair(hits) + pair(pixels))
+
+
 def case_worst(lanes):
     case = Case("worst", lanes)
     rng = random.Random(8008)
@@ -900,6 +1010,20 @@ def case_worst(lanes):
     words = stale_neighbour_event(rng, number)
     result = case.event(words, truncation=True, during=(len(words) - 1, lambda: case.gap(HOLD_STALE)))
     assert not result.chains and result.neighbours[86]
+    number += 1
+    case.drain()
+
+    # Every region full, so the angle-cut array stops at its deadline. The
+    # former ends well inside its own, and the trailer counts all it stored.
+    case.commit(Config(window_23=(255, 3), window_34=(255, 3), window_45=(255, 3),
+                       cut_234=(4095, 4095), cut_345=(4095, 4095)))
+    words = full_store_event(rng, number)
+    result = case.event(words, truncation=True, segments_kept=True)
+    estimate = model.estimate_event(result, lanes, words)
+    assert [len(result.segments[p]) for p in (model.PAIR_23, model.PAIR_34, model.PAIR_45)] == [108] * 3
+    assert len(result.store) == 256 and len(result.blocks) == 1
+    assert estimate["former"] < FORMER_DEADLINE - 100, estimate
+    assert estimate["former"] + estimate["angle"] > ANGLE_DEADLINE + 100, estimate
     number += 1
     case.drain()
 
