@@ -474,6 +474,7 @@ module pixel_filter
       reads_left    <= 1'b0;
       issued_valid  <= 1'b0;
       capture_valid <= 1'b0;
+      hit_valid     <= 1'b0;
     end else begin
       if (read_idle) begin
         read_pointer <= '0;
