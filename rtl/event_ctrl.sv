@@ -12,7 +12,6 @@ module event_ctrl
   // Ownership of hit halves, segment stores and pixel buffers
   input  logic                      open_valid,
   input  logic                      open_slot,
-  input  logic                      open_config_set,
   input  logic                      hit_release,
   input  logic                      hit_release_slot,
   input  logic                      seg_claim,
@@ -26,6 +25,8 @@ module event_ctrl
   output logic [1:0]                pixel_slot_free,
 
   // Configuration sets in use
+  input  logic                      header_valid,
+  input  logic                      header_set,
   input  logic                      done_valid,
   input  event_t                    done_event,
   output logic [1:0]                set_in_use,
@@ -85,8 +86,9 @@ module event_ctrl
   // Configuration sets in use
   // ---------------------------------------------------------------------------
 
-  // Two pixel buffers bound the events in flight to two, so three bits leave
-  // room to spare.
+  // An event holds its set from its header's transfer until its trailer has
+  // left. Two pixel buffers bound the events in flight to two, so three bits
+  // leave room to spare.
   logic [1:0][2:0] set_events;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,9 +96,9 @@ module event_ctrl
       set_events <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (open_valid && open_config_set == 1'(k) && !(done_valid && done_event.config_set == 1'(k))) begin
+        if (header_valid && header_set == 1'(k) && !(done_valid && done_event.config_set == 1'(k))) begin
           set_events[k] <= set_events[k] + 3'd1;
-        end else if (done_valid && done_event.config_set == 1'(k) && !(open_valid && open_config_set == 1'(k))) begin
+        end else if (done_valid && done_event.config_set == 1'(k) && !(header_valid && header_set == 1'(k))) begin
           set_events[k] <= set_events[k] - 3'd1;
         end
       end

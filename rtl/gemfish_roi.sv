@@ -64,7 +64,8 @@ module gemfish_roi
   // Loader
   logic                   open_valid;
   logic                   open_slot;
-  logic                   open_config_set;
+  logic                   header_valid;
+  logic                   header_set;
   logic                   framing_error;
   logic [3:0]             hit_mem_enable;
   logic [3:0]             hit_mem_write;
@@ -219,7 +220,6 @@ module gemfish_roi
     .cycle              (cycle),
     .open_valid         (open_valid),
     .open_slot          (open_slot),
-    .open_config_set    (open_config_set),
     .hit_release        (hit_release),
     .hit_release_slot   (hit_release_slot),
     .seg_claim          (seg_claim),
@@ -231,6 +231,8 @@ module gemfish_roi
     .hit_slot_free      (hit_slot_free),
     .seg_slot_free      (seg_slot_free),
     .pixel_slot_free    (pixel_slot_free),
+    .header_valid       (header_valid),
+    .header_set         (header_set),
     .done_valid         (done_valid),
     .done_event         (done_event),
     .set_in_use         (set_in_use),
@@ -255,7 +257,8 @@ module gemfish_roi
     .pixel_slot_free    (pixel_slot_free),
     .open_valid         (open_valid),
     .open_slot          (open_slot),
-    .open_config_set    (open_config_set),
+    .header_valid       (header_valid),
+    .header_set         (header_set),
     .framing_error      (framing_error),
     .hit_mem_enable     (hit_mem_enable),
     .hit_mem_write      (hit_mem_write),

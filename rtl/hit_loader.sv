@@ -23,7 +23,8 @@ module hit_loader
   input  logic [1:0]                pixel_slot_free,
   output logic                      open_valid,
   output logic                      open_slot,
-  output logic                      open_config_set,
+  output logic                      header_valid,
+  output logic                      header_set,
   output logic                      framing_error,
 
   // Hit memories, layers 2 to 5
@@ -78,6 +79,15 @@ module hit_loader
   logic [3:0]       head_upper_layer;
   logic [63:0]      spare_word;
   logic [15:0]      spare_cycle;
+
+  // Event boundary at the port
+  logic             port_header;
+  logic             port_trailer;
+  logic             port_opening;
+  logic             port_in_event;
+  logic             port_in_event_next;
+  logic             port_slot;
+  logic             port_slot_free;
 
   // Word decode
   hit_t             lower;
@@ -219,6 +229,16 @@ module hit_loader
   assign head_valid_next  = spare_valid | accept | (head_valid & ~take);
   assign spare_valid_next = (spare_valid & ~take) | (accept & head_valid & ~take);
 
+  // Between events hit_ready also waits for both stores of the next slot, so
+  // that a header is taken only when its event can open at once. Words that
+  // waited in the buffer for a slot would otherwise carry early stamps. The
+  // framing is followed here as the decode stage will follow it.
+  assign port_header        = hit_data[63:60] == {LAYER_FRAME, 1'b0};
+  assign port_trailer       = hit_data[63:60] == {LAYER_FRAME, 1'b1};
+  assign port_opening       = accept & port_header & ~port_in_event;
+  assign port_in_event_next = port_opening | (port_in_event & ~(accept & port_trailer));
+  assign port_slot_free     = hit_slot_free[port_slot] & pixel_slot_free[port_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid  <= 1'b0;
@@ -227,7 +247,27 @@ module hit_loader
     end else begin
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
-      hit_ready   <= configured & ~spare_valid_next & queues_open;
+      hit_ready   <= configured & ~spare_valid_next & queues_open & (port_in_event_next | port_slot_free);
+    end
+  end
+
+  // The event takes the set in force at its header's transfer, and the set
+  // counts as in use from the next cycle on. A set transfer in that cycle
+  // writes the other set, or is held off by the acknowledge of a transfer
+  // taken in the header's own cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_in_event <= 1'b0;
+      port_slot     <= 1'b0;
+      header_valid  <= 1'b0;
+      header_set    <= 1'b0;
+    end else begin
+      port_in_event <= port_in_event_next;
+      header_valid  <= port_opening;
+      if (port_opening) begin
+        port_slot  <= ~port_slot;
+        header_set <= config_in_force;
+      end
     end
   end
 
@@ -411,7 +451,6 @@ module hit_loader
       layer_hits           <= '0;
       open_valid           <= 1'b0;
       open_slot            <= 1'b0;
-      open_config_set      <= 1'b0;
       framing_error        <= 1'b0;
     end else begin
       open_valid    <= opening;
@@ -422,7 +461,7 @@ module hit_loader
         in_event             <= 1'b1;
         next_slot            <= ~next_slot;
         event_slot           <= next_slot;
-        event_config         <= config_in_force;
+        event_config         <= header_set;
         event_number         <= head_word[15:0];
         stamp_seen           <= 1'b0;
         event_hit_overflow   <= 1'b0;
@@ -431,7 +470,6 @@ module hit_loader
         pixel_count          <= '0;
         layer_hits           <= '0;
         open_slot            <= next_slot;
-        open_config_set      <= config_in_force;
       end
 
       // Header inside an event

@@ -10,7 +10,6 @@ module event_ctrl_tb;
   logic [15:0]      cycle;
   logic             open_valid = 1'b0;
   logic             open_slot = 1'b0;
-  logic             open_config_set = 1'b0;
   logic             hit_release = 1'b0;
   logic             hit_release_slot = 1'b0;
   logic             seg_claim = 1'b0;
@@ -22,6 +21,8 @@ module event_ctrl_tb;
   logic [1:0]       hit_slot_free;
   logic [1:0]       seg_slot_free;
   logic [1:0]       pixel_slot_free;
+  logic             header_valid = 1'b0;
+  logic             header_set = 1'b0;
   logic             done_valid = 1'b0;
   event_t           done_event = '0;
   logic [1:0]       set_in_use;
@@ -82,7 +83,7 @@ module event_ctrl_tb;
     expected_seg_free   = seg_free;
     expected_pixel_free = pixel_free;
 
-    if (open_valid) expected_set_events[open_config_set]++;
+    if (header_valid) expected_set_events[header_set]++;
     if (done_valid) expected_set_events[done_event.config_set]--;
 
     if (done_valid) begin
@@ -139,6 +140,7 @@ module event_ctrl_tb;
 
   task automatic idle_inputs();
     open_valid    = 1'b0;
+    header_valid  = 1'b0;
     hit_release   = 1'b0;
     seg_claim     = 1'b0;
     seg_release   = 1'b0;
@@ -151,12 +153,13 @@ module event_ctrl_tb;
   task automatic random_legal_inputs();
     idle_inputs();
     open_slot          = 1'($urandom);
-    open_config_set    = 1'($urandom);
+    header_set         = 1'($urandom);
     hit_release_slot   = 1'($urandom);
     seg_claim_slot     = 1'($urandom);
     seg_release_slot   = 1'($urandom);
     pixel_release_slot = 1'($urandom);
     open_valid    = ($urandom % 4 == 0) && hit_slot_free[open_slot] && pixel_slot_free[open_slot];
+    header_valid  = open_valid;
     hit_release   = ($urandom % 4 == 0) && !hit_slot_free[hit_release_slot];
     seg_claim     = ($urandom % 4 == 0) && seg_slot_free[seg_claim_slot];
     seg_release   = ($urandom % 4 == 0) && !seg_slot_free[seg_release_slot] && !(seg_claim && seg_claim_slot == seg_release_slot);
@@ -192,10 +195,11 @@ module event_ctrl_tb;
     idle_inputs();
     clock_cycle("idle");
 
-    // Open and done of one set in one cycle leave it in use
+    // Header and done of one set in one cycle leave it in use
     open_valid = 1'b1;
     open_slot = 1'b0;
-    open_config_set = 1'b1;
+    header_valid = 1'b1;
+    header_set = 1'b1;
     clock_cycle("open set 1");
     idle_inputs();
     clock_cycle("open set 1");
@@ -220,7 +224,8 @@ module event_ctrl_tb;
     idle_inputs();
     open_valid = 1'b1;
     open_slot = 1'b1;
-    open_config_set = 1'b0;
+    header_valid = 1'b1;
+    header_set = 1'b0;
     framing_error = 1'b1;
     clock_cycle("first cycle after reset");
     idle_inputs();

@@ -22,7 +22,8 @@ module hit_loader_tb
   logic [1:0]            pixel_slot_free;
   logic                  open_valid;
   logic                  open_slot;
-  logic                  open_config_set;
+  logic                  header_valid;
+  logic                  header_set;
   logic                  framing_error;
   logic [3:0]            hit_mem_enable;
   logic [3:0]            hit_mem_write;
@@ -72,6 +73,7 @@ module hit_loader_tb
   logic [63:0]  stream_words [$];
   accepted_t    accepted [$];
   open_record_t opens [$];
+  logic         header_sets [$];
   logic         hit_taken;
   int           errors;
   int           events_checked;
@@ -273,6 +275,7 @@ module hit_loader_tb
     model_framing_errors = 0;
     accepted.delete();
     opens.delete();
+    header_sets.delete();
   endtask
 
   task automatic model_open(logic [63:0] word);
@@ -595,16 +598,20 @@ module hit_loader_tb
       fail("idle pixel port not zero");
     end
 
-    // Slot opening
+    // Header transfer and slot opening
+    if (header_valid) begin
+      if (header_set !== config_previous) fail("header_set is not the set in force at the header's transfer");
+      header_sets.push_back(header_set);
+    end
     if (open_valid) begin
       if (!hit_slot_free[open_slot] || !pixel_slot_free[open_slot]) fail("slot opened while not free");
       if (open_slot !== model_next_slot_opened) fail("slots do not alternate");
-      if (open_config_set !== config_previous) fail("open_config_set is not the set in force at the header");
+      if (header_sets.size() == 0) fail("slot opened without a header transfer");
       model_next_slot_opened = ~model_next_slot_opened;
       hit_slot_free[open_slot]   = 1'b0;
       pixel_slot_free[open_slot] = 1'b0;
       owned[open_slot]           = 1'b1;
-      opens.push_back('{slot: open_slot, config_set: open_config_set});
+      opens.push_back('{slot: open_slot, config_set: header_sets.pop_front()});
       for (int l = 0; l < 4; l++) begin
         for (int a = 0; a < 128; a++) hit_writes[l][{open_slot, 7'(a)}] = 0;
       end
