@@ -71,7 +71,6 @@ module angle_cut_array
   limit_t                                  cut_345;
   logic [15:0]                             stamp;
   logic                                    deadline_reached;
-  logic                                    stopped;
 
   // Sequencer
   logic                                    pass;
@@ -209,7 +208,6 @@ module angle_cut_array
       cut_234          <= '0;
       cut_345          <= '0;
       deadline_reached <= 1'b0;
-      stopped          <= 1'b0;
       pass             <= 1'b0;
       streaming        <= 1'b0;
       group_start      <= '0;
@@ -242,7 +240,6 @@ module angle_cut_array
               cut_234 <= config_set0.cut_234;
               cut_345 <= config_set0.cut_345;
             end
-            stopped <= 1'b0;
             pass    <= 1'b0;
             phase   <= PASS;
           end
@@ -271,7 +268,7 @@ module angle_cut_array
         RUN: begin
           if (deadline_reached) begin
             event_held.flags.truncated <= 1'b1;
-            stopped                    <= 1'b1;
+            event_held.angle_stopped   <= 1'b1;
             phase                      <= FLUSH;
           end else if (issue) begin
             if (group_end && last_group) begin
@@ -304,9 +301,6 @@ module angle_cut_array
 
         FLUSH: begin
           if (pipeline_empty && !writer_active) begin
-            if (stopped) begin
-              event_held.segments_23 <= '0;
-            end
             phase <= DONE;
           end
         end

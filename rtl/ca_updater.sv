@@ -127,10 +127,11 @@ module ca_updater
   // Sweep order
   // ---------------------------------------------------------------------------
 
-  // Pair 3-4 first, then pair 2-3, both in address order
+  // Pair 3-4 first, then pair 2-3, both in address order. Pair 2-3 is left
+  // out after an angle-cut stop, because its neighbour lists are incomplete.
   always_comb begin
     issue_34 = (index_34 < event_held.segments_34);
-    issue_23 = !issue_34 && (index_23 < event_held.segments_23);
+    issue_23 = !issue_34 && !event_held.angle_stopped && (index_23 < event_held.segments_23);
     issue    = (phase == SWEEP) && !deadline_reached && (issue_34 || issue_23);
 
     if (issue_34) begin

@@ -121,6 +121,7 @@ package gemfish_pkg;
     logic [15:0]  number;
     logic [15:0]  stamp;
     event_flags_t flags;
+    logic         angle_stopped;
     logic [9:0]   pixels;
     logic [6:0]   segments_23;
     logic [6:0]   segments_34;

@@ -121,9 +121,10 @@ module roi_projector
 
   // One address a cycle, pair 2-3 only. The chain bits shift down as the
   // scan moves on, so the bit of the scanned address is always bit 0 and no
-  // 86-way mux stands in front of the read request.
+  // 86-way mux stands in front of the read request. An event stopped in the
+  // angle-cut array is not scanned.
   always_comb begin
-    scan_end    = (scan_index >= event_held.segments_23);
+    scan_end    = event_held.angle_stopped || (scan_index >= event_held.segments_23);
     chain_found = !scan_end && chains[0];
     issue       = (phase == SCAN) && !deadline_reached && chain_found && (window_count != 5'(WINDOWS));
   end

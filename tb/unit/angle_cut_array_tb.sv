@@ -274,7 +274,8 @@ module angle_cut_array_tb;
     return limit;
   endfunction
 
-  // late: 0 on time, 1 already past the deadline, 2 reaching it mid-event,
+  // late: 0 on time (a dense event may still reach the deadline), 1 already
+  // past the deadline, 2 reaching it mid-event,
   // 3 on time but long enough that the deadline may stop it
   task automatic run_event(input string label, input int slot, input int late, input int hold_cycles);
     event_t sent;
@@ -339,7 +340,7 @@ module angle_cut_array_tb;
 
     checks++;
     mistakes = 0;
-    if (late == 3 && event_out.flags.truncated) begin
+    if ((late == 0 || late == 3) && event_out.angle_stopped) begin
       $display("INFO %s: stopped by the deadline after %0d cycles", label, last_cycles);
       if (last_cycles < DEADLINE_ANGLE) begin
         $display("MISMATCH %s: stopped before the deadline", label);
@@ -350,10 +351,10 @@ module angle_cut_array_tb;
       $display("MISMATCH %s: %0d reads for an event past its deadline", label, busy_reads);
       mistakes++;
     end
-    if (late == 1 || late == 2 || (late == 3 && event_out.flags.truncated)) begin
-      if (!event_out.flags.truncated || event_out.segments_23 !== 7'd0) begin
-        $display("MISMATCH %s: late event flags %b segments_23 %0d", label, event_out.flags,
-                 event_out.segments_23);
+    if (late == 1 || late == 2 || event_out.angle_stopped) begin
+      if (!event_out.flags.truncated || !event_out.angle_stopped || event_out.segments_23 !== sent.segments_23) begin
+        $display("MISMATCH %s: late event flags %b stopped %b segments_23 %0d", label, event_out.flags,
+                 event_out.angle_stopped, event_out.segments_23);
         mistakes++;
       end
     end else begin
