@@ -114,6 +114,7 @@ module hit_loader_tb
   logic         model_in_event;
   logic         model_next_slot;
   logic         model_next_slot_opened;
+  logic         model_next_header_slot;
 
   // Expected event
   logic         expect_slot;
@@ -601,6 +602,9 @@ module hit_loader_tb
     // Header transfer and slot opening
     if (header_valid) begin
       if (header_set !== config_previous) fail("header_set is not the set in force at the header's transfer");
+      if (!hit_slot_free[model_next_header_slot] || !pixel_slot_free[model_next_header_slot])
+        fail("header transferred while its slot was not free");
+      model_next_header_slot = ~model_next_header_slot;
       header_sets.push_back(header_set);
     end
     if (open_valid) begin
@@ -641,6 +645,7 @@ module hit_loader_tb
     hit_slot_free          = 2'b11;
     pixel_slot_free        = 2'b11;
     model_next_slot_opened = 1'b0;
+    model_next_header_slot = 1'b0;
     dut_framing_errors     = 0;
     for (int s = 0; s < 2; s++) begin
       owned[s]               = 1'b0;
