@@ -45,7 +45,9 @@ insertion. In functional use ``scan_en`` and ``test_mode`` are held at 0.
 Both streams transfer a word in every ``clk_core`` cycle in which valid and
 ready are both high. A source holds its word and valid until the transfer.
 ``hit_ready`` may fall while ``hit_valid`` is low and while a transfer is
-waiting; ``res_ready`` may be low for any number of cycles.
+waiting, and ``res_ready`` may be low for any number of cycles. Between events
+``hit_ready`` is high only while the slot of the next event is free, so a
+header word is transferred only when its event can open.
 
 Events on the hit stream are framed by a header word and a trailer word, and
 each leaves on the result stream as one header word, its window words, its

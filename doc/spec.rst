@@ -225,10 +225,11 @@ a two-stage bit synchroniser and ``sync_reset`` a reset synchroniser with its
 3.1 Hit loader
 --------------
 
-The loader registers the hit stream at the boundary and frames events. At a
-header it opens the next slot, which it may do only when the former has
-released that slot's hit memory halves and the filter has released that
-slot's pixel buffer; until then ``hit_ready`` stays low.
+The loader registers the hit stream at the boundary and frames events. A
+header word is transferred only when the next slot can open, that is, when
+the former has released that slot's hit memory halves and the filter has
+released that slot's pixel buffer. Until then ``hit_ready`` stays low between
+events, so no word of an event is transferred before its slot is free.
 
 Outer hits are written to their layer's memory at address ``{slot, index}``.
 Each layer has a four-entry write queue, because a word can carry two hits of
@@ -354,7 +355,8 @@ most one event can be behind the one at the result port. A stall of
 
 A stage that reaches its deadline stops and flags the event as truncated. A
 stopped former keeps the segments written so far. A stopped angle-cut array
-leaves the event without windows. A stopped updater or projector keeps the
+leaves the event without windows, and its trailer still counts every
+segment that the former stored. A stopped updater or projector keeps the
 windows found so far. The last window word of an event therefore leaves
 within 1,450 + 260 (the previous event's pixels still draining) + 16 + the
 pipeline, under 1,800 cycles, for any input, while ``res_ready`` is held
