@@ -187,18 +187,28 @@ proc gemfish_trunk_grids_restore {block saved} {
     }
 }
 
-# Detailed route of the trunk nets. When the router stops with violations,
-# the trunk nets that its report names, and every trunk net with a wire
-# within 10 um of a violation, lose their wires and are routed again, the
-# others kept as they are, at most twice. Rerouting only the named nets
-# kept the same violation in four tries (runs/closure.rst section 16.5):
-# the way out was held by the neighbours. Returns the violations of the
-# last route.
+# Detailed route of the trunk nets, from Metal5 up. When the router stops
+# with violations, the trunk nets that its report names lose their wires and
+# are routed again, the others kept as they are, at most twice. For the
+# reroute Metal4 is opened within 0.9 um of those nets' own pins and stays
+# blocked elsewhere, so that a pin whose via stack met a reserved Metal5
+# track's blockage reaches a free track by a short upright jog, which
+# check_routed takes as a pin stub. Without Metal4 the router can only
+# stack straight up from its access point, and every reroute kept the
+# short (runs/closure.rst section 16.5). Metal4 opened around every trunk
+# pin at once gave the router jumpers between Metal5 tracks inside other
+# nets' windows (section 16.6). Returns the violations of the last route.
 proc gemfish_trunk_detailed_route {block keep drc_report} {
-    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
     for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $drc_report -verbose 1
         set violations [drt::detailed_route_num_drvs]
+        set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
+        if {[info exists windows]} {
+            foreach obstruction $windows {
+                odb::dbObstruction_destroy $obstruction
+            }
+            unset windows
+        }
         if {$violations == 0 || $attempt == 3} {
             return $violations
         }
@@ -211,56 +221,21 @@ proc gemfish_trunk_detailed_route {block keep drc_report} {
                 dict set named $name 1
             }
         }
-        set boxes {}
-        set um [$block getDbUnitsPerMicron]
-        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-            lappend boxes [list [expr {round($x0 * $um) - $reach}] [expr {round($y0 * $um) - $reach}] \
-                                [expr {round($x1 * $um) + $reach}] [expr {round($y1 * $um) + $reach}]]
-        }
-        if {[dict size $named] == 0 || [llength $boxes] == 0} {
+        if {[dict size $named] == 0} {
             return $violations
         }
-        set near 0
-        dict for {name -} $keep {
-            if {[dict exists $named $name]} {
-                continue
-            }
-            set wire [[$block findNet $name] getWire]
-            if {$wire eq "NULL"} {
-                continue
-            }
-            set hit 0
-            foreach shape [gemfish_wire_shapes $wire] {
-                if {[lindex $shape 0] eq "via"} {
-                    lassign $shape - - a b
-                    set c $a
-                    set d $b
-                } else {
-                    lassign $shape - - a b c d
-                }
-                foreach box $boxes {
-                    lassign $box p q r t
-                    if {$a <= $r && $c >= $p && $b <= $t && $d >= $q} {
-                        set hit 1
-                        break
-                    }
-                }
-                if {$hit} {
-                    break
-                }
-            }
-            if {$hit} {
-                dict set named $name 1
-                incr near
-            }
-        }
-        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again ($near of them within 10 um): [lrange [dict keys $named] 0 9]"
+        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again with Metal4 at their pins: [lrange [dict keys $named] 0 9]"
+        set nets {}
         foreach name [dict keys $named] {
-            set wire [[$block findNet $name] getWire]
+            set net [$block findNet $name]
+            lappend nets $net
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
         }
+        set windows [gemfish_trunk_metal4_windows $nets]
+        set_routing_layers -signal Metal4-TopMetal1 -clock Metal4-TopMetal1
     }
 }
 
@@ -324,6 +299,7 @@ proc gemfish_trunk_route {drc_report} {
     set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
     set violations [gemfish_trunk_detailed_route $block $keep $drc_report]
     gemfish_trunk_grids_restore $block $grids
+    gemfish_trunk_stubs $trunk
 
     foreach entry $saved {
         lassign $entry net iterms
@@ -343,6 +319,122 @@ proc gemfish_trunk_route {drc_report} {
     }
     utl::info FLW 935 "trunk: trunk routed with no violation"
     return $trunk
+}
+
+# Metal4 routing blockages over the die but for a window 0.9 um around
+# each pin of the given nets, clock ports included, in horizontal bands between the windows' edges. Returns
+# the blockages, which the caller destroys after the route.
+proc gemfish_trunk_metal4_windows {nets} {
+    set block  [ord::get_db_block]
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set die    [$block getDieArea]
+    set margin [expr {round(0.9 * [$block getDbUnitsPerMicron])}]
+    set windows {}
+    set edges [list [$die yMin] [$die yMax]]
+    foreach net $nets {
+        foreach pin [concat [$net getITerms] [$net getBTerms]] {
+            set box [$pin getBBox]
+            set x0 [expr {max([$box xMin] - $margin, [$die xMin])}]
+            set y0 [expr {max([$box yMin] - $margin, [$die yMin])}]
+            set x1 [expr {min([$box xMax] + $margin, [$die xMax])}]
+            set y1 [expr {min([$box yMax] + $margin, [$die yMax])}]
+            lappend windows [list $y0 $y1 $x0 $x1]
+            lappend edges $y0 $y1
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+    set windows [lsort -integer -index 0 $windows]
+
+    # Sweep the bands bottom up, with the windows that span each band
+    set created {}
+    set next 0
+    set active {}
+    for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+        set low  [lindex $edges $band]
+        set high [lindex $edges [expr {$band + 1}]]
+        while {$next < [llength $windows] && [lindex $windows $next 0] <= $low} {
+            lappend active [lindex $windows $next]
+            incr next
+        }
+        set spans {}
+        set kept {}
+        foreach window $active {
+            if {[lindex $window 1] > $low} {
+                lappend kept $window
+                lappend spans [lrange $window 2 3]
+            }
+        }
+        set active $kept
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x0 x1
+            if {$x0 > $x} {
+                lappend created [odb::dbObstruction_create $block $metal4 $x $low $x0 $high]
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend created [odb::dbObstruction_create $block $metal4 $x $low [$die xMax] $high]
+        }
+    }
+    utl::info FLW 948 "trunk: Metal4 open in [llength $windows] pin windows, [llength $created] blockages elsewhere"
+    return $created
+}
+
+# Trunk wires below Metal5 that are not pin stubs, by the rule of
+# scripts/check_routed.tcl: a wire below Metal5 must lie wholly within 1 um
+# of one pin of its net. Reported, not fatal, since the rule is judged again
+# on the routed database.
+proc gemfish_trunk_stubs {trunk} {
+    set block [ord::get_db_block]
+    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set low 0
+    set stubs 0
+    set nets {}
+    foreach net $trunk {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach shape [gemfish_wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                continue
+            }
+            lassign $shape - layer x0 y0 x1 y1
+            if {[$layer getName] in {Metal5 TopMetal1}} {
+                continue
+            }
+            set near 0
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 - $reach && $x1 <= $px1 + $reach &&
+                    $y0 >= $py0 - $reach && $y1 <= $py1 + $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                incr stubs
+            } else {
+                incr low
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    if {$low > 0} {
+        utl::warn FLW 946 "trunk: $low trunk wires below Metal5 away from a pin, on [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+    }
+    utl::info FLW 947 "trunk: $stubs pin stubs below Metal5, $low other trunk wires below Metal5"
+    return $low
 }
 
 # Shapes of a wire, as {wire layer xmin ymin xmax ymax} for a segment and
