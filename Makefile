@@ -63,7 +63,7 @@ $(STAMPS)/place.hash: FORCE
 	$(call write_hash,$@,flow/scan_stitch.tcl flow/capture_place.tcl flow/repair_place.tcl flow/legalise.tcl flow/report_place.tcl,$(call config_sections,Placement),)
 
 $(STAMPS)/cts.hash: FORCE
-	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/trunk_site.tcl flow/trunk.tcl flow/trunk_route.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)
+	$(call write_hash,$@,flow/cts_pre.tcl flow/cts_post.tcl flow/gate_clone.tcl flow/trunk_site.tcl flow/trunk.tcl flow/trunk_route.tcl flow/trunk_retry.tcl flow/reset_tree.tcl flow/legalise.tcl flow/dpl_fence.tcl flow/unchain.tcl flow/gemfish_roi.sdc,$(call config_sections,Clock tree),)
 
 $(STAMPS)/route.hash: FORCE
 	$(call write_hash,$@,flow/route_pre.tcl flow/route_post.tcl flow/detail_route_pre.tcl flow/detail_route_post.tcl flow/trunk.tcl flow/legalise.tcl,$(call config_sections,Routing),)
@@ -141,7 +141,14 @@ cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
+	rm -f $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=flow/trunk_route.tcl RUN_LOG_NAME_STEM=4_2_trunk $(ROUTE_VARS)
+	for attempt in 1 2; do \
+	    [ -f $(RESULTS)/4_2_trunk_retry.odb ] || break; \
+	    TRUNK_ATTEMPT=$$attempt $(ORFS) run RUN_SCRIPT=flow/trunk_retry.tcl \
+	        RUN_LOG_NAME_STEM=4_3_trunk_retry_$$attempt $(ROUTE_VARS) || exit 1; \
+	done
+	test -f $(RESULTS)/4_cts.odb && ! test -f $(RESULTS)/4_2_trunk_retry.odb
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -187,71 +187,9 @@ proc gemfish_trunk_grids_restore {block saved} {
     }
 }
 
-# Detailed route of the trunk nets, from Metal5 up. When the router stops
-# with violations, the trunk nets that its report names lose their wires and
-# are routed again, the others kept as they are, at most twice. For the
-# reroute Metal4 is opened within 0.9 um of those nets' own pins and stays
-# blocked elsewhere, so that a pin whose via stack met a reserved Metal5
-# track's blockage reaches a free track by a short upright jog, which
-# check_routed takes as a pin stub. Without Metal4 the router can only
-# stack straight up from its access point, and every reroute kept the
-# short (runs/closure.rst section 16.5). Metal4 opened around every trunk
-# pin at once gave the router jumpers between Metal5 tracks inside other
-# nets' windows (section 16.6). Returns the violations of the last route.
-proc gemfish_trunk_detailed_route {block keep drc_report} {
-    for {set attempt 1} {1} {incr attempt} {
-        detailed_route -output_drc $drc_report -verbose 1
-        set violations [drt::detailed_route_num_drvs]
-        set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
-        if {[info exists windows]} {
-            foreach obstruction $windows {
-                odb::dbObstruction_destroy $obstruction
-            }
-            unset windows
-        }
-        if {$violations == 0 || $attempt == 3} {
-            return $violations
-        }
-        set input [open $drc_report]
-        set text [read $input]
-        close $input
-        set named {}
-        foreach {- name} [regexp -all -inline {net:([^ \t\n]+)} $text] {
-            if {[dict exists $keep $name]} {
-                dict set named $name 1
-            }
-        }
-        if {[dict size $named] == 0} {
-            return $violations
-        }
-        utl::warn FLW 942 "trunk: the trunk route left $violations violations, [dict size $named] trunk nets routed again with Metal4 at their pins: [lrange [dict keys $named] 0 9]"
-        set nets {}
-        foreach name [dict keys $named] {
-            set net [$block findNet $name]
-            lappend nets $net
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        set windows [gemfish_trunk_metal4_windows $nets]
-        set_routing_layers -signal Metal4-TopMetal1 -clock Metal4-TopMetal1
-    }
-}
-
-# Routes the trunk nets alone on Metal5 and TopMetal1, on a placed database
-# without other routing. Every other net's instance pins are taken off for
-# the route, so that the cells' pins stand as blockages, and connected again
-# after it. Fails if the router leaves a violation.
-proc gemfish_trunk_route {drc_report} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set trunk [gemfish_trunk_nets]
-    set keep [dict create]
-    foreach net $trunk {
-        dict set keep [$net getName] 1
-    }
-
+# Other nets' instance pins, taken off for the trunk route so that the
+# cells' pins stand as blockages, and connected again after it
+proc gemfish_trunk_take_off {block keep} {
     set saved {}
     set pins 0
     foreach net [$block getNets] {
@@ -271,7 +209,81 @@ proc gemfish_trunk_route {drc_report} {
             incr pins
         }
     }
-    utl::info FLW 933 "trunk: [llength $trunk] trunk nets routed alone; $pins pins of [llength $saved] other nets taken off"
+    utl::info FLW 933 "trunk: [dict size $keep] trunk nets routed alone; $pins pins of [llength $saved] other nets taken off"
+    return $saved
+}
+
+proc gemfish_trunk_put_back {saved} {
+    foreach entry $saved {
+        lassign $entry net iterms
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    }
+}
+
+# Trunk nets that the router's report names
+proc gemfish_trunk_named {keep drc_report} {
+    set input [open $drc_report]
+    set text [read $input]
+    close $input
+    set named {}
+    foreach {- name} [regexp -all -inline {net:([^ \t\n]+)} $text] {
+        if {[dict exists $keep $name]} {
+            dict set named $name 1
+        }
+    }
+    return [dict keys $named]
+}
+
+# Ends a trunk route. With no violation the guides are cleared and the
+# caller writes the database. Otherwise the named trunk nets and the
+# database, pins connected and guides kept, are written for a reroute in a
+# session of its own (flow/trunk_retry.tcl): the detailed router reads its
+# layers and blockages only at its first run in a session, so a second run
+# with other settings in the same session routes as the first. Returns 1
+# when the trunk is routed.
+proc gemfish_trunk_finish {trunk keep violations drc_report last} {
+    set results $::env(RESULTS_DIR)
+    set unrouted 0
+    foreach net $trunk {
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    if {$violations == 0 && $unrouted == 0} {
+        foreach net $trunk {
+            $net clearGuides
+        }
+        file delete $results/4_2_trunk_retry.odb $results/4_2_trunk_named.txt
+        gemfish_trunk_stubs $trunk
+        utl::info FLW 935 "trunk: trunk routed with no violation"
+        return 1
+    }
+    set named [gemfish_trunk_named $keep $drc_report]
+    if {$last || [llength $named] == 0 || $unrouted > 0} {
+        utl::error FLW 934 "trunk: the trunk route left $violations violations and $unrouted unrouted nets ($drc_report)"
+    }
+    set output [open $results/4_2_trunk_named.txt w]
+    puts $output [join $named \n]
+    close $output
+    write_db $results/4_2_trunk_retry.odb
+    utl::warn FLW 942 "trunk: the trunk route left $violations violations; [llength $named] trunk nets to be routed again with Metal4 at their pins: [lrange $named 0 9]"
+    return 0
+}
+
+# Routes the trunk nets alone on Metal5 and TopMetal1, on a placed database
+# without other routing, with every other net's instance pins taken off.
+# Returns 1 when routed with no violation.
+proc gemfish_trunk_route {drc_report} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set trunk [gemfish_trunk_nets]
+    set keep [dict create]
+    foreach net $trunk {
+        dict set keep [$net getName] 1
+    }
+    set saved [gemfish_trunk_take_off $block $keep]
 
     # Global routes with the clock range of the flow, pins reached from below;
     # guides below Metal5 are lifted to Metal5, so that the detailed router
@@ -297,32 +309,69 @@ proc gemfish_trunk_route {drc_report} {
         }
     }
     set_routing_layers -signal Metal5-TopMetal1 -clock Metal5-TopMetal1
-    set violations [gemfish_trunk_detailed_route $block $keep $drc_report]
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
     gemfish_trunk_grids_restore $block $grids
-    gemfish_trunk_stubs $trunk
+    gemfish_trunk_put_back $saved
+    return [gemfish_trunk_finish $trunk $keep $violations $drc_report 0]
+}
 
-    foreach entry $saved {
-        lassign $entry net iterms
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-    }
-    set unrouted 0
+# Reroute of the named trunk nets on the database of a failed trunk route,
+# in a session of its own; the other trunk nets keep their wires. Metal4 is
+# opened within 0.9 um of the named nets' own pins and blocked elsewhere, so
+# that a net whose Metal5 wire met a reserved track's blockage can step
+# between free tracks by a short upright jog on Metal4, which check_routed
+# takes as a pin stub. Metal4 opened at every trunk pin gave jumpers between
+# Metal5 tracks inside other nets' windows (runs/closure.rst section 16.6).
+# Returns 1 when routed with no violation.
+proc gemfish_trunk_reroute {drc_report last} {
+    set block [ord::get_db_block]
+    set trunk [gemfish_trunk_nets]
+    set keep [dict create]
     foreach net $trunk {
-        $net clearGuides
-        if {[$net getWire] eq "NULL"} {
-            incr unrouted
+        dict set keep [$net getName] 1
+    }
+    set input [open $::env(RESULTS_DIR)/4_2_trunk_named.txt]
+    set named [split [string trim [read $input]] \n]
+    close $input
+    set nets {}
+    foreach name $named {
+        if {![dict exists $keep $name]} {
+            utl::error FLW 941 "trunk: $name is not a trunk net"
+        }
+        set net [$block findNet $name]
+        lappend nets $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
-    if {$violations > 0 || $unrouted > 0} {
-        utl::error FLW 934 "trunk: the trunk route left $violations violations and $unrouted unrouted nets ($drc_report)"
+    set windows [gemfish_trunk_metal4_windows $nets]
+
+    # The other trunk nets are held as special wiring, so that the router
+    # keeps off them: in a new session its first pass rerouted them too
+    gemfish_trunk_hold 1 $named
+    set named_keep [dict create]
+    foreach name $named {
+        dict set named_keep $name 1
     }
-    utl::info FLW 935 "trunk: trunk routed with no violation"
-    return $trunk
+    set saved [gemfish_trunk_take_off $block $named_keep]
+    set grids [gemfish_trunk_grids_open $block]
+    set_routing_layers -signal Metal4-TopMetal1 -clock Metal4-TopMetal1
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    foreach obstruction $windows {
+        odb::dbObstruction_destroy $obstruction
+    }
+    gemfish_trunk_grids_restore $block $grids
+    gemfish_trunk_put_back $saved
+    gemfish_trunk_release
+    return [gemfish_trunk_finish $trunk $keep $violations $drc_report $last]
 }
 
 # Metal4 routing blockages over the die but for a window 0.9 um around
-# each pin of the given nets, clock ports included, in horizontal bands between the windows' edges. Returns
+# each pin of the given nets, clock ports included, and the other trunk
+# nets' Metal4 shapes, in horizontal bands between the windows' edges. Returns
 # the blockages, which the caller destroys after the route.
 proc gemfish_trunk_metal4_windows {nets} {
     set block  [ord::get_db_block]
@@ -342,8 +391,48 @@ proc gemfish_trunk_metal4_windows {nets} {
             lappend edges $y0 $y1
         }
     }
+
+    # Metal4 shapes of the other trunk nets' wires, their via stacks, stay
+    # open with a spacing around them
+    set chosen {}
+    foreach net $nets {
+        dict set chosen [$net getName] 1
+    }
+    set space [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+    foreach net [gemfish_trunk_nets] {
+        if {[dict exists $chosen [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach shape [gemfish_wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $metal4} {
+                        continue
+                    }
+                    set y0 [expr {$y + [$box yMin] - $space}]
+                    set y1 [expr {$y + [$box yMax] + $space}]
+                    lappend windows [list $y0 $y1 [expr {$x + [$box xMin] - $space}] [expr {$x + [$box xMax] + $space}]]
+                    lappend edges $y0 $y1
+                }
+            } elseif {[lindex $shape 1] eq $metal4} {
+                lassign $shape - - x0 y0 x1 y1
+                lappend windows [list [expr {$y0 - $space}] [expr {$y1 + $space}] [expr {$x0 - $space}] [expr {$x1 + $space}]]
+                lappend edges [expr {$y0 - $space}] [expr {$y1 + $space}]
+            }
+        }
+    }
+    set clamped {}
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lassign $window y0 y1 x0 x1
+        set y0 [expr {max($y0, [$die yMin])}]
+        set y1 [expr {min($y1, [$die yMax])}]
+        lappend clamped [list $y0 $y1 [expr {max($x0, [$die xMin])}] [expr {min($x1, [$die xMax])}]]
+        lappend edges $y0 $y1
+    }
     set edges [lsort -integer -unique $edges]
-    set windows [lsort -integer -index 0 $windows]
+    set windows [lsort -integer -index 0 $clamped]
 
     # Sweep the bands bottom up, with the windows that span each band
     set created {}
@@ -377,7 +466,7 @@ proc gemfish_trunk_metal4_windows {nets} {
             lappend created [odb::dbObstruction_create $block $metal4 $x $low [$die xMax] $high]
         }
     }
-    utl::info FLW 948 "trunk: Metal4 open in [llength $windows] pin windows, [llength $created] blockages elsewhere"
+    utl::info FLW 948 "trunk: Metal4 open in [llength $windows] windows, [llength $created] blockages elsewhere"
     return $created
 }
 
@@ -551,15 +640,18 @@ proc gemfish_repair_antennas {args} {
     }
 }
 
-# Holds every routed trunk net; with disconnect set, its instance pins are
-# taken off too (for detailed routing)
-proc gemfish_trunk_hold {disconnect} {
+# Holds every routed trunk net but those named in except; with disconnect
+# set, its instance pins are taken off too (for detailed routing)
+proc gemfish_trunk_hold {disconnect {except {}}} {
     if {[llength $::gemfish_trunk_held] > 0} {
         utl::error FLW 936 "trunk: the trunk is held already"
     }
     set trunk [gemfish_trunk_nets]
     set held {}
     foreach net $trunk {
+        if {[$net getName] in $except} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire eq "NULL"} {
             utl::error FLW 937 "trunk: trunk net [$net getName] has no wire to hold"
