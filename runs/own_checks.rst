@@ -155,6 +155,20 @@ own; output not committed):
    (flow/trunk.tcl, FLW-0943)
    ================================ ============================================ ======================================== ==========================================
 
+The trunk reroute (flow/trunk_retry.tcl, commit 383f58d) reads the nets
+to reroute from a file that the first route writes. Its guard was tried on
+the database of the first route of the a241155 trial (runs/closure.rst
+section 16.6):
+
+.. table:: Guard of the trunk reroute
+
+   ================================ ============================================ ======================================== ==========================================
+   Guard                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   ``gemfish_trunk_reroute``        a named-net file that also names             PASS: ``clknet_7_12_0_clk_core``         FAIL (FLW-0941), ``net1000 is not a
+   (flow/trunk.tcl, FLW-0941)       ``net1000``, a signal net                    rerouted with no violation               trunk net``
+   ================================ ============================================ ======================================== ==========================================
+
 Not yet seen to fail: the release's test that every held net comes back
 with its own shapes (FLW-0939), the test that no trunk net got a wire while
 its own was set aside (FLW-0909), and the gate cloning's tests of its input

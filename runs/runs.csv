@@ -89,3 +89,7 @@ make_signoff_92d1956,92d1956,make signoff resumed from the placement of make_sig
 trunk_ap_count_grids,92d1956,pin access on the clock-tree database of make_signoff_70c97a4 with the trunk route's grids,,,,,,,"with the reserved tracks out of the Metal1 and Metal5 grids, 154 of 3,031 trunk pins still have the preferred access point on a reserved track (549 with the kit's grids); with only two of the three free tracks in the grids, 154 again and 1,799 on the track left out, so the access points do not follow the Metal1 grid alone; record closure.rst section 16.5"
 make_signoff_bae78dd,bae78dd,make signoff resumed from the placement of make_signoff_ed31a55,,,,,1,,"12 threads; siting as 5c6278a (figures equal to make_signoff_70c97a4's); the trunk route left the same 1 short as make_signoff_5c6278a (a Metal5 via on a reserved track at the output of clkbuf_7_12_0_clk_core), kept after two reroutes of 7 and 5 nets (the named one and its neighbours within 10 um); 27 min 38 s; record closure.rst section 16.5"
 ci,b975c13,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 8 min 31 s: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
+trunk_trial_baseline_a241155,a241155,trunk route step on the clock-tree database of a241155 (placement as make_signoff_70c97a4),,,,,1,,"8 threads; one short after the first route and both reroutes (clknet_7_12_0_clk_core: a wrong-way Metal5 jog across a reserved track, not a via); record closure.rst section 16.6"
+trunk_trial_metal4_open,0d53e5c,trunk route trials on the same database,,,,,0,,"Metal4 open everywhere (6 threads): 0 violations, 1,731 trunk wires below Metal5 away from pins on 539 nets; Metal4 open within 0.9 um of every trunk pin (8 threads): 0 violations, 379 on 245 nets; Metal5 one-directional: 39 violations without convergence; record closure.rst section 16.6"
+trunk_trial_reroute_session,383f58d,trunk reroute in a new session on the database of the first route of trunk_trial_baseline_a241155,,,,,0,,"8 threads; the named net rerouted with Metal4 open at its pins and the 567 other trunk nets held: 0 violations, 1 Metal4 pin stub, 0 other trunk wires below Metal5, held nets unchanged; record closure.rst section 16.6"
+ci,0d53e5c,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 13 min 10 s, beside trunk route trials at 8 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
