@@ -75,33 +75,37 @@ built.
 
 The figures in this file come from that run: the database built by commit
 6cb2628 and the release run of commit 0fcb0c0; release 1.0 is tagged
-`v1.0`. **The flow has changed since**: commits 3b9f981 onwards add the
-clock trunk's fourth attempt (runs/closure.rst section 16), and the current
-flow has not yet run through as one `make signoff`, so none of the layout
-figures above comes from it.
+`v1.0`. **The design has changed since**, so none of the layout figures
+above describes the current RTL and flow:
 
-- Its stages, tried on the placement of 6cb2628 through detailed routing,
-  gave the first routed database on which `check_routed` passed every rule
-  (438 trunk nets, none with a wire below Metal5; section 16.3).
-- The ECO stage's repair round that read setup 2.2 ns worse was caused by
-  repairs timed without any wire estimate (section 16.4). With the fix
-  (ed31a55), its round 1 on that trial database read +0.019 ns setup at
-  slow and +0.034 ns hold at fast, in the flow's own extraction.
-- The `make signoff` runs from a clean checkout of 70c97a4 and ed31a55
-  stopped in the trunk route step, on a placement that differs from the
-  trial's: the router left two shorts between a via onto Metal5 and a
-  reserved track's blockage (section 16.5). The cause found so far is in
-  the router's pin access: 549 of the 3,031 trunk pins had their preferred
-  access point on a reserved track. The reserved tracks are now taken out
-  of the grids for that step (5c6278a). A TopMetal1 clearance for output
-  pins was tried (71a414d) and taken out again. Retries also reroute the
-  neighbours of a violation (92d1956).
-- Resumed runs of 5c6278a, 71a414d, 92d1956 and bae78dd still stopped
-  there, with one, five, six and one shorts. Even with the grids, the router's pin
-  access puts 154 trunk pins' access points on reserved tracks. The
-  TopMetal1 clearance made the step worse, and is taken out again.
-  Rerouting a violation's neighbours did not help. Keeping every trunk
-  pin's access off the reserved tracks is the next step.
+- The RTL mends four faults of release 1.0 (commits 9065f39, 19edbe5 and
+  1316ec3): a core reset now clears the pixel filter's compare stage, which
+  had kept a stale pixel pair; a header word is transferred only when its
+  slot can open, and the event takes the set in force at that transfer, so
+  a set committed later, or a long result stall, no longer reaches an
+  event that waited for its slot; and a stopped angle-cut array keeps the
+  stored segment count for the trailer. The testbench checks each in the
+  run of its subject (`core_reset`, `commit`, `backpressure`, `worst`), and
+  each check failed on the RTL of release 1.0. The bench gives 838 cycles
+  per full-occupancy event (837 before) and unchanged window latency.
+- The specifications state when an event takes its set, the first set
+  after a core reset, the acknowledge release, the read data of a write,
+  the snapshot age, the counters around resets and the sweeps of a
+  truncated event.
+- Commits 3b9f981 onwards add the clock trunk's fourth attempt
+  (runs/closure.rst section 16). Its stages, tried on the placement of
+  6cb2628 through detailed routing, gave the first routed database on
+  which `check_routed` passed every rule (section 16.3). The ECO stage's
+  loss of 2.2 ns in that trial is explained and fixed (section 16.4).
+- Every `make signoff` of that flow so far stopped in the trunk route step
+  with one to six shorts against reserved Metal5 tracks (section 16.5). The
+  last one is a wrong-way Metal5 jog across a reserved track, and reroutes
+  in the same session repeated it because the detailed router reads its
+  settings only at its first run in a session. Since 383f58d the named nets
+  are rerouted in a session of their own with Metal4 open at their pins,
+  which cleared that short on the trial database (section 16.6).
+- A `make signoff` of the current RTL and flow has not yet run through; the
+  layout figures above stay those of release 1.0 until it does.
 
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
@@ -152,13 +156,21 @@ Open:
   while the other nets are routed, in the detailed route stage and the
   ECO; the clock pins sit on the middle free Metal5 track. On a trial
   database through detailed routing, `check_routed` passed (section 16.3).
-  What is open: the trunk route step on the clean run's placement, which
-  has stopped every `make signoff` so far with one to six shorts of trunk
-  vias against reserved tracks (section 16.5), and then one `make signoff`
-  of the current flow from a clean checkout, including the ECO stage, with
-  its sign-off figures (timing, clock slew at the gated registers, power,
-  DRC). The ECO stage's loss of 2.2 ns in the trial is explained and fixed
-  (section 16.4). The row stays in signoff/pending until that run.
+  What is open: one `make signoff` of the current RTL and flow from a
+  clean checkout, including the ECO stage, with its sign-off figures
+  (timing, clock slew at the gated registers, power, DRC). The trunk route
+  step stopped every earlier run (section 16.5); its reroute in a session
+  of its own (383f58d, section 16.6) is new. The row stays in
+  signoff/pending until that run.
+- The four RTL mends since release 1.0 are not yet in a layout: the next
+  `make signoff` builds them, and the views under views/ are still those
+  of release 1.0.
+- The interface specification gives the counter snapshot an age of at
+  most 40 `clk_reg` cycles while neither domain is in reset. After a
+  register-port reset that was entered while a snapshot request was
+  pending, the first copy can be older, by about the length of the reset
+  (register port, snapshot handshake); it is replaced within about 11
+  cycles. No test covers it.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
