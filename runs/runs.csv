@@ -93,3 +93,6 @@ trunk_trial_baseline_a241155,a241155,trunk route step on the clock-tree database
 trunk_trial_metal4_open,0d53e5c,trunk route trials on the same database,,,,,0,,"Metal4 open everywhere (6 threads): 0 violations, 1,731 trunk wires below Metal5 away from pins on 539 nets; Metal4 open within 0.9 um of every trunk pin (8 threads): 0 violations, 379 on 245 nets; Metal5 one-directional: 39 violations without convergence; record closure.rst section 16.6"
 trunk_trial_reroute_session,383f58d,trunk reroute in a new session on the database of the first route of trunk_trial_baseline_a241155,,,,,0,,"8 threads; the named net rerouted with Metal4 open at its pins and the 567 other trunk nets held: 0 violations, 1 Metal4 pin stub, 0 other trunk wires below Metal5, held nets unchanged; record closure.rst section 16.6"
 ci,0d53e5c,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 13 min 10 s, beside trunk route trials at 8 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
+make_signoff_0d53e5c,0d53e5c,make signoff from a clean checkout stopped by hand in the trunk route step,,,,,,,"12 threads; synthesis floorplan and placement in 36 min (the four RTL mends of this release); stopped by a process kill meant for a trial; its placement is the one make_signoff_383f58d resumed from"
+make_signoff_383f58d,383f58d,make signoff resumed from the placement of make_signoff_0d53e5c,,,,,3,,"12 threads; clock tree 6 min: 5,311 gate clones, 573 trunk nets sited; trunk route: 3 violations after the first route (one short between two trunk nets, two wrong-way Metal5 jogs across reserved tracks), 6 and 3 after two reroutes in sessions of their own; stopped with FLW-0934 after 36 min 25 s; record closure.rst section 16.7"
+trunk_trial_reroute_unidirectional,383f58d,trunk reroute on the database of the second reroute of make_signoff_383f58d,,,,,6,,"12 threads; Metal5 one-directional in the reroute session (not committed): no reserved-track crossing left; 6 violations: Metal4 shorts against the blockages away from the pins and clknet_0_clk_reg against clknet_8_44__leaf_clk_core; record closure.rst section 16.7"

@@ -104,8 +104,13 @@ above describes the current RTL and flow:
   settings only at its first run in a session. Since 383f58d the named nets
   are rerouted in a session of their own with Metal4 open at their pins,
   which cleared that short on the trial database (section 16.6).
-- A `make signoff` of the current RTL and flow has not yet run through; the
-  layout figures above stay those of release 1.0 until it does.
+- The `make signoff` of the four RTL mends (0d53e5c's placement, 383f58d's
+  flow) stopped in the same step: three violations after the first route
+  and three after two reroutes, wrong-way Metal5 jogs across reserved
+  tracks away from the pins and two trunk nets crowding each other
+  (section 16.7).
+- No `make signoff` of the current RTL and flow has run through, so the
+  layout figures above stay those of release 1.0.
 
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
@@ -159,9 +164,9 @@ Open:
   What is open: one `make signoff` of the current RTL and flow from a
   clean checkout, including the ECO stage, with its sign-off figures
   (timing, clock slew at the gated registers, power, DRC). The trunk route
-  step stopped every earlier run (section 16.5); its reroute in a session
-  of its own (383f58d, section 16.6) is new. The row stays in
-  signoff/pending until that run.
+  step stopped every run so far, the last one that of 383f58d with three
+  violations after two reroutes in sessions of their own (sections 16.5
+  to 16.7). The row stays in signoff/pending until such a run passes.
 - The four RTL mends since release 1.0 are not yet in a layout: the next
   `make signoff` builds them, and the views under views/ are still those
   of release 1.0.
