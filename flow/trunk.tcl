@@ -317,13 +317,13 @@ proc gemfish_trunk_route {drc_report} {
 }
 
 # Reroute of the named trunk nets on the database of a failed trunk route,
-# in a session of its own; the other trunk nets keep their wires. Metal4 is
-# opened within 0.9 um of the named nets' own pins and blocked elsewhere, so
-# that a net whose Metal5 wire met a reserved track's blockage can step
-# between free tracks by a short upright jog on Metal4, which check_routed
-# takes as a pin stub. Metal4 opened at every trunk pin gave jumpers between
-# Metal5 tracks inside other nets' windows (runs/closure.rst section 16.6).
-# Returns 1 when routed with no violation.
+# in a session of its own; the other trunk nets keep their wires. In the
+# first reroute Metal4 is opened within 0.9 um of the named nets' own pins
+# and blocked elsewhere, so that a net whose Metal5 wire met a reserved
+# track's blockage can step between free tracks by a short upright jog on
+# Metal4, which check_routed takes as a pin stub. Metal4 opened at every
+# trunk pin gave jumpers between Metal5 tracks inside other nets' windows
+# (runs/closure.rst section 16.6). Returns 1 when routed with no violation.
 proc gemfish_trunk_reroute {drc_report last} {
     set block [ord::get_db_block]
     set trunk [gemfish_trunk_nets]
@@ -346,7 +346,13 @@ proc gemfish_trunk_reroute {drc_report last} {
             odb::dbWire_destroy $wire
         }
     }
-    set windows [gemfish_trunk_metal4_windows $nets]
+    # The last reroute opens Metal4 to the named nets everywhere: it has
+    # routed where windows at the pins left violations, at the cost of a
+    # few trunk wires on Metal4 that check_routed reports (section 16.7)
+    set windows {}
+    if {!$last} {
+        set windows [gemfish_trunk_metal4_windows $nets]
+    }
 
     # The other trunk nets are held as special wiring, so that the router
     # keeps off them: in a new session its first pass rerouted them too
@@ -357,7 +363,10 @@ proc gemfish_trunk_reroute {drc_report last} {
     }
     set saved [gemfish_trunk_take_off $block $named_keep]
     set grids [gemfish_trunk_grids_open $block]
+    # Metal5 one-directional, so that no jog crosses a reserved track
+    # against the layer's direction (section 16.7)
     set_routing_layers -signal Metal4-TopMetal1 -clock Metal4-TopMetal1
+    detailed_route_set_unidirectional_layer Metal5
     detailed_route -output_drc $drc_report -verbose 1
     set violations [drt::detailed_route_num_drvs]
     foreach obstruction $windows {
