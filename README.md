@@ -108,7 +108,11 @@ above describes the current RTL and flow:
   flow) stopped in the same step: three violations after the first route
   and three after two reroutes, wrong-way Metal5 jogs across reserved
   tracks away from the pins and two trunk nets crowding each other
-  (section 16.7).
+  (section 16.7). Since bc1387e the reroutes keep Metal5 one-directional
+  and the last one opens Metal4 to the named nets, which routed that
+  database with no violation and 22 trunk wires on Metal4 on five nets.
+  A run that needs it reaches the end of the flow with those nets reported
+  by `check_routed`, where before it stopped.
 - No `make signoff` of the current RTL and flow has run through, so the
   layout figures above stay those of release 1.0.
 
