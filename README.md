@@ -112,7 +112,10 @@ above describes the current RTL and flow:
   and the last one opens Metal4 to the named nets, which routed that
   database with no violation and 22 trunk wires on Metal4 on five nets.
   A run that needs it reaches the end of the flow with those nets reported
-  by `check_routed`, where before it stopped.
+  by `check_routed`, where before it stopped. The run of bc1387e, resumed
+  from the same placement, passed the trunk route step that way (24 trunk
+  wires on Metal4 on four nets) and went on into global routing; its later
+  stages are not recorded.
 - No `make signoff` of the current RTL and flow has run through, so the
   layout figures above stay those of release 1.0.
 
