@@ -98,3 +98,4 @@ make_signoff_383f58d,383f58d,make signoff resumed from the placement of make_sig
 trunk_trial_reroute_unidirectional,383f58d,trunk reroute on the database of the second reroute of make_signoff_383f58d,,,,,6,,"12 threads; Metal5 one-directional in the reroute session (not committed): no reserved-track crossing left; 6 violations: Metal4 shorts against the blockages away from the pins and clknet_0_clk_reg against clknet_8_44__leaf_clk_core; record closure.rst section 16.7"
 trunk_trial_reroute_open,bc1387e,trunk reroute on the database of the second reroute of make_signoff_383f58d,,,,,0,,"8 threads; the 5 named nets rerouted with Metal5 one-directional and Metal4 open to them, the 568 other trunk nets held: 0 violations, 6 Metal4 pin stubs and 22 other trunk wires on Metal4 on those 5 nets; record closure.rst section 16.7"
 make_signoff_bc1387e,bc1387e,make signoff resumed from the placement of make_signoff_0d53e5c; trunk route step passed,,,,,0,,"12 threads; clock tree as make_signoff_383f58d; trunk route: 3 violations after the first route, 9 after the first reroute (4 nets, Metal4 windows), 0 after the second (4 nets, Metal4 open): 24 trunk wires on Metal4 away from pins on 4 nets, 6 pin stubs; the step took 30 min; the run went on into global routing, its later stages not recorded; record closure.rst section 16.7"
+ci,c08c255,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 11 min 34 s, beside the make signoff run of bc1387e at 12 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement; after it only records changed"
