@@ -11,6 +11,37 @@ set block [ord::get_db_block]
 # The clock trunk is held while nets are routed again (trunk.tcl)
 source $::env(GEMFISH_TRUNK)
 
+# The trunk's nets and the cells on them. The repairs leave them as built:
+# the cells are marked do-not-touch while the repairs run (only then, since
+# the hold of the trunk disconnects their pins, which a do-not-touch cell
+# refuses), and a trunk net is never among the nets routed again, since the
+# trunk keeps its own wires through the ECO. A changed cell on the trunk,
+# such as a leaf buffer whose output net a repair split, otherwise put its
+# trunk input net among the rerouted nets; its wire was destroyed, and the
+# hold of the trunk stopped on it (FLW-0937, second round of the run of
+# bc1387e).
+set trunk_names {}
+set trunk_cells {}
+foreach net [gemfish_trunk_nets] {
+    dict set trunk_names [$net getName] 1
+    foreach iterm [$net getITerms] {
+        dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+utl::info FLW 982 "eco: [dict size $trunk_names] trunk nets and [dict size $trunk_cells] trunk cells kept as built"
+
+proc trunk_touch {cells value} {
+    dict for {name inst} $cells {
+        $inst setDoNotTouch $value
+    }
+}
+
+# A net that the ECO may route again: not special and not the trunk's
+proc reroutable {net trunk_names} {
+    return [expr {$net ne "NULL" && ![$net isSpecial]
+                  && ![dict exists $trunk_names [$net getName]]}]
+}
+
 # Worst slacks by corner, on the current parasitics
 proc slack_summary {title} {
     foreach corner {slow fast} {
@@ -52,6 +83,22 @@ proc extract {} {
         set output [open $::env(RESULTS_DIR)/5_4_eco_$corner.spef w]
         puts -nonewline $output $text
         close $output
+    }
+    annotate
+}
+
+# The placement estimate, then the last extraction's wires on every net
+# that it holds. Once a repair has run with extracted wires in force, the
+# estimator keeps watching the database, and each later edit (the fillers'
+# removal, a removed buffer chain, a moved clock pin) marks nets whose
+# wires it no longer knows; the next repair then stops (EST-0104,
+# inconsistent parasitics state), as in the second round of the run of bc1387e.
+# Each round therefore annotates again after those edits and ahead of its
+# repairs, which clears the marks, and a net whose pins changed is timed on
+# the estimate until the next extraction.
+proc annotate {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
     }
 }
@@ -170,13 +217,13 @@ proc route_changed {block} {
         foreach line [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $output] {
             foreach {- name} [regexp -all -inline {[Nn]et ([^ ,]+)} $line] {
                 set net [$block findNet [string trimright $name .]]
-                if {$net ne "NULL" && ![$net isSpecial]} {
+                if {[reroutable $net $::trunk_names]} {
                     dict set named [$net getName] $net
                 }
             }
             foreach pin [regexp -all -inline {[^ ]+/[^ ,]+} $line] {
                 set iterm [$block findITerm $pin]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                if {$iterm ne "NULL" && [reroutable [$iterm getNet] $::trunk_names]} {
                     dict set named [[$iterm getNet] getName] [$iterm getNet]
                 }
             }
@@ -335,6 +382,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
     }
 
+    annotate
+    trunk_touch $trunk_cells 1
+
     # Slew and capacitance first, since their buffers change the paths that
     # timing repair then works on
     if {$slew_count + $cap_count > 0} {
@@ -353,6 +403,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     if {$setup_wns < 0.0} {
         repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering \
             -skip_gate_cloning -skip_buffer_removal -verbose
+    }
+    trunk_touch $trunk_cells 0
+    dict for {name inst} $trunk_cells {
+        if {[lrange [dict get $before $name] 0 1] ne [lrange [cell_state $inst] 0 1]} {
+            utl::error FLW 983 "eco: trunk cell $name changed in the repairs"
+        }
     }
 
     # Cells that kept their master and location are locked while the
@@ -383,7 +439,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {[reroutable $net $::trunk_names]} {
                 dict set changed [$net getName] $net
             }
         }
@@ -431,7 +487,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
+                if {[reroutable $net $::trunk_names]} {
                     dict set moved [$net getName] $net
                 }
             }
