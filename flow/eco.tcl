@@ -12,28 +12,84 @@ set block [ord::get_db_block]
 source $::env(GEMFISH_TRUNK)
 
 # The trunk's nets and the cells on them. The repairs leave them as built:
-# the cells are marked do-not-touch while the repairs run (only then, since
-# the hold of the trunk disconnects their pins, which a do-not-touch cell
-# refuses), and a trunk net is never among the nets routed again, since the
-# trunk keeps its own wires through the ECO. A changed cell on the trunk,
-# such as a leaf buffer whose output net a repair split, otherwise put its
-# trunk input net among the rerouted nets; its wire was destroyed, and the
-# hold of the trunk stopped on it (FLW-0937, second round of the run of
-# bc1387e).
+# nets and cells are marked do-not-touch while the repairs run (only then,
+# since the hold of the trunk disconnects their pins, which a do-not-touch
+# object refuses), and a trunk net is never among the nets routed again,
+# since the trunk keeps its own wires through the ECO. In the second round
+# of the run of bc1387e a repair changed the trunk net
+# clknet_8_90__leaf_clk_core, its wire was gone before the reroute, and the
+# hold of the trunk stopped on it (FLW-0937).
 set trunk_names {}
 set trunk_cells {}
+set trunk_nets {}
 foreach net [gemfish_trunk_nets] {
     dict set trunk_names [$net getName] 1
+    lappend trunk_nets $net
     foreach iterm [$net getITerms] {
         dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
     }
 }
 utl::info FLW 982 "eco: [dict size $trunk_names] trunk nets and [dict size $trunk_cells] trunk cells kept as built"
 
-proc trunk_touch {cells value} {
+proc trunk_touch {nets cells value} {
+    foreach net $nets {
+        $net setDoNotTouch $value
+    }
     dict for {name inst} $cells {
         $inst setDoNotTouch $value
     }
+}
+
+# The trunk's wires as the ECO found them. Each hold of the trunk first
+# counts the trunk nets that have lost their wire since the last check, by
+# step, and gives each such net a copy of its wire back, which is correct
+# only because the repairs leave the trunk's cells and pins as built
+# (FLW-0983, FLW-0984).
+set trunk_copies {}
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+        utl::error FLW 988 "eco: trunk net [$net getName] has no wire at the start"
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set trunk_copies [$net getName] $copy
+}
+
+proc trunk_wires_lost {step} {
+    set lost {}
+    foreach net $::trunk_nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend lost $net
+        }
+    }
+    if {[llength $lost] > 0} {
+        utl::warn FLW 986 "eco: [llength $lost] trunk nets without a wire after $step: [lrange [lmap net $lost {$net getName}] 0 9]"
+    }
+    return $lost
+}
+
+proc trunk_wires_mend {step} {
+    set lost [trunk_wires_lost $step]
+    foreach net $lost {
+        set wire [odb::dbWire_create $::block]
+        $wire append [dict get $::trunk_copies [$net getName]]
+        $wire attach $net
+        $net setWireOrdered 0
+    }
+    if {[llength $lost] > 0} {
+        utl::warn FLW 987 "eco: [llength $lost] trunk wires put back from the ECO's copy"
+    }
+}
+
+# Each trunk net's pins, by cell and pin name
+proc trunk_pins {nets} {
+    set pins {}
+    foreach net $nets {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
 }
 
 # A net that the ECO may route again: not special and not the trunk's
@@ -206,6 +262,7 @@ proc check_guides {nets} {
 proc route_changed {block} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
+        trunk_wires_mend "the steps ahead of the reroute"
         gemfish_trunk_hold 1
         set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
         set output [utl::teeStringEnd]
@@ -383,7 +440,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
 
     annotate
-    trunk_touch $trunk_cells 1
+    set trunk_before [trunk_pins $trunk_nets]
+    trunk_touch $trunk_nets $trunk_cells 1
 
     # Slew and capacitance first, since their buffers change the paths that
     # timing repair then works on
@@ -404,10 +462,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering \
             -skip_gate_cloning -skip_buffer_removal -verbose
     }
-    trunk_touch $trunk_cells 0
+    trunk_touch $trunk_nets $trunk_cells 0
     dict for {name inst} $trunk_cells {
         if {[lrange [dict get $before $name] 0 1] ne [lrange [cell_state $inst] 0 1]} {
             utl::error FLW 983 "eco: trunk cell $name changed in the repairs"
+        }
+    }
+    dict for {name pins} [trunk_pins $trunk_nets] {
+        if {$pins ne [dict get $trunk_before $name]} {
+            utl::error FLW 984 "eco: the pins of trunk net $name changed in the repairs"
         }
     }
 
@@ -444,10 +507,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
+    trunk_wires_lost "the repairs and legalisation"
     restore_wires $block $routed_wires $changed
+    trunk_wires_lost "the wires' restoration"
     destroy_wires [dict values $changed]
+    trunk_wires_lost "the changed nets' wire removal"
     utl::info FLW 962 "eco: round $round, [dict size $changed] nets of changed cells rerouted"
     global_route -end_incremental
+    trunk_wires_lost "the incremental global route"
     check_guides [dict values $changed]
 
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
@@ -464,6 +531,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # in the pass (clknet_5_22_0_clk_core on the 7d94cbc trial), though none
     # broke the antenna rule.
     for {set pass 1} {$pass <= 3} {incr pass} {
+        trunk_wires_mend "the reroute"
         gemfish_trunk_hold 1
         set violations [check_antennas]
         utl::info FLW 964 "eco: round $round, antenna pass $pass, $violations violating nets"
