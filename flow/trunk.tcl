@@ -504,7 +504,7 @@ proc gemfish_trunk_stubs {trunk} {
             lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         foreach shape [gemfish_wire_shapes $wire] {
-            if {[lindex $shape 0] eq "via"} {
+            if {[lindex $shape 0] ne "wire"} {
                 continue
             }
             lassign $shape - layer x0 y0 x1 y1
@@ -535,11 +535,56 @@ proc gemfish_trunk_stubs {trunk} {
     return $low
 }
 
-# Shapes of a wire, as {wire layer xmin ymin xmax ymax} for a segment and
-# {via VIA x y} for a via, which stays a via in the held copy: the
-# legaliser's placement check counts upright special wire rectangles on
-# Metal2 and Metal3 as blocked layers for the cells under them, but not
-# special vias
+# Shapes of a wire, as {wire layer xmin ymin xmax ymax} for a segment,
+# {patch layer xmin ymin xmax ymax} for a patch and {via VIA x y} for a via,
+# which stays a via in the held copy: the legaliser's placement check counts
+# upright special wire rectangles on Metal2 and Metal3 as blocked layers for
+# the cells under them, but not special vias. For the same reason a held
+# patch, which lies over its pin's cell, is a routing obstruction on its
+# layer while the trunk is held.
+#
+# The path iterator leaves out the rectangles that the detailed router adds
+# to a wire (RECT in DEF: the patches that give a pin's via stack its
+# minimum area on Metal2 to Metal4). Without them the held trunk lacked
+# about 10,000 patches, the router laid signal wires over them, and
+# sign-off found 48 shorts and 231 spacing faults between signal and trunk
+# nets (runs/closure.rst section 16.8). They are read from the wire's
+# opcodes: a path on a layer, its point, then the rectangle's four offsets
+# from that point. A rectangle in any other form stops the flow.
+proc gemfish_wire_patches {wire} {
+    set tech [ord::get_db_tech]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        dict set layers [$layer getId] $layer
+    }
+    set patches {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} {
+            continue
+        }
+        set form [list]
+        foreach j [list [expr {$i - 3}] [expr {$i - 2}] [expr {$i - 1}] \
+                       [expr {$i + 1}] [expr {$i + 2}] [expr {$i + 3}]] {
+            lappend form [expr {$j >= 0 && $j < $length ? [$wire getOpcode $j] & 0x1f : -1}]
+        }
+        set number [$wire getData [expr {$i - 3}]]
+        if {$form ne {0 4 5 11 11 11} || ![dict exists $layers $number]} {
+            utl::error FLW 949 "trunk: a wire has a rectangle at opcode $i in a form not read here ($form)"
+        }
+        set x [$wire getData [expr {$i - 2}]]
+        set y [$wire getData [expr {$i - 1}]]
+        set x0 [expr {$x + [$wire getData $i]}]
+        set y0 [expr {$y + [$wire getData [expr {$i + 1}]]}]
+        set x1 [expr {$x + [$wire getData [expr {$i + 2}]]}]
+        set y1 [expr {$y + [$wire getData [expr {$i + 3}]]}]
+        lappend patches [list patch [dict get $layers $number] \
+            [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+            [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    }
+    return $patches
+}
+
 proc gemfish_wire_shapes {wire} {
     set shapes {}
     set paths [odb::dbWirePathItr]
@@ -562,7 +607,7 @@ proc gemfish_wire_shapes {wire} {
             }
         }
     }
-    return $shapes
+    return [concat $shapes [gemfish_wire_patches $wire]]
 }
 
 # Trunk nets with the shape count of each one's wiring, and the same compared
@@ -667,13 +712,20 @@ proc gemfish_trunk_hold {disconnect {except {}}} {
         }
         set boxes [gemfish_wire_shapes $wire]
         set swire [odb::dbSWire_create $net ROUTED]
+        set count 0
+        set obstructions {}
         foreach box $boxes {
             if {[lindex $box 0] eq "via"} {
                 lassign $box - via x y
                 odb::dbSBox_create $swire $via $x $y NONE
+                incr count
+            } elseif {[lindex $box 0] eq "patch"} {
+                lassign $box - layer x0 y0 x1 y1
+                lappend obstructions [odb::dbObstruction_create [$net getBlock] $layer $x0 $y0 $x1 $y1]
             } else {
                 lassign $box - layer x0 y0 x1 y1
                 odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+                incr count
             }
         }
         $wire detach
@@ -695,7 +747,7 @@ proc gemfish_trunk_hold {disconnect {except {}}} {
                 $iterm disconnect
             }
         }
-        lappend held [list $net $wire [llength $boxes] $iterms $guides]
+        lappend held [list $net $wire $count $iterms $guides $obstructions]
     }
     set ::gemfish_trunk_held $held
     utl::info FLW 938 "trunk: [llength $held] trunk nets held"
@@ -705,7 +757,10 @@ proc gemfish_trunk_hold {disconnect {except {}}} {
 proc gemfish_trunk_release {} {
     set changed 0
     foreach entry $::gemfish_trunk_held {
-        lassign $entry net wire count iterms guides
+        lassign $entry net wire count iterms guides obstructions
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
         set now 0
         foreach swire [$net getSWires] {
             incr now [llength [$swire getWires]]
