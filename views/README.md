@@ -1,10 +1,11 @@
-# Hand-off views of release 1.0
+# Hand-off views
 
 Generated files: do not edit. `make views` writes them (flow/views.tcl for
 the Liberty views, one session a corner; flow/abstract.tcl for the
 abstract; the Makefile's `views` target for the mode constraints) from the
-final database of `make signoff` on a clean checkout of commit 6cb2628,
-whose flow inputs are those of this release. The sign-off command's
+final database of `make signoff` of commit b4832ad (resumed from the
+placement of commit 0d53e5c, whose inputs are the same by their content
+hashes; runs/closure.rst section 16.8). The sign-off command's
 `rebuilt` check compares them with the views that each `make signoff`
 builds under build/views.
 
@@ -16,7 +17,7 @@ builds under build/views.
 | `gemfish_roi_func.sdc`  | Block constraints in functional mode                  |
 | `gemfish_roi_scan.sdc`  | Block constraints in scan mode                        |
 
-The GDS (178 MB), the netlist and the SPEF (120 MB) are too large for the
+The GDS (174 MB), the netlist and the SPEF (117 MB) are too large for the
 repository; `make views` rebuilds them under build/views from the same
 commit, and the flow repeats on its fixed thread count (runs/closure.rst
 section 12). The design is not signed off: see the README's status.
