@@ -169,7 +169,24 @@ section 16.6):
    (flow/trunk.tcl, FLW-0941)       ``net1000``, a signal net                    rerouted with no violation               trunk net``
    ================================ ============================================ ======================================== ==========================================
 
+The held copy of the trunk reads the router's patches from each wire's
+opcodes (gemfish_wire_patches, commit 2f7c9d0), and stops on a rectangle
+in any other form. It was tried on the global route database of b4832ad
+and on a probe net made in the same session:
+
+.. table:: Guard of the patch reader
+
+   ================================ ============================================ ======================================== ==========================================
+   Guard                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   ``gemfish_wire_patches``         a probe wire on Metal3 with a rectangle      PASS: 9,420 patches on the 573 trunk     FAIL (FLW-0949), rectangle at opcode 5
+   (flow/trunk.tcl, FLW-0949)       after its second point                       nets, as many as the DEF's RECT entries  in another form
+   ================================ ============================================ ======================================== ==========================================
+
 Not yet seen to fail: the release's test that every held net comes back
 with its own shapes (FLW-0939), the test that no trunk net got a wire while
-its own was set aside (FLW-0909), and the gate cloning's tests of its input
-(FLW-0920 to FLW-0923); no broken input has been made for them.
+its own was set aside (FLW-0909), the gate cloning's tests of its input
+(FLW-0920 to FLW-0923), and the ECO's tests that the repairs left the
+trunk's cells and pins as built (FLW-0983, FLW-0984) and that every trunk
+net has a wire at the start (FLW-0988); no broken input has been made for
+them.

@@ -73,10 +73,11 @@ build/signoff_release`, commit 0fcb0c0, same flow inputs) passed on that
 database: SIGNOFF PASS, 31 checks, the committed views equal to those
 built.
 
-The figures in this file come from that run: the database built by commit
-6cb2628 and the release run of commit 0fcb0c0; release 1.0 is tagged
-`v1.0`. **The design has changed since**, so none of the layout figures
-above describes the current RTL and flow:
+The figures in the table above come from that run: the database built by
+commit 6cb2628 and the release run of commit 0fcb0c0; release 1.0 is
+tagged `v1.0`. **The design has changed since**, and the first
+`make signoff` of the current RTL and flow to reach the sign-off command
+failed it, so the table still describes release 1.0:
 
 - The RTL mends four faults of release 1.0 (commits 9065f39, 19edbe5 and
   1316ec3): a core reset now clears the pixel filter's compare stage, which
@@ -93,32 +94,37 @@ above describes the current RTL and flow:
   the snapshot age, the counters around resets and the sweeps of a
   truncated event.
 - Commits 3b9f981 onwards add the clock trunk's fourth attempt
-  (runs/closure.rst section 16). Its stages, tried on the placement of
-  6cb2628 through detailed routing, gave the first routed database on
-  which `check_routed` passed every rule (section 16.3). The ECO stage's
-  loss of 2.2 ns in that trial is explained and fixed (section 16.4).
-- Every `make signoff` of that flow so far stopped in the trunk route step
-  with one to six shorts against reserved Metal5 tracks (section 16.5). The
-  last one is a wrong-way Metal5 jog across a reserved track, and reroutes
-  in the same session repeated it because the detailed router reads its
-  settings only at its first run in a session. Since 383f58d the named nets
-  are rerouted in a session of their own with Metal4 open at their pins,
-  which cleared that short on the trial database (section 16.6).
-- The `make signoff` of the four RTL mends (0d53e5c's placement, 383f58d's
-  flow) stopped in the same step: three violations after the first route
-  and three after two reroutes, wrong-way Metal5 jogs across reserved
-  tracks away from the pins and two trunk nets crowding each other
-  (section 16.7). Since bc1387e the reroutes keep Metal5 one-directional
-  and the last one opens Metal4 to the named nets, which routed that
-  database with no violation and 22 trunk wires on Metal4 on five nets.
-  A run that needs it reaches the end of the flow with those nets reported
-  by `check_routed`, where before it stopped. The run of bc1387e, resumed
-  from the same placement, passed the trunk route step that way (24 trunk
-  wires on Metal4 on four nets) and went on into global routing; its later
-  stages are not recorded.
-- No `make signoff` of the current RTL and flow has run through, so the
-  layout figures above stay those of release 1.0.
+  (runs/closure.rst section 16): clock gates cloned to the leaf level,
+  trunk cells sited, the trunk routed alone on Metal5 and TopMetal1 and
+  held while the other nets are routed. Since bc1387e its route step
+  passes on a clean placement, with two reroutes in sessions of their own
+  (section 16.7).
 
+The run of the mends (placement of 0d53e5c, the trunk step of bc1387e,
+the later stages resumed at 0aa20e9, 30f13bd and b4832ad with the same
+inputs by content hash; runs/closure.rst section 16.8) went through
+detailed routing (32 min, no violation), the ECO stage (three rounds, 45
+min, after two mends of its own: 30f13bd and b4832ad), the views and the
+sign-off command. Its figures, for the database of b4832ad:
+
+| Check                        | Result on the database of b4832ad                      |
+|------------------------------|--------------------------------------------------------|
+| Setup, slow corner with OCV  | met, +0.101 ns worst (sign-off `slack`, 39 of 39)      |
+| Hold, every corner           | met, +0.052 ns worst                                   |
+| Electrical, clocks, corners  | pass (19 of 19, 16 of 16, 12 of 12)                    |
+| Bench, gate simulation, equivalence, mutants | pass                                   |
+| Routing, DRC, LVS            | **fail**: 49 shorts and 231 spacing faults, nearly all between signal nets and the trunk's pin via stacks |
+| Clock trunk on Metal5 and TopMetal1 | 4 trunk nets with 24 Metal4 wires (`check_routed`)  |
+| Scan shift, reset simulation | pass (9 chains, 14,874 flops)                          |
+| Utilisation                  | 47.8% at the start, 58.9% at the end                   |
+| Power, typical, workload     | 128.0 mW (estimate), 91.8 mW of it in the clock network |
+
+The shorts have one cause: the held copy of the trunk left out the
+detailed router's minimum-area patches on the trunk's pin via stacks, so
+the router laid signal wires over them. Commit 2f7c9d0 holds the patches
+as routing obstructions (section 16.8). A `make signoff` of 2f7c9d0 from
+the same placement had not ended when this file was written; until one
+passes, the design is not signed off.
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
 
@@ -143,9 +149,11 @@ Closed:
 - The hand-off views (`make views`): an abstract that leaves every reserved
   Metal5 track open (checked by `make abstract-check`), Liberty at the slow
   and fast corners from the corner's extraction, GDS, netlist, SPEF, and
-  the SDC of each mode. Those of release 1.0, but for the GDS, netlist and
-  SPEF, are committed under views/ (views/README.md), and the sign-off
-  command's `rebuilt` check compares them with every new build.
+  the SDC of each mode. Those of the database of b4832ad, but for the GDS,
+  netlist and SPEF, are committed under views/ (views/README.md), and the
+  sign-off command's `rebuilt` check compares them with every new build;
+  that database fails routing, DRC and LVS, so they are not yet views of a
+  signed-off design.
 - Release 1.0 from the database of `make signoff` on 6cb2628: the release
   bars pass (runs/closure.rst section 15), with the trunk rule pending.
 - The project's own checks, each seen to fail on a broken input
@@ -155,28 +163,26 @@ Closed:
   encroachment, no shape on a reserved track and none on TopMetal2.
 
 Open:
-- The clock trunk rule of the routed-database check. On the last
-  `make signoff` (6cb2628), 1,911 trunk nets (1,852 of `clk_core`, 59 of
-  `clk_reg`) had wires below Metal5, after three attempts (runs/closure.rst
-  sections 10, 13 and 14): 1,606 of them were buffer levels that the tree
-  builder builds behind the 673 clock gates. The fourth attempt is in the
-  flow (section 16): each clock gate is cloned once for each group of at
-  most eight neighbouring registers (5,260 clones on the 6cb2628 placement),
-  so that no gate drives a buffer tree; the trunk cells are moved to sites
-  with a straight via stack to a free Metal5 track; the 438 trunk nets are
-  routed alone on Metal5 and TopMetal1 in a step of their own and held
-  while the other nets are routed, in the detailed route stage and the
-  ECO; the clock pins sit on the middle free Metal5 track. On a trial
-  database through detailed routing, `check_routed` passed (section 16.3).
-  What is open: one `make signoff` of the current RTL and flow from a
-  clean checkout, including the ECO stage, with its sign-off figures
-  (timing, clock slew at the gated registers, power, DRC). The trunk route
-  step stopped every run so far, the last one that of 383f58d with three
-  violations after two reroutes in sessions of their own (sections 16.5
-  to 16.7). The row stays in signoff/pending until such a run passes.
-- The four RTL mends since release 1.0 are not yet in a layout: the next
-  `make signoff` builds them, and the views under views/ are still those
-  of release 1.0.
+- Sign-off of the current RTL and flow. The `make signoff` of b4832ad
+  passed every timing, electrical, bench and clock check and failed
+  routing, DRC and LVS on shorts between signal nets and the trunk's
+  patches (see above); 2f7c9d0 mends the cause, and its run has not yet
+  ended. The four RTL mends are therefore in a layout, but not yet in a
+  signed-off one.
+- The clock trunk rule of the routed-database check (signoff/pending). On
+  release 1.0, 1,911 trunk nets had wires below Metal5; on the database of
+  b4832ad, 4 of 573 trunk nets have 24 Metal4 wires, left by the second
+  trunk reroute (runs/closure.rst sections 16.7 and 16.8). The row stays
+  until a run passes it.
+- Clock power: sign-off's estimate rose from 77.6 mW to 128.0 mW with the
+  fourth trunk attempt, 91.8 mW of it in the clock network, whose 1,852
+  leaf buffers are nearly all sg13g2_buf_16 (section 16.8). No target is
+  set; it is not yet worked on.
+- The ECO stage keeps the round with the best setup and hold score and
+  does not count the flow's slew violations in it (round 2 of b4832ad, 9
+  flow slew violations, while sign-off's electrical check passed). Its
+  guards FLW-0983, FLW-0984 and FLW-0988 have not yet been seen to fail on
+  a broken input.
 - The interface specification gives the counter snapshot an age of at
   most 40 `clk_reg` cycles while neither domain is in reset. After a
   register-port reset that was entered while a snapshot request was
@@ -201,7 +207,7 @@ Open:
 | `flow/`      | OpenROAD-flow-scripts settings, Tcl hooks, constraints, pin order |
 | `scripts/`   | The project's own checks                                        |
 | `signoff/`   | Sign-off configuration, locked limits and open items            |
-| `views/`     | Hand-off views of release 1.0 (generated by `make views`)       |
+| `views/`     | Hand-off views (generated by `make views`)                      |
 | `doc/`       | Specification, interface, design review, integration notes     |
 | `runs/`      | Table of runs, run records, layout pictures, report excerpts    |
 
