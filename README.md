@@ -89,6 +89,9 @@ failed it, so the table still describes release 1.0:
   run of its subject (`core_reset`, `commit`, `backpressure`, `worst`), and
   each check failed on the RTL of release 1.0. The bench gives 838 cycles
   per full-occupancy event (837 before) and unchanged window latency.
+  The mends go into a new run of the whole flow, not an ECO on the
+  release database; release 1.0 had no ECO script or metal patch outside
+  the flow, so none is kept aside for it.
 - The specifications state when an event takes its set, the first set
   after a core reset, the acknowledge release, the read data of a write,
   the snapshot age, the counters around resets and the sweeps of a
