@@ -35,6 +35,8 @@
 # the trunk is held.
 
 set ::gemfish_trunk_held {}
+# Ids of the routing obstructions that stand for the held trunk's patches
+set ::gemfish_trunk_patch_ids {}
 
 proc gemfish_is_repeater {master} {
     set inputs 0
@@ -145,11 +147,15 @@ proc gemfish_trunk_grids_open {block} {
             $grid addGridPatternY [expr {$origin + $r * $step}] $lines [expr {4 * $step}]
             lappend kept [expr {$origin + $r * $step}] [expr {4 * $step}]
         }
-        # No reserved track's blockage may lie on a kept track
+        # No reserved track's blockage may lie on a kept track; the held
+        # trunk's patches are not reserved-track blockages
         if {$name eq "Metal5"} {
             set hits 0
             set reserved 0
             foreach obstruction [$block getObstructions] {
+                if {[dict exists $::gemfish_trunk_patch_ids [$obstruction getId]]} {
+                    continue
+                }
                 set box [$obstruction getBBox]
                 if {[$box getTechLayer] ne $layer} {
                     continue
@@ -721,7 +727,9 @@ proc gemfish_trunk_hold {disconnect {except {}}} {
                 incr count
             } elseif {[lindex $box 0] eq "patch"} {
                 lassign $box - layer x0 y0 x1 y1
-                lappend obstructions [odb::dbObstruction_create [$net getBlock] $layer $x0 $y0 $x1 $y1]
+                set obstruction [odb::dbObstruction_create [$net getBlock] $layer $x0 $y0 $x1 $y1]
+                lappend obstructions $obstruction
+                dict set ::gemfish_trunk_patch_ids [$obstruction getId] 1
             } else {
                 lassign $box - layer x0 y0 x1 y1
                 odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
@@ -759,6 +767,7 @@ proc gemfish_trunk_release {} {
     foreach entry $::gemfish_trunk_held {
         lassign $entry net wire count iterms guides obstructions
         foreach obstruction $obstructions {
+            dict unset ::gemfish_trunk_patch_ids [$obstruction getId]
             odb::dbObstruction_destroy $obstruction
         }
         set now 0
