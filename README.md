@@ -125,9 +125,10 @@ sign-off command. Its figures, for the database of b4832ad:
 The shorts have one cause: the held copy of the trunk left out the
 detailed router's minimum-area patches on the trunk's pin via stacks, so
 the router laid signal wires over them. Commit 2f7c9d0 holds the patches
-as routing obstructions (section 16.8). A `make signoff` of 2f7c9d0 from
-the same placement had not ended when this file was written; until one
-passes, the design is not signed off.
+as routing obstructions (section 16.8), and 35491bf keeps them out of the
+trunk reroute's grid guard. A `make signoff` of 35491bf from the same
+placement had not ended when this file was written; until one passes, the
+design is not signed off.
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
 
@@ -169,8 +170,8 @@ Open:
 - Sign-off of the current RTL and flow. The `make signoff` of b4832ad
   passed every timing, electrical, bench and clock check and failed
   routing, DRC and LVS on shorts between signal nets and the trunk's
-  patches (see above); 2f7c9d0 mends the cause, and its run has not yet
-  ended. The four RTL mends are therefore in a layout, but not yet in a
+  patches (see above); 2f7c9d0 and 35491bf mend the cause, and the run of
+  35491bf has not yet ended. The four RTL mends are therefore in a layout, but not yet in a
   signed-off one.
 - The clock trunk rule of the routed-database check (signoff/pending). On
   release 1.0, 1,911 trunk nets had wires below Metal5; on the database of
