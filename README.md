@@ -171,8 +171,8 @@ Open:
   passed every timing, electrical, bench and clock check and failed
   routing, DRC and LVS on shorts between signal nets and the trunk's
   patches (see above); 2f7c9d0 and 35491bf mend the cause, and the run of
-  35491bf has not yet ended. The four RTL mends are therefore in a layout, but not yet in a
-  signed-off one.
+  35491bf has not yet ended. The four RTL mends are therefore in a
+  layout, but not yet in a signed-off one.
 - The clock trunk rule of the routed-database check (signoff/pending). On
   release 1.0, 1,911 trunk nets had wires below Metal5; on the database of
   b4832ad, 4 of 573 trunk nets have 24 Metal4 wires, left by the second
@@ -187,6 +187,11 @@ Open:
   flow slew violations, while sign-off's electrical check passed). Its
   guards FLW-0983, FLW-0984 and FLW-0988 have not yet been seen to fail on
   a broken input.
+- Five of the 280 routing faults on the database of b4832ad lie between
+  signal or leaf clock nets away from the trunk's patches; they are not yet
+  looked at. `check_routed` reads wires with the path iterator, so it does
+  not see the router's patches; those at the trunk's pin via stacks are
+  not counted as trunk wires below Metal5.
 - The interface specification gives the counter snapshot an age of at
   most 40 `clk_reg` cycles while neither domain is in reset. After a
   register-port reset that was entered while a snapshot request was
