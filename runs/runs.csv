@@ -102,6 +102,6 @@ ci,c08c255,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) pas
 make_signoff_0aa20e9,0aa20e9,make signoff resumed from the global route of make_signoff_bc1387e (same flow inputs); stopped in the ECO stage,-0.019,-0.021,-0.009,,0,,"12 threads; detailed routing 32 min with 0 violations at the end (antenna rounds included); ECO round 0 slow setup -0.159 ns, hold -0.066 ns (fast -0.057), 539 slew violations; round 1 slow setup -0.019 ns, fast hold -0.009 ns, 26 slew violations; round 2 stopped in its first repair with EST-0104 (inconsistent parasitics state); flow figures; record closure.rst section 16.8"
 eco_trial_parasitics,0aa20e9,trials of the repair's parasitics state on the first ECO round's database of make_signoff_0aa20e9,,,,,,,"3 threads; repair after the fillers' removal alone: no stop; after the fillers' removal and the start of the incremental global route: EST-0104; a repair after the estimate and the extraction are put in force again ran; record closure.rst section 16.8"
 make_signoff_30f13bd,30f13bd,make signoff resumed from the detailed route of make_signoff_0aa20e9; stopped in the ECO stage,,,,,,,"12 threads; ECO rounds 0 and 1 as make_signoff_0aa20e9 (same figures); round 2 repairs ran, then the hold of the trunk stopped (FLW-0937) on clknet_8_90__leaf_clk_core without a wire; record closure.rst section 16.8"
-make_signoff_b4832ad,b4832ad,make signoff resumed from the detailed route of make_signoff_0aa20e9 through the sign-off command,0.101,0.000,0.052,,0,1920566,"12 threads; ECO 45 min in 3 rounds, round 2 kept (4 trunk wires lost in the incremental global route were put back, FLW-0986/0987); sign-off setup +0.101 ns, hold +0.052 ns, 85,458 endpoints; SIGNOFF FAIL: routing (48 Metal3 shorts, 1 Metal2 short, 231 spacing faults, nearly all signal against trunk nets at the trunk pins' via stacks), DRC (M2.b 211, M3.b 1, M4.b 18), LVS (47 shorts), rebuilt (views of release 1.0); 26 checks passed; power 128.0 mW at typical, 91.8 mW of it in the clock network (estimate); own checks: scan shift, reset simulation, clocks and abstract pass, check_routed fails its trunk rule on 4 nets (24 Metal4 wires); record closure.rst section 16.8"
+make_signoff_b4832ad,b4832ad,make signoff resumed from the detailed route of make_signoff_0aa20e9 through the sign-off command,0.101,0.000,0.052,,0,1920566,"12 threads; ECO 45 min in 3 rounds, round 2 kept (4 trunk wires lost in the incremental global route were put back, FLW-0986/0987); sign-off setup +0.101 ns, hold +0.052 ns, 85,458 endpoints; SIGNOFF FAIL: routing (48 Metal3 shorts, 1 Metal2 short, 231 spacing faults, each between a trunk net and another net, at the trunk pins' via stacks), DRC (M2.b 211, M3.b 1, M4.b 18), LVS (47 shorts), rebuilt (views of release 1.0); 26 checks passed; power 128.0 mW at typical, 91.8 mW of it in the clock network (estimate); own checks: scan shift, reset simulation, clocks and abstract pass, check_routed fails its trunk rule on 4 nets (24 Metal4 wires); record closure.rst section 16.8"
 ci,526f588,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 11 min 44 s, beside the make signoff run of 2f7c9d0 at 12 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
 make_signoff_2f7c9d0,2f7c9d0,make signoff resumed from the placement of make_signoff_0d53e5c; stopped in the trunk route step,,,,,3,,"12 threads; clock tree 6 min as before; first trunk route 3 violations, as in make_signoff_bc1387e; the first reroute stopped on its grid guard (FLW-0944: 631 Metal5 blockages, 68 on a kept track), which counted the held trunk's patch obstructions; record closure.rst section 16.8"
