@@ -105,3 +105,4 @@ make_signoff_30f13bd,30f13bd,make signoff resumed from the detailed route of mak
 make_signoff_b4832ad,b4832ad,make signoff resumed from the detailed route of make_signoff_0aa20e9 through the sign-off command,0.101,0.000,0.052,,0,1920566,"12 threads; ECO 45 min in 3 rounds, round 2 kept (4 trunk wires lost in the incremental global route were put back, FLW-0986/0987); sign-off setup +0.101 ns, hold +0.052 ns, 85,458 endpoints; SIGNOFF FAIL: routing (48 Metal3 shorts, 1 Metal2 short, 231 spacing faults, each between a trunk net and another net, at the trunk pins' via stacks), DRC (M2.b 211, M3.b 1, M4.b 18), LVS (47 shorts), rebuilt (views of release 1.0); 26 checks passed; power 128.0 mW at typical, 91.8 mW of it in the clock network (estimate); own checks: scan shift, reset simulation, clocks and abstract pass, check_routed fails its trunk rule on 4 nets (24 Metal4 wires); record closure.rst section 16.8"
 ci,526f588,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 11 min 44 s, beside the make signoff run of 2f7c9d0 at 12 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
 make_signoff_2f7c9d0,2f7c9d0,make signoff resumed from the placement of make_signoff_0d53e5c; stopped in the trunk route step,,,,,3,,"12 threads; clock tree 6 min as before; first trunk route 3 violations, as in make_signoff_bc1387e; the first reroute stopped on its grid guard (FLW-0944: 631 Metal5 blockages, 68 on a kept track), which counted the held trunk's patch obstructions; record closure.rst section 16.8"
+make_signoff_35491bf,35491bf,make signoff resumed from the placement of make_signoff_0d53e5c; trunk route step passed with the patches held,,,,,0,,"12 threads; clock tree and trunk route step 36 min: 3 violations after the first route, 9 after the first reroute, 0 after the second (4 nets each), 24 trunk wires on Metal4 on 4 nets and 6 pin stubs, as make_signoff_bc1387e; the run went on into global routing, its later stages not recorded; record closure.rst section 16.8"

@@ -127,8 +127,9 @@ detailed router's minimum-area patches on the trunk's pin via stacks, so
 the router laid signal wires over them. Commit 2f7c9d0 holds the patches
 as routing obstructions (section 16.8), and 35491bf keeps them out of the
 trunk reroute's grid guard. A `make signoff` of 35491bf from the same
-placement had not ended when this file was written; until one passes, the
-design is not signed off.
+placement passed its trunk route step as before and went on into global
+routing; its later stages had not ended when this file was written. Until
+one passes, the design is not signed off.
 CI runs the flow through global placement; its last clean run is the last
 `ci` row of runs/runs.csv.
 
