@@ -106,3 +106,4 @@ make_signoff_b4832ad,b4832ad,make signoff resumed from the detailed route of mak
 ci,526f588,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 11 min 44 s, beside the make signoff run of 2f7c9d0 at 12 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
 make_signoff_2f7c9d0,2f7c9d0,make signoff resumed from the placement of make_signoff_0d53e5c; stopped in the trunk route step,,,,,3,,"12 threads; clock tree 6 min as before; first trunk route 3 violations, as in make_signoff_bc1387e; the first reroute stopped on its grid guard (FLW-0944: 631 Metal5 blockages, 68 on a kept track), which counted the held trunk's patch obstructions; record closure.rst section 16.8"
 make_signoff_35491bf,35491bf,make signoff resumed from the placement of make_signoff_0d53e5c; trunk route step passed with the patches held,,,,,0,,"12 threads; clock tree and trunk route step 36 min: 3 violations after the first route, 9 after the first reroute, 0 after the second (4 nets each), 24 trunk wires on Metal4 on 4 nets and 6 pin stubs, as make_signoff_bc1387e; the run went on into global routing, its later stages not recorded; record closure.rst section 16.8"
+ci,5f73fcb,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in about 16 min, beside the make signoff run of 35491bf at 12 threads (global and detailed routing); after it only records changed"
