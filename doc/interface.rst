@@ -237,10 +237,12 @@ registers read back the staged set.
 The counters are kept in the core. They are 16 bits wide, stop at 65,535
 and are cleared by a core reset. An event is counted when its trailer is
 sent. The counters read as of the last snapshot, which is at most 40
-``clk_reg`` cycles old while neither domain is in reset. While the core is in
-reset, and until its set has been sent again, the counters hold the snapshot
-taken before the reset. After a register-port reset they read 0 until the
-first snapshot, within eight ``clk_reg`` cycles of the release.
+``clk_reg`` cycles old while neither domain is in reset, but for two cases.
+While the core is in reset, and until its set has been sent again, the
+counters hold the snapshot taken before the reset. After a register-port
+reset they read 0 until the first snapshot, within eight ``clk_reg`` cycles
+of the release, and until ten ``clk_reg`` cycles after the release that
+snapshot can be one taken before the reset.
 
 4.3 Status
 ----------

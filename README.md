@@ -191,12 +191,6 @@ Open:
 - `check_routed` reads wires with the path iterator, so it does not see
   the router's patches; those at the trunk's pin via stacks are not
   counted as trunk wires below Metal5.
-- The interface specification gives the counter snapshot an age of at
-  most 40 `clk_reg` cycles while neither domain is in reset. After a
-  register-port reset that was entered while a snapshot request was
-  pending, the first copy can be older, by about the length of the reset
-  (register port, snapshot handshake); it is replaced within about 11
-  cycles. No test covers it.
 - The design holds about 1.9 times the planned 32,000 cells, so the core is
   4.40 mm2 instead of the plan's 2.75 mm2 (specification section 9.1).
 - The integration notes' figures (insertion delay, port-budget means, IR
