@@ -183,10 +183,31 @@ and on a probe net made in the same session:
    (flow/trunk.tcl, FLW-0949)       after its second point                       nets, as many as the DEF's RECT entries  in another form
    ================================ ============================================ ======================================== ==========================================
 
+The ECO stage's guards on the trunk (flow/eco.tcl, commit b4832ad) were
+tried on the routed database (``5_3_fillcell.odb``) of the ``make signoff``
+of 35491bf, each case in a build folder of its own on one thread, with the
+broken inputs kept in tests/cases/probes/. The good input is the same
+database in that run's own ECO stage, which passed all three guards. FLW-0983
+and FLW-0984 stop the stage after its first round's repairs, about 8 min
+in; FLW-0988 at its start.
+
+.. table:: Guards of the ECO stage on the trunk
+
+   ================================ ============================================ ======================================== ==========================================
+   Guard                            Broken input                                 On the good input                        On the broken input
+   ================================ ============================================ ======================================== ==========================================
+   trunk wire at the start          the routed database with the wire of         PASS: 573 trunk nets, each with a wire   FAIL (FLW-0988),
+   (flow/eco.tcl, FLW-0988)         ``clknet_0_clk_core_regs`` destroyed                                                  ``clknet_0_clk_core_regs`` has no wire
+                                    (eco_no_wire.tcl)
+   trunk cells as built             a first repair that also resizes the trunk   PASS: 2,496 trunk cells unchanged in     FAIL (FLW-0983), ``wire24025`` changed
+   (flow/eco.tcl, FLW-0983)         buffer ``wire24025`` from buf_16 to buf_8    each round                               in the repairs
+                                    (eco_trunk_resized.tcl as GEMFISH_TRUNK)
+   trunk pins as built              a first repair that also joins               PASS: the pins of 573 trunk nets         FAIL (FLW-0984), the pins of
+   (flow/eco.tcl, FLW-0984)         ``hold28060/A`` to ``clknet_3_3_0_clk_core`` unchanged in each round                  ``clknet_3_3_0_clk_core`` changed
+                                    (eco_trunk_pin.tcl as GEMFISH_TRUNK)
+   ================================ ============================================ ======================================== ==========================================
+
 Not yet seen to fail: the release's test that every held net comes back
 with its own shapes (FLW-0939), the test that no trunk net got a wire while
-its own was set aside (FLW-0909), the gate cloning's tests of its input
-(FLW-0920 to FLW-0923), and the ECO's tests that the repairs left the
-trunk's cells and pins as built (FLW-0983, FLW-0984) and that every trunk
-net has a wire at the start (FLW-0988); no broken input has been made for
-them.
+its own was set aside (FLW-0909), and the gate cloning's tests of its input
+(FLW-0920 to FLW-0923); no broken input has been made for them.

@@ -185,9 +185,7 @@ Open:
   set; it is not yet worked on.
 - The ECO stage keeps the round with the best setup and hold score and
   does not count the flow's slew violations in it (round 2 of b4832ad, 9
-  flow slew violations, while sign-off's electrical check passed). Its
-  guards FLW-0983, FLW-0984 and FLW-0988 have not yet been seen to fail on
-  a broken input.
+  flow slew violations, while sign-off's electrical check passed).
 - `check_routed` reads wires with the path iterator, so it does not see
   the router's patches; those at the trunk's pin via stacks are not
   counted as trunk wires below Metal5.
