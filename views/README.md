@@ -3,9 +3,10 @@
 Generated files: do not edit. `make views` writes them (flow/views.tcl for
 the Liberty views, one session a corner; flow/abstract.tcl for the
 abstract; the Makefile's `views` target for the mode constraints) from the
-final database of `make signoff` of commit b4832ad (resumed from the
-placement of commit 0d53e5c, whose inputs are the same by their content
-hashes; runs/closure.rst section 16.8). The sign-off command's
+final database of `make signoff` of commit 35491bf (resumed from the
+placement of commit 0d53e5c and, at commit 3e66835, from its own global
+route, the flow inputs being the same by their content hashes;
+runs/closure.rst section 16.9). The sign-off command's
 `rebuilt` check compares them with the views that each `make signoff`
 builds under build/views.
 
