@@ -21,4 +21,5 @@ builds under build/views.
 The GDS (174 MB), the netlist and the SPEF (117 MB) are too large for the
 repository; `make views` rebuilds them under build/views from the same
 commit, and the flow repeats on its fixed thread count (runs/closure.rst
-section 12). The design is not signed off: see the README's status.
+section 12). The sign-off command passed on that database (SIGNOFF PASS);
+the item still open is in the README's status.
