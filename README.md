@@ -56,8 +56,9 @@ The sign-off command passes on the database of the current RTL and flow:
 SIGNOFF PASS, 30 checks (runs/closure.rst section 16.9). One item stays
 open in signoff/pending: the routed-database rule check, which the
 requirements make part of the job, fails its clock trunk rule on 4 of 573
-trunk nets. The release bars (`signoff run --release`)
-have not been run on this database.
+trunk nets. The release bars (`signoff run --release`, commit 53fba4f,
+same flow inputs and views) pass on this database too: SIGNOFF PASS, 31
+checks. No release tag has been made from it.
 
 The run took, on 12 threads: detailed routing with its antenna rounds 34
 min, the ECO stage in three rounds 34 min, fill, GDS, final report and
@@ -114,7 +115,8 @@ Closed:
 - Sign-off of the current RTL and flow: setup and hold at every corner and
   mode, slew, capacitance, fanout and clock pin slew on the routed
   database; DRC and LVS; routing, antennas, grid, IR drop and power
-  (SIGNOFF PASS, section 16.9).
+  (SIGNOFF PASS, section 16.9), and the release bars on the same
+  database (SIGNOFF PASS, 31 checks).
 - The hand-off views (`make views`): an abstract that leaves every reserved
   Metal5 track open (checked by `make abstract-check`), Liberty at the slow
   and fast corners from the corner's extraction, GDS, netlist, SPEF, and
@@ -137,8 +139,6 @@ Open:
 - A `make signoff` from a clean checkout with an empty build folder has not
   yet been run on the current flow; the signed-off database comes from
   stages run at different commits with the same inputs (see above).
-- The release bars have not been run on the signed-off database, and no
-  release has been made from it.
 - Clock power: sign-off's estimate rose from 77.6 mW to 128.0 mW with the
   fourth trunk attempt; on the database of b4832ad, which has the same
   clock tree, 91.8 mW of it was in the clock network, whose 1,852 leaf
