@@ -109,3 +109,4 @@ make_signoff_35491bf,35491bf,make signoff resumed from the placement of make_sig
 ci,5f73fcb,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in about 16 min, beside the make signoff run of 35491bf at 12 threads (global and detailed routing); after it only records changed"
 make_signoff_756eb7d,756eb7d,make signoff of 35491bf resumed at 3e66835 from its global route through the views; sign-off command at 756eb7d with the views of this run,0.069,0.000,0.052,,0,1920550,"12 threads; detailed routing 34 min with 0 violations; ECO 34 min in 3 rounds, round 2 kept (1 trunk wire put back, FLW-0986/0987); finish and views 10 min; SIGNOFF PASS, 30 checks (routing, DRC and LVS pass with the trunk's patches held); setup +0.069 ns, hold +0.052 ns, 85,458 endpoints; power 128.0 mW at typical (estimate); own checks: reset simulation, scan shift, clocks and abstract pass, check_routed fails its trunk rule on 4 of 573 trunk nets (24 Metal4 wires); record closure.rst section 16.9"
 release_53fba4f,53fba4f,signoff run --release on the database of make_signoff_756eb7d,0.069,0.000,0.052,,0,1920550,"-j 4, 45 min beside a clean make signoff at 12 threads; SIGNOFF PASS, 31 checks, record 21 of 21 figures equal to runs/signoff.csv; kit's extra DRC rules left out (release of over 10,000 cells); record closure.rst section 16.9"
+ci,69e1c5c,global placement,,,,,,,"clean CI run (.ci/run from an empty HOME) passed in 16 min 16 s, beside a clean make signoff at 12 threads: unit benches; lock design bench coverage mutants (-j 14); four-state reset simulation; floorplan check and signoff --early on the global placement"
